@@ -1,0 +1,26 @@
+// Behavioural model of the SRAM macro of the same name.
+module fakeram7_64x21 (
+  output logic [20:0]    rd_out,
+  input  logic [5:0]     addr_in,
+  input  logic           we_in,
+  input  logic [20:0]    wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [20:0] memory [64];
+
+  // A write replaces the word, and a read in the same cycle returns the old
+  // one. The output is unknown after a cycle without ce_in, as on the macro.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -242,6 +242,10 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 One access is outstanding at a time. An access takes about 4 ``reg_clk``
 cycles, since the request and acknowledge each cross a two-flop synchronizer.
+The crossing relies on ``core_clk`` running at least four times as fast as
+``reg_clk`` (5.6 times at the specified clocks): the core answers a change of
+request within four core cycles, before the ``reg_clk`` side looks at the
+acknowledge again.
 
 Registers
 ---------
@@ -303,6 +307,9 @@ table narrower than 128 bits the low bits of the staging row are written. Its
 ``reg_ack`` comes after the row has been written in every lane, so any later
 access sees it.
 
+A write command with code 8 sends the config from EVI_BASE and ESI_BASE
+again, taking a slot like a table write.
+
 A read command is acknowledged at once and sets ``read_busy``. The read is
 served in the named lane and its word is then placed in READ_DATA, with
 ``read_done`` set and ``read_busy`` cleared. Software polls STATUS. For a
@@ -363,6 +370,9 @@ Core reset:
 - ``desc_ready`` and ``res_valid`` are low from the third rising edge of
   ``core_clk`` after ``core_rst_n`` falls until the reset is released, and
   ``desc_ready`` stays low until software sets ``enable`` again.
+- The core domain stays in reset for three cycles after the synchronized
+  reset releases, so the lanes, which register ``rst_n`` once more, leave
+  reset before the top does.
 - Descriptors in flight are lost and get no result. The sender and the
   receiver must be reset with the engine, since credit counts start again.
 - Every pipeline, credit counter and register of the register map is

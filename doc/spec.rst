@@ -1,0 +1,356 @@
+Specification
+=============
+
+chesterlite-dfe is the split-horizon and designated-forwarder engine of one
+ingress pipeline of a provider-edge router. It takes one EVPN-MPLS descriptor
+per lane and cycle and returns one result per descriptor, a fixed 8 cycles
+later. A core-side descriptor, from a remote PE, is resolved to a local flood
+mask with split horizon and designated-forwarder filtering. An access-side
+descriptor, from a local attachment circuit, is resolved to one pseudowire of a
+multihomed remote segment, or passed through with its upstream result. The
+chip carries two engines.
+
+The ports, formats, registers and the outcome of every pair of requests that
+can meet are given in the interface document. This document gives the
+structure, the pipeline, the floorplan and clocking, and the sizes and margins
+derived from the targets.
+
+Targets
+-------
+
+==================================  =========================================
+Item                                Target
+==================================  =========================================
+Core clock                          1.125 GHz (889 ps) at SS, 0.63 V, 100 C
+Register clock                      200 MHz, asynchronous to the core clock
+Scan shift                          100 MHz, both clocks
+Throughput                          one lookup per lane per cycle, 8.999 G/s
+                                    at eight lanes, lost only on write cycles
+Accept to result                    8 cycles, fixed (9 at most)
+Setup uncertainty                   27 ps
+Hold uncertainty                    5 ps (A0), 10 ps (B0)
+Data transition                     150 ps (A0), 100 ps (B0)
+On-chip variation                   5% early and late
+SLVT share                          32% of cells at most
+Hold buffers                        10% of cell area at most, after B0
+Partition utilization               52%, rectangular
+Engine outline                      rectangle near 1.6:1
+Plain channels                      12 um at most
+Static IR drop                      3% per rail in all, 1.0% lane and 2.0% top
+==================================  =========================================
+
+Structure
+---------
+
+We build the engine in two levels. The lane partition ``dfe_lane`` is
+hardened once and placed ``LANES`` times. The engine top ``dfe_top`` holds the
+register port and its crossing, the register block, row staging and write
+broadcast, credit and ready control, and the edge pipelines.
+
+``LANES`` is a parameter of the top, 6 to 8, default 8. At eight lanes the
+plan is 8 x 20,000 + 14,000 = 174,000 cells and 72 SRAMs. The first synthesis
+decides the value, as the one whose total comes nearest 174,000 cells.
+
+The lane contains:
+
+- a label resolver (EVI and ESI index, range checks, entry checks);
+- a segment filter (flood AND DF AND segment enable, source bit cleared);
+- a two-way hashed MAC resolver with four key compares;
+- an aliasing selector (flow digest modulo the live members);
+- a result formatter;
+- a table port (writes at the table's read stage, reads in idle slots, the
+  lane configuration);
+- nine SRAMs, each behind a wrapper.
+
+================  =================  =====  ==========================
+Table             Macro              Count  Size (um)
+================  =================  =====  ==========================
+EVI labels        fakeram7_256x32    2      8.36 x 42
+ESI labels        fakeram7_64x21     1      5.51 x 11.2
+Segments          fakeram7_64x28     1      14.63 x 6
+Group/DF          fakeram_256x128    2      16.72 x 84
+MAC               fakeram_256x128    2      16.72 x 84
+Alias             fakeram_256x128    1      16.72 x 84
+================  =================  =====  ==========================
+
+No SRAM is shared between lanes, and none is narrowed or made shallower. The
+macros are single port, with 218 ps from clock to output and 50 ps of setup
+and hold, and only a typical view. Timing at their pins is therefore an
+estimate, taken with a 10% derate. Every macro has a model of our own in the
+testbench, because the kit's model ORs a write into the array and the 64x28
+has none.
+
+Pipeline
+--------
+
+Edges are counted from the accept edge E0, at which ``desc_valid`` and
+``desc_ready`` are sampled.
+
+=====  ===========  ===============================  ==========================
+Edge   Place        Core-side                        Access-side
+=====  ===========  ===============================  ==========================
+E0     top, west    descriptor register              same
+E1     lane input   descriptor and table command     same
+E1-E2  lane         EVI and ESI index, range check   MAC hashes, row addresses
+E2     SRAM         EVI bank and ESI read            MAC way 0 and way 1 read
+E3     lane         EVI entry, source segment        four compares, hit, remote
+                                                     segment
+E4     SRAM         group/DF bank and segment read   alias read
+E5     lane         bank mux, flood AND DF AND       live count, digest modulo,
+                    enable, source bit cleared       member select
+E6     lane output  result formatter                 result formatter
+E7     top, east    result register, drives res_*    same
+=====  ===========  ===============================  ==========================
+
+The receiver samples the result at E8, so accept to result is 8 cycles for
+every lane and every descriptor. One cycle of the 9-cycle bound stays in
+reserve, for a retiming stage that placed timing may call for before RTL
+freeze, and the latency then stays one fixed figure.
+
+- The dependent lookup goes through the E3 register: the EVI entry's instance
+  addresses the group/DF read at E4, so no SRAM output drives an SRAM address
+  in the same cycle.
+- The digest moduli for live counts 3, 5, 6 and 7 are computed in E1 to E4,
+  so E5 only selects among them. Counts 1, 2, 4 and 8 take low bits.
+- The segment enable vector is 64 flops beside the filter. Bit s is written
+  with segment row s at the write's E4 edge. It is table content and has no
+  reset.
+
+Table writes and reads
+----------------------
+
+A write takes one slot. The top holds ``desc_ready`` low on every lane for
+one cycle. The broadcast passes through the same registers to every lane (a
+root register, one register per row in the west strip, the lane's input
+register), and arrives with the empty slot at E1. The lane writes tables with
+a read stage at E2 (EVI, ESI, MAC) at the slot's E2 edge, and those read at E4
+(segment, group/DF, alias) at its E4 edge, so every descriptor sees either the
+old or the new row in every table. The write's acknowledge is given after the
+E4 edge.
+
+A read never takes a slot. The named lane keeps it pending and serves it on
+the first cycle in which its macro is idle at its read stage. The lane then
+returns the word with ``tbl_rvalid``, through a row register and the root
+register to READ_DATA. The register port acknowledges the read command at
+once, so a read that waits on busy traffic never blocks the writes that would
+change the traffic.
+
+Flow control
+------------
+
+Each lane has a credit counter in the west strip, next to ``desc_ready``. The
+loop is counted as follows, with T the receiver's cycles from sampling a
+result to launching its credit:
+
+=============  ==========================================
+Edge           Event
+=============  ==========================================
+E0             accept, one credit taken
+E8             receiver samples ``res_valid``
+E9 + T         credit pulse registered in the east strip
+E10 + T        credit registered again, in the west strip
+E11 + T        counter and ``desc_ready`` updated
+E12 + T        next accept on that credit
+=============  ==========================================
+
+A lane runs at full rate when its credit count is at least 12 + T. The reset
+value of 16 covers T up to 4, and the counter holds up to 63. A result is
+never held back for credit.
+
+Clocks and modes
+----------------
+
+===========  ===========  =========  ============================================
+Clock        Port         Period     Domain
+===========  ===========  =========  ============================================
+core_clk     core_clk     0.889 ns   lanes, edge pipelines, register block,
+                                     broadcast
+reg_clk      reg_clk      5.0 ns     register port request capture and response
+===========  ===========  =========  ============================================
+
+- ``reg_clk`` is asynchronous to ``core_clk``. All crossings are in the top,
+  next to the register port. The request level crosses to ``core_clk``
+  through a two-flop synchronizer, with address, data and direction held
+  stable while it is high. The acknowledge level crosses back the same way,
+  and read data is captured in ``reg_clk`` when the synchronized acknowledge
+  rises. The lane has only ``core_clk``.
+- Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and
+  ``scan_en`` is 1. No path crosses between the clocks in shift, because
+  every chain lies in one domain.
+- Clock gates are ICG cells behind a wrapper, with their test enable on
+  ``scan_en``, on register groups that share an enable (staging row,
+  configuration, read data).
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously
+at the port. Each is synchronized in its own domain by two flops and used
+synchronously, because the kit's scan flops have no asynchronous reset. The
+lane receives ``rst_n`` from the top, registered at the root and once per row
+like the broadcast. Datapath registers behind a valid bit have no reset.
+
+- A core reset is a link reset. It clears every pipeline, credit counter,
+  register of the register map and the lane configuration, drops a waiting
+  table read, and sets ``reset_seen``. Results in flight are lost, so the
+  descriptor sender and the result receiver must be reset with it. Table
+  contents and the segment enable vector are kept.
+- ``desc_ready`` and ``res_valid`` go low at the third ``core_clk`` edge after
+  ``core_rst_n`` falls (two synchronizer flops, then the output register).
+  ``desc_ready`` then stays low until software has rewritten the label bases
+  and credit counts and set ``enable``. Without this, a lookup could read
+  tables written for other bases.
+- The credit counters load at the first ``enable`` after a core reset and
+  ignore credit pulses before it. Clearing and setting ``enable`` later never
+  reloads them, because the receiver may still hold every credit.
+- A register reset clears only the ``reg_clk`` side. ``reg_ack`` goes low at
+  the third ``reg_clk`` edge. The ``reg_clk`` side raises its request to the
+  core only while the synchronized acknowledge is low, so a stale
+  acknowledge never completes a new access.
+- The core side performs an access on the rise of the synchronized request,
+  and only once it has seen the request low since its own reset. A request
+  that is still high after a core reset is acknowledged without being
+  performed, so the handshake returns to idle and nothing is done twice.
+
+Port budgets
+------------
+
+Every data port of the lane is registered inside the lane next to its pin,
+with nothing but buffers between, so one partition master closes in all eight
+placements. ``core_clk`` and ``scan_en`` are the exceptions: ``scan_en`` is
+timed in shift mode and held by case analysis in func mode.
+
+The longest top route after the per-row registers runs from the west strip to
+an east lane's descriptor pins: about 185 um along the row's channel and up
+to 127 um up the vertical channel, about 300 um in all. At SS a repeated route
+of that length on M4 to M6 takes about 130 ps, and the launching register
+about 60 ps, so the top side needs about 200 ps of the cycle.
+
+We give each lane port 480 ps of outside delay (54% of the cycle) and keep
+409 ps (46%) inside the lane, so both sides have more than 40%. Delays count
+from the mean clock arrival at the registers. The minimum outside delay is
+30 ps, which the top's launching register alone exceeds at FF.
+
+The engine's own port budgets are the specification's: descriptor input
+400 ps, credit-return input 356 ps, result and ready output 444 ps (the ready
+output is held to the result's figure), and the register port 2.0 ns in and
+out.
+
+Every port is driven in the constraints by a BUFx4 cell and loaded with
+5 fF, so no port is timed kinder than a mid-size buffer and a short wire.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+- Lanes in two columns of four rows, all in R0. Row 0 is next to the south
+  strip. Lane 2r is the west lane and lane 2r+1 the east lane of row r.
+- Plain channels between partitions are 12 um: one vertical between the
+  columns, and one horizontal south of each row above row 0. They hold only
+  the top's repeaters and pipeline registers, in rows kept for them, and
+  leave room for the B0 buffers.
+- A west strip (about 15 um) holds the descriptor registers, credit counters
+  and ready logic. An east strip (about 15 um) holds the result and credit
+  registers. A south strip (about 35 um) holds the register port, the
+  crossing, the register block, the staging row and broadcast root, the clock
+  entry and the scan ports.
+- Pins follow their lane. The west and east pins of lanes 2r and 2r+1 lie
+  within row r's height.
+- The broadcast, read-back and lane reset are registered once per row in the
+  west strip, at equal depth for every lane. They reach the west lane
+  directly and the east lane through the row's channel.
+- Every third M7 track, counted from the M7 track origin, is blocked over the
+  whole outline and stays free for the chip's buses. The top routes signals
+  on M1 to M7 and uses M8 and M9 for power only.
+
+With the planned lane of 164 x 127 um, the engine is 15 + 2 x 164 + 12 + 15 =
+370 um wide and 35 + 4 x 127 + 3 x 12 = 579 um tall, plus a north margin of
+13 um for the top row's pins and grid, giving 370 x 592 um (1.60:1).
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+The horizontal channel south of row r carries the east lane's 113 descriptor
+bits, the west lane's 97 result bits, the east lane's broadcast (146 bits with
+reset) and its read-back (33 bits), 389 signals in all. A 12 um channel has
+250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm pitch), 437 in all,
+before the M6 straps and the local wiring of the channel's own cells take
+their share. Row 0's traffic runs in the south strip instead. The vertical
+channel carries the same signals over at most one row height, on M3, M5 and
+the free two thirds of M7 (333 + 250 + 125 tracks). The horizontal channels
+are the tight resource, and global routing judges them.
+
+Lane
+~~~~
+
+- The five 256x128 macros and the two EVI macros form a band along the north
+  edge, flush with it. Macro pins face the logic, so each facing pair shares
+  one channel: the EVI column (MY), group/DF 0 (MY) and 1 (R0) with the bank
+  mux and filter in their channel, MAC 0 (MY) and 1 (R0) with the compares in
+  theirs, and the alias macro (R0) at the east end.
+- The ESI and segment macros sit in the logic band near the input.
+- The logic band runs along the south edge. Descriptors enter at its west end
+  and results leave at its east end.
+- The outline is set from the first synthesis to 52% utilization, counting
+  cells and macros over the core. The macros take 7,724 um2 of the planned
+  20,828 um2 (164 x 127 um).
+
+Clock tree
+----------
+
+- The core clock enters at the south strip and runs up the vertical channel
+  as a trunk with a tap per row. Lane clock pins are driven early by the
+  lane's own insertion delay, as its timing view gives it, so lane and top
+  registers meet near one arrival.
+- Inside the lane, the SRAM clock pins are tapped ahead of the registers that
+  drive the SRAM inputs, by at least 45 ps at FF (about 85 ps at SS). The
+  macros need 50 ps of hold, and a lead of 45 ps at FF covers most of it by
+  skew rather than by thousands of hold buffers. The SRAM read paths gain the
+  same time, and the register-to-SRAM setup paths keep over 300 ps at SS.
+
+Power grid and IR drop
+----------------------
+
+The 3% static drop per rail (18.9 mV at 0.63 V) is shared out between the
+levels, since their drops add: 1.0% (6.3 mV) in the lane and 2.0% (12.6 mV)
+in the top.
+
+- Lane grid: M1 and M2 rails, M5 and M6 straps, power pins on M6.
+- Top grid: rails and M5 and M6 straps in the strips and channels, an M8 and
+  M9 mesh over the whole engine, and M7 only as via landings between M6 and
+  M8 on tracks that are not reserved.
+- SRAM power for IR is 4.0 mW per 256x128, 1.5 mW per 256x32 and 0.6 mW per
+  64-word macro, 24.2 mW per lane. Over the lane's 7,724 um2 of macros the
+  256x128 and 256x32 macros draw about 3.0 W/mm2, and about 1.2 W/mm2 over
+  the whole lane.
+- The top is fed from bumps. Each rail's bumps lie on a 50 um square grid,
+  with VDD and VSS offset by 25 um in both directions. Each bump is a 16 x
+  16 um pad, given to the analysis as source points on every M9 strap under
+  its footprint, not as one point and not as every strap. At about 1.6 W/mm2
+  this arrangement reads about 1.3% on the kit, within the top's 2.0%.
+- M8 and M9 straps are 1.6 um wide. Their pitch is set in the top's grid
+  script and checked by the top's IR run against 2.0%.
+
+Test
+----
+
+- Full scan, 8 chains per lane and 4 in the top. The ``reg_clk`` flops form
+  a top chain of their own, so no chain mixes clocks. No chain ends on a
+  synchronizer's first stage.
+- The kit's scan flops have only an inverted output, so chains invert, and
+  the shift simulation allows for that.
+- ``scan_in`` and ``scan_out`` bits 3..0 are the top's chains, and bit
+  4 + 8l + c is chain c of lane l.
+
+B0 revision
+-----------
+
+B0 raises the hold uncertainty to 10 ps and lowers the data transition limit
+to 100 ps. It is a scripted ECO on the routed A0 databases of the lane and the
+top, with RTL, function, macro placement, outlines, pins, clock tree and grid
+frozen, and at most 4% of the instances of each level added, resized or
+moved. Room for it is kept from the start: whitespace spread by the 52%
+utilization, channels kept clear of logic, and A0 repair aimed so that few
+nets sit between 100 and 150 ps.

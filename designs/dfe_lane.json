@@ -1,0 +1,53 @@
+{
+  "top": "dfe_lane",
+  "files": [
+    "rtl/dfe_clock_gate.sv",
+    "rtl/dfe_sram_256x32.sv",
+    "rtl/dfe_sram_64x21.sv",
+    "rtl/dfe_sram_64x28.sv",
+    "rtl/dfe_sram_256x128.sv",
+    "rtl/dfe_label_index.sv",
+    "rtl/dfe_mac_hash.sv",
+    "rtl/dfe_digest_modulo.sv",
+    "rtl/dfe_label_resolver.sv",
+    "rtl/dfe_mac_resolver.sv",
+    "rtl/dfe_segment_filter.sv",
+    "rtl/dfe_alias_selector.sv",
+    "rtl/dfe_result_formatter.sv",
+    "rtl/dfe_lane_table_port.sv",
+    "rtl/dfe_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "dfe_tb",
+    "files": [
+      "rtl/dfe_sync.sv",
+      "rtl/dfe_core_reset.sv",
+      "rtl/dfe_credit_counter.sv",
+      "rtl/dfe_reg_port.sv",
+      "rtl/dfe_reg_block.sv",
+      "rtl/dfe_table_command.sv",
+      "rtl/dfe_row_stage.sv",
+      "rtl/dfe_west_stage.sv",
+      "rtl/dfe_east_stage.sv",
+      "rtl/dfe_top.sv",
+      "tb/dfe_tb_pkg.sv",
+      "tb/dfe_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dfe_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x21", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dfe_lane/config.mk",
+    "sdc": ["flow/dfe_lane/dfe_lane_func.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

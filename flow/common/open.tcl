@@ -1,0 +1,40 @@
+# KIT VIEWS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
+set vts [expr {[info exists ::env(VTS)] ? $::env(VTS) : "L SL"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+suppress_message STA 1212
+foreach vt $vts {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+    lassign [split $group _] name date
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_$date.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+
+# Hardened blocks give one view per corner, named with {corner}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty [string map [list "{corner}" $corner] $lib]
+}
+
+# DESIGN
+proc open_design {file} {
+  if {[file extension $file] eq ".v"} {
+    read_verilog $file
+    link_design $::env(DESIGN)
+  } else {
+    read_db $file
+  }
+
+  # Fractional drive strengths crowd the pins, and DFFHQx4 has no scan twin
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+  source $::platform/setRC.tcl
+}

@@ -1,0 +1,4 @@
+# CORE CLOCK
+# No driving cell and no derate here. write_timing_model would add the clock port's driver to
+# every arc, and the top derates the lane's arcs itself.
+create_clock -name core_clk -period 889 [get_ports core_clk]

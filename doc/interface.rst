@@ -178,6 +178,10 @@ left rotation:
 - ``H_0 = b_0 ^ b_1 ^ b_2 ^ b_3 ^ b_4 ^ b_5``
 - ``H_1 = b_0 ^ rotl(b_1, 1) ^ rotl(b_2, 2) ^ rotl(b_3, 3) ^ rotl(b_4, 4) ^ rotl(b_5, 5)``
 
+``H_0 XOR H_1`` always has even parity, so a MAC's way-0 row and way-1 row
+differ in an even number of bits. Software that moves an entry to the other
+way must keep to this pair of rows.
+
 Table entries
 -------------
 
@@ -280,8 +284,9 @@ Bit    Name            Meaning
                        next read command
 2      read_overrun    a read command came while ``read_busy`` was set and
                        was dropped; write 1 to clear
-3      bad_command     a command named a code that is not a table, or a read
-                       of the config; write 1 to clear
+3      bad_command     a command named a code that is not a table, a read of
+                       the config, or a read of a lane at or above ``LANES``;
+                       write 1 to clear
 4      reset_seen      set by a core reset; write 1 to clear
 5      credits_loaded  the credit counters have been loaded since the last
                        core reset

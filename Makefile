@@ -42,3 +42,13 @@ help:
 # LEVELS
 include flow/dfe_lane/rules.mk
 -include flow/dfe_top/rules.mk
+
+# OWN CHECKS
+.PHONY: xcheck model-check
+xcheck:
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --fault tests/xcheck/faults/lost_read_reset.patch
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check

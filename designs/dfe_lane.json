@@ -33,12 +33,24 @@
       "rtl/dfe_west_stage.sv",
       "rtl/dfe_east_stage.sv",
       "rtl/dfe_top.sv",
-      "tb/dfe_tb_pkg.sv",
       "tb/dfe_tb.sv"
     ],
     "inc": [],
+    "data": ["tests/cases"],
     "instance": "dut.g_lane[0].u_lane",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=case +case=basic +seed=1",
+      "+test=case +case=filters +seed=2",
+      "+test=case +case=mac +seed=3",
+      "+test=case +case=alias +seed=4",
+      "+test=segments +seed=5",
+      "+test=credits +seed=6",
+      "+test=writes +seed=7",
+      "+test=reads +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=reg_reset +seed=10",
+      "+test=workload +seed=11"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dfe_model.py",

@@ -49,3 +49,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and are chained after placement"
+
+# POWER
+# The sustained workload at the minimum credit grant, over its measured window
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["desc_data[16]", "desc_data[17]", "desc_data[18]", "desc_data[19]", "desc_data[20]", "desc_data[21]"]
+reason = "descriptor bits 21 to 16 are reserved in both kinds of descriptor and are ignored"

@@ -1,0 +1,2405 @@
+`timescale 1ns/1ps
+
+package dfe_tb_pkg;
+
+  // REGISTER MAP
+  localparam logic [15:0] ADDR_ID        = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL   = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS    = 16'h0008;
+  localparam logic [15:0] ADDR_EVI_BASE  = 16'h000C;
+  localparam logic [15:0] ADDR_ESI_BASE  = 16'h0010;
+  localparam logic [15:0] ADDR_COMMAND   = 16'h0014;
+  localparam logic [15:0] ADDR_READ_DATA = 16'h0018;
+  localparam logic [15:0] ADDR_STAGE     = 16'h0020;
+  localparam logic [15:0] ADDR_CREDIT    = 16'h0040;
+
+  localparam logic [31:0] ID_VALUE       = 32'hDFE0_0008;
+  localparam logic [31:0] COMMAND_MASK   = 32'hFDFF_000F;
+
+  // STATUS bits
+  localparam int STATUS_READ_BUSY      = 0;
+  localparam int STATUS_READ_DONE      = 1;
+  localparam int STATUS_READ_OVERRUN   = 2;
+  localparam int STATUS_BAD_COMMAND    = 3;
+  localparam int STATUS_RESET_SEEN     = 4;
+  localparam int STATUS_CREDITS_LOADED = 5;
+
+  // Table codes
+  localparam int TABLE_EVI     = 0;
+  localparam int TABLE_ESI     = 1;
+  localparam int TABLE_SEGMENT = 2;
+  localparam int TABLE_GROUP   = 3;
+  localparam int TABLE_MAC     = 4;
+  localparam int TABLE_ALIAS   = 5;
+
+  // Result kinds
+  localparam logic [1:0] KIND_DROP       = 2'd0;
+  localparam logic [1:0] KIND_FLOOD      = 2'd1;
+  localparam logic [1:0] KIND_PSEUDOWIRE = 2'd2;
+  localparam logic [1:0] KIND_PASS       = 2'd3;
+
+  // Functions here are pure and carry no_inline_task, so Verilator compiles each once rather than at
+  // every call. Loops in the bench carry unroll_disable for the same reason: with every call and every
+  // loop of constant bound expanded, the bench took many minutes to compile.
+
+  // TABLE GEOMETRY
+  function automatic int table_rows(input int code);
+    /*verilator no_inline_task*/
+    case (code)
+      TABLE_EVI:     return 512;
+      TABLE_ESI:     return 64;
+      TABLE_SEGMENT: return 64;
+      TABLE_GROUP:   return 512;
+      TABLE_MAC:     return 512;
+      TABLE_ALIAS:   return 256;
+      default:       return 0;
+    endcase
+  endfunction
+
+  function automatic int table_width(input int code);
+    /*verilator no_inline_task*/
+    case (code)
+      TABLE_EVI:     return 32;
+      TABLE_ESI:     return 21;
+      TABLE_SEGMENT: return 28;
+      default:       return 128;
+    endcase
+  endfunction
+
+  function automatic logic [127:0] width_mask(input int code);
+    /*verilator no_inline_task*/
+    int width = table_width(code);
+    if (width == 128)
+      return '1;
+    return (128'd1 << width) - 128'd1;
+  endfunction
+
+  function automatic logic [31:0] row_word(input int code, input logic [127:0] row, input int word);
+    /*verilator no_inline_task*/
+    logic [127:0] masked = row & width_mask(code);
+    return masked[32*word +: 32];
+  endfunction
+
+  // CHECK REPORTING
+  function automatic void report_failure(input string message);
+    /*verilator no_inline_task*/
+    $display("BENCH FAIL: %s at %0.3f ns", message, $realtime);
+    $error("%s", message);
+  endfunction
+
+  // RANDOM NUMBERS
+  function automatic logic [63:0] xorshift_step(input logic [63:0] state);
+    /*verilator no_inline_task*/
+    logic [63:0] next = state ^ (state >> 12);
+    next ^= next << 25;
+    next ^= next >> 27;
+    return next;
+  endfunction
+
+  // MAC HASH
+  function automatic logic [7:0] rotl8(input logic [7:0] value, input int amount);
+    /*verilator no_inline_task*/
+    logic [15:0] doubled = {value, value};
+    return doubled[15 - amount -: 8];
+  endfunction
+
+  function automatic logic [7:0] mac_hash0(input logic [47:0] mac);
+    /*verilator no_inline_task*/
+    return mac[7:0] ^ mac[15:8] ^ mac[23:16] ^ mac[31:24] ^ mac[39:32] ^ mac[47:40];
+  endfunction
+
+  function automatic logic [7:0] mac_hash1(input logic [47:0] mac);
+    /*verilator no_inline_task*/
+    return mac[7:0] ^ rotl8(mac[15:8], 1) ^ rotl8(mac[23:16], 2) ^ rotl8(mac[31:24], 3)
+         ^ rotl8(mac[39:32], 4) ^ rotl8(mac[47:40], 5);
+  endfunction
+
+  // DESCRIPTORS
+  function automatic logic [111:0] core_descriptor(input bit esi_present, input logic [19:0] evi_label,
+                                                   input logic [19:0] esi_label, input logic [53:0] reserved,
+                                                   input logic [15:0] digest);
+    /*verilator no_inline_task*/
+    return {1'b0, esi_present, evi_label, esi_label, reserved, digest};
+  endfunction
+
+  function automatic logic [111:0] access_descriptor(input logic [8:0] instance_id, input logic [47:0] mac,
+                                                     input logic [31:0] upstream, input logic [5:0] reserved,
+                                                     input logic [15:0] digest);
+    /*verilator no_inline_task*/
+    return {1'b1, instance_id, mac, upstream, reserved, digest};
+  endfunction
+
+  // TABLE ENTRIES
+  function automatic logic [31:0] evi_entry(input bit valid, input logic [8:0] instance_id,
+                                            input logic [15:0] flood_pointer, input logic [5:0] flags);
+    /*verilator no_inline_task*/
+    return {valid, instance_id, flood_pointer, flags};
+  endfunction
+
+  function automatic logic [20:0] esi_entry(input bit valid, input logic [13:0] reserved, input logic [5:0] segment);
+    /*verilator no_inline_task*/
+    return {valid, reserved, segment};
+  endfunction
+
+  function automatic logic [27:0] segment_entry(input bit state, input bit mode, input logic [27:0] reserved);
+    /*verilator no_inline_task*/
+    logic [27:0] entry = reserved;
+    entry[7] = state;
+    entry[0] = mode;
+    return entry;
+  endfunction
+
+  function automatic logic [63:0] mac_entry(input bit valid, input bit instance_8, input logic [47:0] mac,
+                                            input logic [7:0] remote_segment, input logic [5:0] reserved);
+    /*verilator no_inline_task*/
+    return {valid, instance_8, mac, remote_segment, reserved};
+  endfunction
+
+  // RESULTS
+  function automatic logic [95:0] drop_result(input logic [2:0] reason);
+    /*verilator no_inline_task*/
+    logic [95:0] result = '0;
+    result[2:0] = reason;
+    return result;
+  endfunction
+
+  function automatic logic [95:0] flood_result(input bit src_present, input logic [5:0] src_segment,
+                                               input bit src_mode, input logic [5:0] flags,
+                                               input logic [15:0] flood_pointer, input logic [63:0] mask);
+    /*verilator no_inline_task*/
+    return {KIND_FLOOD, src_present, src_segment, src_mode, flags, flood_pointer, mask};
+  endfunction
+
+  function automatic logic [95:0] pass_result(input bit mac_hit, input logic [31:0] upstream);
+    /*verilator no_inline_task*/
+    logic [95:0] result = '0;
+    result[95:94] = KIND_PASS;
+    result[32] = mac_hit;
+    result[31:0] = upstream;
+    return result;
+  endfunction
+
+  function automatic logic [95:0] pseudowire_result(input logic [3:0] live_count, input logic [2:0] member,
+                                                    input logic [7:0] remote_segment, input logic [14:0] pseudowire);
+    /*verilator no_inline_task*/
+    logic [95:0] result = '0;
+    result[95:94] = KIND_PSEUDOWIRE;
+    result[29:26] = live_count;
+    result[25:23] = member;
+    result[22:15] = remote_segment;
+    result[14:0] = pseudowire;
+    return result;
+  endfunction
+
+  // ALIAS SELECTION
+  function automatic int live_members(input logic [127:0] alias_row);
+    /*verilator no_inline_task*/
+    int count = 0;
+    for (int member = 0; member < 8; member++)
+      count += int'(alias_row[16*member + 15]);
+    return count;
+  endfunction
+
+  function automatic logic [95:0] alias_select(input logic [127:0] alias_row, input logic [15:0] digest,
+                                               input logic [7:0] remote_segment, input logic [31:0] upstream);
+    /*verilator no_inline_task*/
+    int live = live_members(alias_row);
+    int skip;
+    if (live == 0)
+      return pass_result(1'b1, upstream);
+    skip = int'(digest) % live;
+    for (int member = 0; member < 8; member++) begin
+      if (alias_row[16*member + 15]) begin
+        if (skip == 0)
+          return pseudowire_result(4'(live), 3'(member), remote_segment, alias_row[16*member +: 15]);
+        skip--;
+      end
+    end
+    return '0;
+  endfunction
+
+endpackage
+
+module dfe_tb;
+  import dfe_tb_pkg::*;
+
+  localparam int LANES       = 8;
+  localparam int SCAN_WIDTH  = 4 + 8 * LANES;
+  localparam int LATENCY     = 8;
+  localparam int RING        = 32;
+  localparam int MAX_RECORDS = 4096;
+  localparam int TEST_STREAM = LANES;
+  localparam int REG_TIMEOUT = 400;     // reg_clk cycles for one handshake phase
+  localparam int READ_POLLS  = 40;
+
+  // Traffic profiles
+  localparam int PROFILE_IDLE        = 0;
+  localparam int PROFILE_MIXED       = 1;
+  localparam int PROFILE_CORE        = 2;
+  localparam int PROFILE_ACCESS      = 3;
+  localparam int PROFILE_EVI_BANK0   = 4;
+  localparam int PROFILE_EVI_BANK1   = 5;
+  localparam int PROFILE_ESI         = 6;
+  localparam int PROFILE_GROUP_BANK0 = 7;
+  localparam int PROFILE_GROUP_BANK1 = 8;
+  localparam int PROFILE_SEGMENT     = 9;
+  localparam int PROFILE_ALIAS       = 10;
+  localparam int PROFILE_CASE        = 11;
+
+  // Write windows
+  localparam int WINDOW_TABLE    = 0;   // table write, exactly one slot
+  localparam int WINDOW_CONFIG   = 1;   // EVI_BASE or ESI_BASE write, exactly one slot
+  localparam int WINDOW_MAYBE    = 2;   // table write cut by a register reset, at most one slot
+  localparam int WINDOW_OPTIONAL = 3;   // rejected command, slot allowed but nothing changes
+
+  // DUT PORTS
+  logic                  core_clk;
+  logic                  core_rst_n;
+  logic [LANES-1:0]      desc_valid;
+  logic [112*LANES-1:0]  desc_data;
+  logic [LANES-1:0]      desc_ready;
+  logic [LANES-1:0]      res_valid;
+  logic [96*LANES-1:0]   res_data;
+  logic [LANES-1:0]      res_credit;
+  logic                  reg_clk;
+  logic                  reg_rst_n;
+  logic                  reg_req;
+  logic                  reg_we;
+  logic [15:0]           reg_addr;
+  logic [31:0]           reg_wdata;
+  logic                  reg_ack;
+  logic [31:0]           reg_rdata;
+  logic                  scan_en;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  dfe_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .desc_valid (desc_valid),
+    .desc_data  (desc_data),
+    .desc_ready (desc_ready),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_credit (res_credit),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string case_name;
+  int    seed;
+  real   period_ns;
+  real   core_high_ns;
+  real   core_low_ns;
+  real   reg_phase_ns;
+  real   watchdog_ns;
+  longint cycle;
+
+  // CHECK REPORTING
+  function automatic void fail(input string message);
+    report_failure($sformatf("%s (test %s, core cycle %0d)", message, test_name, cycle));
+  endfunction
+
+  // RANDOM STREAMS
+  // One stream per lane sender and one for the test, so traffic does not shift with test timing.
+  logic [63:0] random_state [LANES+1];
+
+  function automatic logic [63:0] random64(input int stream);
+    random_state[stream] = xorshift_step(random_state[stream]);
+    return random_state[stream] * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_below(input int stream, input int limit);
+    return int'(random64(stream) % 64'(limit));
+  endfunction
+
+  function automatic int pick(input int limit);
+    return random_below(TEST_STREAM, limit);
+  endfunction
+
+  function automatic logic [127:0] random128(input int stream);
+    return {random64(stream), random64(stream)};
+  endfunction
+
+  // SHADOW TABLES
+  // Updated at the write's slot, so they hold what a descriptor accepted now must see.
+  logic [31:0]  evi_table     [512];
+  logic [20:0]  esi_table     [64];
+  logic [27:0]  segment_table [64];
+  logic [127:0] group_table   [512];
+  logic [127:0] mac_table     [512];
+  logic [127:0] alias_table   [256];
+  bit           evi_written     [512];
+  bit           esi_written     [64];
+  bit           segment_written [64];
+  bit           group_written   [512];
+  bit           mac_written     [512];
+  bit           alias_written   [256];
+  logic [63:0]  segment_enable;
+  logic [19:0]  lookup_evi_base;
+  logic [19:0]  lookup_esi_base;
+  bit           reference_unwritten;
+
+  function automatic logic [127:0] shadow_row(input int code, input int row);
+    case (code)
+      TABLE_EVI:     return 128'(evi_table[row % 512]);
+      TABLE_ESI:     return 128'(esi_table[row % 64]);
+      TABLE_SEGMENT: return 128'(segment_table[row % 64]);
+      TABLE_GROUP:   return group_table[row % 512];
+      TABLE_MAC:     return mac_table[row % 512];
+      TABLE_ALIAS:   return alias_table[row % 256];
+      default:       return '0;
+    endcase
+  endfunction
+
+  function automatic void shadow_store(input int code, input int row, input logic [127:0] data);
+    int index = row % table_rows(code);
+    case (code)
+      TABLE_EVI: begin
+        evi_table[index] = data[31:0];
+        evi_written[index] = 1'b1;
+      end
+      TABLE_ESI: begin
+        esi_table[index] = data[20:0];
+        esi_written[index] = 1'b1;
+      end
+      TABLE_SEGMENT: begin
+        segment_table[index] = data[27:0];
+        segment_written[index] = 1'b1;
+        segment_enable[index] = data[7];
+      end
+      TABLE_GROUP: begin
+        group_table[index] = data;
+        group_written[index] = 1'b1;
+      end
+      TABLE_MAC: begin
+        mac_table[index] = data;
+        mac_written[index] = 1'b1;
+      end
+      TABLE_ALIAS: begin
+        alias_table[index] = data;
+        alias_written[index] = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // REFERENCE LOOKUP
+  function automatic logic [95:0] reference_core(input logic [111:0] descriptor);
+    logic [19:0]  evi_label   = descriptor[109:90];
+    logic [19:0]  esi_label   = descriptor[89:70];
+    bit           esi_present = descriptor[110];
+    logic [19:0]  evi_index   = evi_label - lookup_evi_base;
+    logic [19:0]  esi_index   = esi_label - lookup_esi_base;
+    logic [31:0]  evi;
+    logic [20:0]  esi;
+    logic [127:0] group;
+    logic [63:0]  mask;
+    bit           src_present = 1'b0;
+    logic [5:0]   src_segment = '0;
+    bit           src_mode    = 1'b0;
+
+    if (evi_label < lookup_evi_base || evi_index >= 20'd512)
+      return drop_result(3'd1);
+    if (!evi_written[evi_index[8:0]])
+      reference_unwritten = 1'b1;
+    evi = evi_table[evi_index[8:0]];
+    if (!evi[31])
+      return drop_result(3'd2);
+
+    if (esi_present) begin
+      if (esi_label < lookup_esi_base || esi_index >= 20'd64)
+        return drop_result(3'd3);
+      if (!esi_written[esi_index[5:0]])
+        reference_unwritten = 1'b1;
+      esi = esi_table[esi_index[5:0]];
+      if (!esi[20])
+        return drop_result(3'd4);
+      src_present = 1'b1;
+      src_segment = esi[5:0];
+      src_mode = segment_table[src_segment][0];
+    end
+
+    if (!group_written[evi[30:22]])
+      reference_unwritten = 1'b1;
+    group = group_table[evi[30:22]];
+    mask = group[63:0] & group[127:64] & segment_enable;
+    if (src_present)
+      mask[src_segment] = 1'b0;
+    return flood_result(src_present, src_segment, src_mode, evi[5:0], evi[21:6], mask);
+  endfunction
+
+  function automatic bit mac_hit(input logic [8:0] instance_id, input logic [47:0] mac, output logic [7:0] remote);
+    logic [8:0]  row0 = {1'b0, instance_id[7:0] ^ mac_hash0(mac)};
+    logic [8:0]  row1 = {1'b1, instance_id[7:0] ^ mac_hash1(mac)};
+    logic [63:0] entry;
+    remote = '0;
+    if (!mac_written[row0] || !mac_written[row1])
+      reference_unwritten = 1'b1;
+    /*verilator unroll_disable*/
+    for (int position = 0; position < 4; position++) begin
+      entry = position < 2 ? mac_table[row0][64*position +: 64] : mac_table[row1][64*(position-2) +: 64];
+      if (entry[63] && entry[61:14] == mac && entry[62] == instance_id[8]) begin
+        remote = entry[13:6];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [95:0] reference_access(input logic [111:0] descriptor);
+    logic [8:0]  instance_id = descriptor[110:102];
+    logic [47:0] mac         = descriptor[101:54];
+    logic [31:0] upstream    = descriptor[53:22];
+    logic [15:0] digest      = descriptor[15:0];
+    logic [7:0]  remote;
+    if (!mac_hit(instance_id, mac, remote))
+      return pass_result(1'b0, upstream);
+    if (!alias_written[remote])
+      reference_unwritten = 1'b1;
+    return alias_select(alias_table[remote], digest, remote, upstream);
+  endfunction
+
+  // Calls with side effects stay out of ?: and && throughout, because Verilator evaluates the
+  // inlined call even where the expression would not.
+  function automatic logic [95:0] reference_lookup(input logic [111:0] descriptor);
+    if (descriptor[111])
+      return reference_access(descriptor);
+    return reference_core(descriptor);
+  endfunction
+
+  // SOFTWARE VIEW OF THE REGISTERS
+  logic [19:0] sw_evi_base;
+  logic [19:0] sw_esi_base;
+  logic [31:0] sw_stage [4];
+  bit          stage_known;
+  logic [31:0] sw_command;
+  logic [5:0]  sw_credit [LANES];
+  bit          sw_read_done;
+  logic [19:0] gen_evi_base [2];   // bases the generator builds labels from
+  logic [19:0] gen_esi_base [2];
+
+  // GENERATOR POOLS
+  int          evi_pool[$];
+  int          instance_pool[$];
+  int          esi_pool[$];
+  int          alias_pool[$];
+  logic [8:0]  key_instance[$];
+  logic [47:0] key_mac[$];
+  int          core_percent;
+
+  // CASE DATA
+  logic [143:0] case_tables  [MAX_RECORDS];
+  logic [119:0] case_descs   [MAX_RECORDS];
+  logic [103:0] case_expects [MAX_RECORDS];
+  logic [39:0]  case_config  [1];
+  logic [7:0]   case_credit  [1];
+  int           case_lane_record [LANES][MAX_RECORDS];
+  int           case_lane_count  [LANES];
+  int           case_lane_next   [LANES];
+
+  // LANE SENDERS AND RECEIVERS
+  int           lane_profile     [LANES];
+  int           lane_gap_percent [LANES];
+  bit           lane_gap_once    [LANES];
+  bit           sender_has       [LANES];
+  logic [111:0] sender_desc      [LANES];
+  int           sender_record    [LANES];
+  bit           sender_reset;
+  int           receiver_delay   [LANES];   // T, cycles from sampling a result to launching its credit
+  int           receiver_spread  [LANES];   // extra random delay per result
+  logic [127:0] credit_due       [LANES];
+  bit           spurious_credit  [LANES];
+
+  // EXPECTED RESULTS
+  logic [95:0]  expect_result [LANES][RING];
+  logic [111:0] expect_desc   [LANES][RING];
+  longint       expect_cycle  [LANES][RING];
+  int           expect_head   [LANES];
+  int           expect_count  [LANES];
+
+  // CREDIT AND ENABLE MODEL
+  bit     may_ready;           // enable set, or its write under way
+  bit     enabled_stable;      // enable set and settled
+  bit     credits_loaded_model;
+  int     credit_grant   [LANES];
+  longint accepts_total  [LANES];
+  longint credit_cum     [LANES];   // pulses sampled up to the previous edge
+  longint credit_cum_d1  [LANES];
+  longint credit_cum_d2  [LANES];
+
+  // WRITE WINDOW
+  bit           window_open;
+  int           window_kind;
+  bit           window_slot_seen;
+  int           pending_code;
+  int           pending_row;
+  logic [127:0] pending_data;
+  logic [19:0]  pending_evi_base;
+  logic [19:0]  pending_esi_base;
+  int           slot_total;
+
+  // RESET TRACKING
+  int core_fall_edges;
+  int reg_fall_edges;
+  bit reg_reset_grace;
+  int core_reset_reg_edges;
+
+  // STATISTICS
+  longint accepted_count;
+  longint result_kind_count   [4];
+  longint drop_reason_count   [8];
+  longint stall_count         [LANES];
+  longint window_accepts;
+  bit     window_counting;
+  int     watch_segment;
+  longint watch_down_cycle;
+  longint watch_up_cycle;
+  longint watch_flood_before;
+  longint watch_flood_after_up;
+  logic [19:0] watch_esi_label;
+  longint watch_esi_invalid_cycle;
+  longint watch_esi_flood_before;
+  longint watch_esi_drop_after;
+
+  // EXPECTATION RING
+  function automatic void expect_push(input int lane, input logic [111:0] descriptor, input logic [95:0] result);
+    int tail;
+    if (expect_count[lane] == RING) begin
+      fail($sformatf("lane %0d has more than %0d results outstanding", lane, RING));
+      return;
+    end
+    tail = (expect_head[lane] + expect_count[lane]) % RING;
+    expect_result[lane][tail] = result;
+    expect_desc[lane][tail] = descriptor;
+    expect_cycle[lane][tail] = cycle;
+    expect_count[lane]++;
+  endfunction
+
+  function automatic void expect_flush();
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_head[lane] = 0;
+      expect_count[lane] = 0;
+    end
+  endfunction
+
+  // RESULT CHECK
+  function automatic void check_result(input int lane, input logic [95:0] actual);
+    int           head       = expect_head[lane];
+    logic [95:0]  expected   = expect_result[lane][head];
+    logic [111:0] descriptor = expect_desc[lane][head];
+    longint       accepted   = expect_cycle[lane][head];
+
+    if (actual !== expected) begin
+      fail($sformatf("lane %0d result %h, expected %h, for descriptor %h accepted at cycle %0d",
+                     lane, actual, expected, descriptor, accepted));
+      return;
+    end
+
+    result_kind_count[actual[95:94]]++;
+    if (actual[95:94] == KIND_DROP)
+      drop_reason_count[actual[2:0]]++;
+
+    if (actual[95:94] == KIND_FLOOD && actual[93] && actual[actual[92:87]])
+      fail($sformatf("lane %0d flood result includes its own source segment %0d", lane, actual[92:87]));
+
+    if (watch_segment >= 0 && actual[95:94] == KIND_FLOOD && actual[watch_segment]) begin
+      if (accepted > watch_down_cycle && accepted < watch_up_cycle)
+        fail($sformatf("lane %0d floods to segment %0d, marked down at cycle %0d, for an accept at cycle %0d",
+                       lane, watch_segment, watch_down_cycle, accepted));
+      else if (accepted < watch_down_cycle && cycle > watch_down_cycle)
+        watch_flood_before++;
+      else if (accepted > watch_up_cycle)
+        watch_flood_after_up++;
+    end
+
+    if (!descriptor[111] && descriptor[110] && descriptor[89:70] == watch_esi_label) begin
+      if (accepted < watch_esi_invalid_cycle && actual[95:94] == KIND_FLOOD && actual[93])
+        watch_esi_flood_before++;
+      if (accepted > watch_esi_invalid_cycle) begin
+        if (actual[95:94] == KIND_FLOOD)
+          fail($sformatf("lane %0d floods for invalidated ESI label %h", lane, watch_esi_label));
+        else if (actual == drop_result(3'd4))
+          watch_esi_drop_after++;
+      end
+    end
+  endfunction
+
+  // PENDING WRITE
+  function automatic void apply_pending();
+    if (window_kind == WINDOW_CONFIG) begin
+      lookup_evi_base = pending_evi_base;
+      lookup_esi_base = pending_esi_base;
+    end else if (window_kind == WINDOW_TABLE || window_kind == WINDOW_MAYBE) begin
+      shadow_store(pending_code, pending_row, pending_data);
+      if (pending_code == TABLE_SEGMENT && (pending_row % 64) == watch_segment) begin
+        if (!pending_data[7])
+          watch_down_cycle = cycle;
+        else if (watch_down_cycle < cycle)
+          watch_up_cycle = cycle;
+      end
+      if (pending_code == TABLE_ESI && !pending_data[20]
+          && (pending_row % 64) == int'(watch_esi_label - lookup_esi_base))
+        watch_esi_invalid_cycle = cycle;
+    end
+  endfunction
+
+  // DESCRIPTOR GENERATION
+  function automatic logic [19:0] evi_base_choice(input int stream);
+    return gen_evi_base[random_below(stream, 2)];
+  endfunction
+
+  function automatic logic [19:0] esi_base_choice(input int stream);
+    return gen_esi_base[random_below(stream, 2)];
+  endfunction
+
+  function automatic int pool_entry(input int stream, input int pool_kind);
+    case (pool_kind)
+      0: return evi_pool[random_below(stream, evi_pool.size())];
+      1: return esi_pool[random_below(stream, esi_pool.size())];
+      default: return 0;
+    endcase
+  endfunction
+
+  // EVI index from the pool that satisfies a condition, or -1
+  function automatic int evi_index_where(input int stream, input int condition);
+    int start = random_below(stream, evi_pool.size());
+    /*verilator unroll_disable*/
+    for (int step = 0; step < evi_pool.size(); step++) begin
+      int index = evi_pool[(start + step) % evi_pool.size()];
+      logic [31:0] entry = evi_table[index];
+      case (condition)
+        0: if (index < 256) return index;
+        1: if (index >= 256) return index;
+        2: if (entry[31] && !entry[30]) return index;
+        3: if (entry[31] && entry[30]) return index;
+        4: if (entry[31]) return index;
+        default: ;
+      endcase
+    end
+    return -1;
+  endfunction
+
+  function automatic int esi_valid_index(input int stream);
+    int start = random_below(stream, esi_pool.size());
+    /*verilator unroll_disable*/
+    for (int step = 0; step < esi_pool.size(); step++) begin
+      int index = esi_pool[(start + step) % esi_pool.size()];
+      if (esi_table[index][20])
+        return index;
+    end
+    return -1;
+  endfunction
+
+  // Labels outside the range are built below the lower and above the higher generator base, so a
+  // label never lands on an unwritten row whichever of the two bases the engine holds.
+  function automatic logic [19:0] random_evi_label(input int stream);
+    logic [19:0] base = evi_base_choice(stream);
+    logic [19:0] low = gen_evi_base[0] < gen_evi_base[1] ? gen_evi_base[0] : gen_evi_base[1];
+    logic [19:0] high = gen_evi_base[0] < gen_evi_base[1] ? gen_evi_base[1] : gen_evi_base[0];
+    int          choice = random_below(stream, 100);
+    if (choice < 80)
+      return base + 20'(pool_entry(stream, 0));
+    if (choice < 86)
+      return high + 20'd512 + 20'(random_below(stream, 200));
+    if (choice < 92 && low != 0)
+      return low - 20'd1 - 20'(random_below(stream, low < 300 ? int'(low) : 300));
+    if (choice < 96)
+      return base + 20'd512;
+    return base + 20'd511;
+  endfunction
+
+  function automatic logic [19:0] random_esi_label(input int stream, input int choice);
+    logic [19:0] base = esi_base_choice(stream);
+    logic [19:0] low = gen_esi_base[0] < gen_esi_base[1] ? gen_esi_base[0] : gen_esi_base[1];
+    logic [19:0] high = gen_esi_base[0] < gen_esi_base[1] ? gen_esi_base[1] : gen_esi_base[0];
+    if (choice < 80)
+      return base + 20'(pool_entry(stream, 1));
+    if (choice < 88 && low != 0)
+      return low - 20'd1 - 20'(random_below(stream, low < 100 ? int'(low) : 100));
+    if (choice < 94)
+      return high + 20'd64 + 20'(random_below(stream, 100));
+    return base + 20'd64;
+  endfunction
+
+  function automatic logic [111:0] random_core(input int stream, input int profile);
+    logic [19:0] evi_label;
+    logic [19:0] esi_label;
+    bit          esi_present;
+    int          index;
+    int          choice = random_below(stream, 100);
+
+    evi_label = random_evi_label(stream);
+    esi_present = choice >= 35;
+    esi_label = random_esi_label(stream, choice);
+
+    case (profile)
+      PROFILE_EVI_BANK0, PROFILE_EVI_BANK1: begin
+        index = evi_index_where(stream, profile == PROFILE_EVI_BANK0 ? 0 : 1);
+        evi_label = lookup_evi_base + 20'(index);
+      end
+      PROFILE_ESI: begin
+        evi_label = lookup_evi_base + 20'(pool_entry(stream, 0));
+        esi_present = 1'b1;
+        esi_label = lookup_esi_base + 20'(pool_entry(stream, 1));
+      end
+      PROFILE_GROUP_BANK0, PROFILE_GROUP_BANK1, PROFILE_SEGMENT: begin
+        index = evi_index_where(stream, profile == PROFILE_GROUP_BANK0 ? 2 : profile == PROFILE_GROUP_BANK1 ? 3 : 4);
+        evi_label = lookup_evi_base + 20'(index);
+        esi_present = profile == PROFILE_SEGMENT || random_below(stream, 2) == 0;
+        esi_label = lookup_esi_base + 20'(esi_valid_index(stream));
+      end
+      default: ;
+    endcase
+
+    return core_descriptor(esi_present, evi_label, esi_label, random64(stream) ^ (random64(stream) << 10),
+                           16'(random64(stream)));
+  endfunction
+
+  function automatic logic [111:0] random_access(input int stream, input bit hit_only);
+    int          key;
+    logic [8:0]  instance_id;
+    logic [47:0] mac;
+    logic [7:0]  remote;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      key = random_below(stream, key_mac.size());
+      instance_id = key_instance[key];
+      mac = key_mac[key];
+      if (!hit_only && random_below(stream, 10) == 0)
+        instance_id[8] = ~instance_id[8];
+      if (!hit_only)
+        break;
+      if (mac_hit(instance_id, mac, remote))
+        break;
+    end
+    return access_descriptor(instance_id, mac, 32'(random64(stream)), 6'(random64(stream)), 16'(random64(stream)));
+  endfunction
+
+  function automatic bit generate_descriptor(input int lane, output logic [111:0] descriptor);
+    int stream = lane;
+    int record;
+    descriptor = '0;
+    case (lane_profile[lane])
+      PROFILE_IDLE:
+        return 1'b0;
+      PROFILE_MIXED:
+        if (random_below(stream, 100) < core_percent)
+          descriptor = random_core(stream, PROFILE_CORE);
+        else
+          descriptor = random_access(stream, 1'b0);
+      PROFILE_CORE:
+        descriptor = random_core(stream, PROFILE_CORE);
+      PROFILE_ACCESS:
+        descriptor = random_access(stream, 1'b0);
+      PROFILE_ALIAS:
+        descriptor = random_access(stream, 1'b1);
+      PROFILE_CASE: begin
+        if (case_lane_next[lane] >= case_lane_count[lane])
+          return 1'b0;
+        record = case_lane_record[lane][case_lane_next[lane]];
+        case_lane_next[lane]++;
+        sender_record[lane] = record;
+        descriptor = case_descs[record][111:0];
+      end
+      default:
+        descriptor = random_core(stream, lane_profile[lane]);
+    endcase
+    return 1'b1;
+  endfunction
+
+  // CORE CLOCK MONITOR, SENDERS AND RECEIVERS
+  // One lane per call, so the lane loop is not expanded eight times over.
+  function automatic void lane_step(input int lane, input bit must_ready, input bit slot_now, input bit quiet,
+                                    input bit in_reset, output bit next_valid, output logic [111:0] next_desc,
+                                    output bit next_credit);
+    bit          accept = desc_valid[lane] && desc_ready[lane];
+    logic [95:0] actual = res_data[96*lane +: 96];
+    logic [95:0] expected;
+    longint      upper_free = credit_grant[lane] + credit_cum[lane] - accepts_total[lane];
+    int          delay;
+
+    // Reset rule
+    if (in_reset && desc_ready[lane])
+      fail($sformatf("lane %0d desc_ready high %0d edges into core reset", lane, core_fall_edges));
+    if (in_reset && res_valid[lane])
+      fail($sformatf("lane %0d res_valid high %0d edges into core reset", lane, core_fall_edges));
+
+    // Result pairing and latency
+    if (!quiet && !in_reset) begin
+      if (expect_count[lane] > 0 && expect_cycle[lane][expect_head[lane]] + LATENCY == cycle) begin
+        if (!res_valid[lane])
+          fail($sformatf("lane %0d result missing for the accept at cycle %0d",
+                         lane, expect_cycle[lane][expect_head[lane]]));
+        else
+          check_result(lane, actual);
+        expect_head[lane] = (expect_head[lane] + 1) % RING;
+        expect_count[lane]--;
+      end else if (res_valid[lane]) begin
+        fail($sformatf("lane %0d res_valid with no accept %0d cycles before", lane, LATENCY));
+      end
+    end
+
+    // Ready against enable and credits
+    if (!quiet && !in_reset) begin
+      if (!may_ready && desc_ready[lane])
+        fail($sformatf("lane %0d desc_ready high while the lane is not enabled", lane));
+      if (may_ready && credits_loaded_model && desc_ready[lane] && upper_free <= 0)
+        fail($sformatf("lane %0d desc_ready high with no free credit (grant %0d, accepts %0d, credits %0d)",
+                       lane, credit_grant[lane], accepts_total[lane], credit_cum[lane]));
+      if (must_ready && !desc_ready[lane] && !slot_now)
+        fail($sformatf("lane %0d desc_ready low with a free credit and no table write", lane));
+    end
+    if (desc_valid[lane] && !desc_ready[lane] && core_rst_n)
+      stall_count[lane]++;
+
+    // Accept
+    if (accept && core_rst_n) begin
+      reference_unwritten = 1'b0;
+      expected = reference_lookup(sender_desc[lane]);
+      if (reference_unwritten)
+        fail($sformatf("lane %0d descriptor %h reads a table row that was never written", lane, sender_desc[lane]));
+      if (lane_profile[lane] == PROFILE_CASE) begin
+        if (expected !== case_expects[sender_record[lane]][95:0])
+          fail($sformatf("bench reference %h disagrees with expect.hex %h for record %0d",
+                         expected, case_expects[sender_record[lane]][95:0], sender_record[lane]));
+        expected = case_expects[sender_record[lane]][95:0];
+      end
+      expect_push(lane, sender_desc[lane], expected);
+      accepts_total[lane]++;
+      accepted_count++;
+      if (window_counting)
+        window_accepts++;
+    end
+
+    // Credit accounting, as the counter sees it
+    credit_cum_d2[lane] = credit_cum_d1[lane];
+    credit_cum_d1[lane] = credit_cum[lane];
+    if (credits_loaded_model && core_rst_n && res_credit[lane])
+      credit_cum[lane]++;
+
+    // Receiver
+    if (sender_reset || !core_rst_n) begin
+      credit_due[lane] = '0;
+      next_credit = spurious_credit[lane];
+    end else begin
+      if (res_valid[lane] && !quiet) begin
+        delay = receiver_delay[lane];
+        if (receiver_spread[lane] > 0)
+          delay += random_below(lane, receiver_spread[lane] + 1);
+        while (delay < 127 && credit_due[lane][delay])
+          delay++;
+        credit_due[lane][delay] = 1'b1;
+      end
+      next_credit = credit_due[lane][0] | spurious_credit[lane];
+      credit_due[lane] = credit_due[lane] >> 1;
+    end
+    spurious_credit[lane] = 1'b0;
+
+    // Sender
+    if (sender_reset) begin
+      sender_has[lane] = 1'b0;
+    end else begin
+      if (accept)
+        sender_has[lane] = 1'b0;
+      else if (sender_has[lane] && lane_profile[lane] != PROFILE_CASE && random_below(lane, 10) == 0)
+        sender_has[lane] = generate_descriptor(lane, sender_desc[lane]);
+      if (!sender_has[lane]) begin
+        if (lane_gap_once[lane])
+          lane_gap_once[lane] = 1'b0;
+        else if (random_below(lane, 100) >= lane_gap_percent[lane])
+          sender_has[lane] = generate_descriptor(lane, sender_desc[lane]);
+      end
+    end
+    next_valid = sender_has[lane];
+    next_desc = sender_has[lane] ? sender_desc[lane] : 112'(random128(lane));
+  endfunction
+
+  always @(posedge core_clk) begin : core_side
+    logic [LANES-1:0] must_ready;
+    bit               slot_now;
+    bit               quiet;
+    bit               in_reset;
+    longint           lower_free;
+    bit               next_valid;
+    logic [111:0]     next_desc;
+    bit               next_credit;
+
+    cycle++;
+    if (!core_rst_n)
+      core_fall_edges++;
+    in_reset = !core_rst_n && core_fall_edges >= 4;
+    quiet = !core_rst_n && core_fall_edges < 4;
+
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      lower_free = credit_grant[lane] + credit_cum_d2[lane] - accepts_total[lane];
+      must_ready[lane] = enabled_stable && credits_loaded_model && core_rst_n && lower_free > 0;
+    end
+
+    // Table write slot
+    slot_now = 1'b0;
+    if (window_open && !window_slot_seen && core_rst_n && desc_ready == '0) begin
+      slot_now = 1'b1;
+      window_slot_seen = 1'b1;
+      slot_total++;
+      apply_pending();
+    end
+
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_step(lane, must_ready[lane], slot_now, quiet, in_reset, next_valid, next_desc, next_credit);
+      res_credit[lane] <= next_credit;
+      if (!sender_reset) begin
+        desc_valid[lane] <= next_valid;
+        desc_data[112*lane +: 112] <= next_desc;
+      end
+    end
+
+    scan_in <= SCAN_WIDTH'(random128(TEST_STREAM));
+  end
+
+  // REGISTER CLOCK MONITOR
+  logic reg_ack_seen;
+
+  always @(posedge reg_clk) begin : register_side
+    if (!reg_rst_n)
+      reg_fall_edges++;
+    if (!reg_rst_n && reg_fall_edges >= 4 && reg_ack)
+      fail($sformatf("reg_ack high %0d reg_clk edges into register reset", reg_fall_edges));
+
+    if (!core_rst_n && core_fall_edges >= 4)
+      core_reset_reg_edges++;
+    else
+      core_reset_reg_edges = 0;
+
+    if (reg_ack && !reg_ack_seen) begin
+      if (!reg_req && !reg_reset_grace)
+        fail("reg_ack rose without a request");
+      if (core_reset_reg_edges >= 3)
+        fail("reg_ack given while the core domain is in reset");
+    end
+    reg_ack_seen = reg_ack;
+  end
+
+  // Latency and pairing, stated once more as a property
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_properties
+    property result_eight_after_accept;
+      @(posedge core_clk) disable iff (!core_rst_n)
+        res_valid[lane] == $past(desc_valid[lane] && desc_ready[lane], LATENCY);
+    endproperty
+    assert property (result_eight_after_accept)
+      else fail($sformatf("lane %0d res_valid does not match the accept %0d cycles before", lane, LATENCY));
+  end
+
+  // REGISTER PORT MASTER
+  // A single process runs every handshake, and tests hand it one access at a time. Outputs change a
+  // short hold time after the reg_clk edge, because Verilator lets a process that wakes on an edge
+  // update signals before the clocked blocks of that edge evaluate.
+  localparam real DRIVE_HOLD_NS = 0.1;
+
+  bit          master_start;
+  bit          master_done;
+  bit          master_write;
+  logic [15:0] master_address;
+  logic [31:0] master_data;
+  logic [31:0] master_result;
+
+  initial begin : register_master
+    int waited;
+    master_start = 1'b0;
+    master_done = 1'b0;
+    forever begin
+      wait (master_start);
+      master_start = 1'b0;
+      @(posedge reg_clk);
+      #(DRIVE_HOLD_NS);
+      reg_we = master_write;
+      reg_addr = master_address;
+      reg_wdata = master_data;
+      reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("no reg_ack for %s of %h", master_write ? "write" : "read", master_address));
+      end while (!reg_ack);
+      master_result = reg_rdata;
+
+      // Address and data are free once the acknowledge is seen
+      #(DRIVE_HOLD_NS);
+      reg_req = 1'b0;
+      reg_we = 1'(pick(2));
+      reg_addr = 16'(pick(65536));
+      reg_wdata = 32'(random64(TEST_STREAM));
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT)
+          fail($sformatf("reg_ack stays high after the request of %h fell", master_address));
+      end while (reg_ack);
+      master_done = 1'b1;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_value);
+    master_write = write;
+    master_address = address;
+    master_data = data;
+    master_done = 1'b0;
+    master_start = 1'b1;
+    wait (master_done);
+    read_value = master_result;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+    if (address[15:2] == ADDR_COMMAND[15:2])
+      sw_command = data;
+    if (address[15:4] == ADDR_STAGE[15:4])
+      sw_stage[address[3:2]] = data;
+    if (address[15:5] == ADDR_CREDIT[15:5])
+      sw_credit[address[4:2]] = data[5:0];
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'(random64(TEST_STREAM)), data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", name, address, value, expected, mask));
+  endtask
+
+  // WRITE WINDOWS
+  task automatic open_window(input int kind);
+    window_kind = kind;
+    window_slot_seen = 1'b0;
+    window_open = 1'b1;
+  endtask
+
+  task automatic close_window();
+    if (!window_slot_seen && (window_kind == WINDOW_TABLE || window_kind == WINDOW_CONFIG))
+      fail("write completed without a cycle of desc_ready low on every lane");
+    window_open = 1'b0;
+  endtask
+
+  // TABLE AND CONFIG WRITES
+  function automatic logic [31:0] command_word(input bit read, input int lane, input int word, input int row,
+                                               input int code);
+    logic [31:0] command = '0;
+    command[31] = read;
+    command[30:28] = 3'(lane);
+    command[27:26] = 2'(word);
+    command[24:16] = 9'(row);
+    command[3:0] = 4'(code);
+    return command;
+  endfunction
+
+  task automatic write_stage(input logic [127:0] data, input int words);
+    /*verilator unroll_disable*/
+    for (int word = 0; word < words; word++)
+      if (!stage_known || sw_stage[word] !== data[32*word +: 32])
+        reg_write(ADDR_STAGE + 16'(4 * word), data[32*word +: 32]);
+    stage_known = 1'b1;
+  endtask
+
+  // The row address may carry bits above the table's size, which the engine ignores.
+  task automatic table_write(input int code, input int row, input logic [127:0] data);
+    write_stage(data, table_width(code) > 32 ? 4 : 1);
+    pending_code = code;
+    pending_row = row;
+    pending_data = data & width_mask(code);
+    open_window(WINDOW_TABLE);
+    reg_write(ADDR_COMMAND, command_word(1'b0, pick(8), 0, row, code));
+    close_window();
+  endtask
+
+  task automatic write_bases(input logic [19:0] evi_base, input logic [19:0] esi_base);
+    if (evi_base != sw_evi_base) begin
+      pending_evi_base = evi_base;
+      pending_esi_base = sw_esi_base;
+      open_window(WINDOW_CONFIG);
+      reg_write(ADDR_EVI_BASE, {12'(random64(TEST_STREAM)), evi_base});
+      close_window();
+      sw_evi_base = evi_base;
+    end
+    if (esi_base != sw_esi_base) begin
+      pending_evi_base = sw_evi_base;
+      pending_esi_base = esi_base;
+      open_window(WINDOW_CONFIG);
+      reg_write(ADDR_ESI_BASE, {12'(random64(TEST_STREAM)), esi_base});
+      close_window();
+      sw_esi_base = esi_base;
+    end
+  endtask
+
+  task automatic set_enable(input bit enable);
+    if (enable) begin
+      if (!credits_loaded_model) begin
+        /*verilator unroll_disable*/
+        for (int segment = 0; segment < 64; segment++)
+          if (!segment_written[segment])
+            fail($sformatf("enable set before segment row %0d was written", segment));
+        /*verilator unroll_disable*/
+        for (int lane = 0; lane < LANES; lane++) begin
+          credit_grant[lane] = sw_credit[lane];
+          accepts_total[lane] = 0;
+          credit_cum[lane] = 0;
+          credit_cum_d1[lane] = 0;
+          credit_cum_d2[lane] = 0;
+        end
+        credits_loaded_model = 1'b1;
+      end
+      may_ready = 1'b1;
+      reg_write(ADDR_CONTROL, 32'd1);
+      repeat (3) @(posedge core_clk);
+      enabled_stable = 1'b1;
+    end else begin
+      enabled_stable = 1'b0;
+      reg_write(ADDR_CONTROL, 32'd0);
+      repeat (3) @(posedge core_clk);
+      may_ready = 1'b0;
+    end
+  endtask
+
+  task automatic write_credits(input int grant);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      if (sw_credit[lane] != 6'(grant))
+        reg_write(ADDR_CREDIT + 16'(4 * lane), 32'(grant));
+  endtask
+
+  // Software sequence after a reset: bases, credits, then enable
+  task automatic configure_and_enable(input logic [19:0] evi_base, input logic [19:0] esi_base);
+    reg_write(ADDR_STATUS, 32'h10);
+    write_bases(evi_base, esi_base);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(ADDR_CREDIT + 16'(4 * lane), 32'(sw_credit[lane]));
+    set_enable(1'b1);
+  endtask
+
+  // TABLE READS
+  task automatic issue_read(input int code, input int row, input int word, input int lane);
+    reg_write(ADDR_COMMAND, command_word(1'b1, lane, word, row, code));
+    sw_read_done = 1'b0;
+  endtask
+
+  task automatic wait_read(output logic [31:0] value, input int polls, input string what);
+    logic [31:0] status;
+    int          count = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      count++;
+      if (count > polls) begin
+        fail($sformatf("%s: table read not done after %0d polls (STATUS %h)", what, polls, status));
+        return;
+      end
+    end while (!status[STATUS_READ_DONE] || status[STATUS_READ_BUSY]);
+    sw_read_done = 1'b1;
+    reg_read(ADDR_READ_DATA, value);
+  endtask
+
+  task automatic check_read_data(input int code, input int row, input int word, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] expected = row_word(code, shadow_row(code, row), word);
+    if (value !== expected)
+      fail($sformatf("%s: table %0d row %0d word %0d reads %h, expected %h", what, code, row, word, value, expected));
+  endtask
+
+  task automatic table_read_check(input int code, input int row, input int word, input int lane, input string what);
+    logic [31:0] value;
+    issue_read(code, row, word, lane);
+    wait_read(value, READ_POLLS, what);
+    check_read_data(code, row, word, value, what);
+  endtask
+
+  task automatic expect_read_waiting(input string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_READ_BUSY] || status[STATUS_READ_DONE])
+      fail($sformatf("%s: read should wait while its macro is busy (STATUS %h)", what, status));
+  endtask
+
+  // TABLE CONTENTS FOR TRAFFIC RUNS
+  function automatic bit in_pool(ref int pool[$], input int value);
+    /*verilator unroll_disable*/
+    foreach (pool[index])
+      if (pool[index] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic fill_pool(ref int pool[$], input int limit, input int size);
+    while (pool.size() < size) begin
+      int value = pick(limit);
+      if (!in_pool(pool, value))
+        pool.push_back(value);
+    end
+  endtask
+
+  function automatic logic [127:0] random_group_row();
+    logic [63:0] flood = random64(TEST_STREAM) | random64(TEST_STREAM);
+    logic [63:0] df = random64(TEST_STREAM) | random64(TEST_STREAM);
+    return {df, flood};
+  endfunction
+
+  function automatic logic [127:0] random_alias_row(input int live);
+    logic [127:0] row = random128(TEST_STREAM);
+    int           placed = 0;
+    /*verilator unroll_disable*/
+    for (int member = 0; member < 8; member++)
+      row[16*member + 15] = 1'b0;
+    while (placed < live) begin
+      int member = pick(8);
+      if (!row[16*member + 15]) begin
+        row[16*member + 15] = 1'b1;
+        placed++;
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic logic [31:0] random_evi_entry(input bit valid);
+    return evi_entry(valid, 9'(instance_pool[pick(instance_pool.size())]), 16'(random64(TEST_STREAM)),
+                     6'(random64(TEST_STREAM)));
+  endfunction
+
+  function automatic logic [127:0] random_esi_row(input bit valid);
+    // bits above the 21-bit entry go to the staging row and must be dropped
+    logic [127:0] row = random128(TEST_STREAM);
+    row[20:0] = esi_entry(valid, 14'(random64(TEST_STREAM)), 6'(pick(64)));
+    return row;
+  endfunction
+
+  function automatic logic [127:0] random_segment_row(input bit state);
+    logic [127:0] row = random128(TEST_STREAM);
+    row[27:0] = segment_entry(state, 1'(pick(2)), 28'(random64(TEST_STREAM)));
+    return row;
+  endfunction
+
+  task automatic build_core_tables(input int force_segment);
+    instance_pool = {0, 255, 256, 511};
+    fill_pool(instance_pool, 512, 12);
+    /*verilator unroll_disable*/
+    foreach (instance_pool[index]) begin
+      logic [127:0] row = random_group_row();
+      if (force_segment >= 0) begin
+        row[force_segment] = 1'b1;
+        row[64 + force_segment] = 1'b1;
+      end
+      table_write(TABLE_GROUP, instance_pool[index], row);
+    end
+
+    esi_pool = {0, 1, 62, 63};
+    fill_pool(esi_pool, 64, 10);
+    /*verilator unroll_disable*/
+    foreach (esi_pool[index])
+      table_write(TABLE_ESI, esi_pool[index] + 64 * pick(8), random_esi_row(index < 2 || pick(100) < 85));
+
+    /*verilator unroll_disable*/
+    for (int segment = 0; segment < 64; segment++)
+      table_write(TABLE_SEGMENT, segment + 64 * pick(8), random_segment_row(segment == force_segment || pick(100) < 85));
+
+    evi_pool = {0, 256, 1, 255, 510, 511};
+    fill_pool(evi_pool, 512, 18);
+    /*verilator unroll_disable*/
+    foreach (evi_pool[index]) begin
+      logic [31:0] entry = random_evi_entry(index < 2 || pick(100) < 85);
+      // one valid entry in each group/DF bank
+      if (index == 0)
+        entry[30:22] = 9'(instance_pool[0]);
+      if (index == 1)
+        entry[30:22] = 9'(instance_pool[2]);
+      table_write(TABLE_EVI, evi_pool[index], 128'(entry) | (128'(random64(TEST_STREAM)) << 32));
+    end
+  endtask
+
+  // MAC keys: hits placed in every way and entry, collisions, duplicates, and misses
+  logic [127:0] mac_build [512];
+  bit           mac_touched [512];
+  bit [3:0]     mac_position_used [256];
+
+  function automatic bit place_key(input logic [8:0] instance_id, input logic [47:0] mac, input bit valid,
+                                   input int start);
+    logic [8:0] rows [2];
+    rows[0] = {1'b0, instance_id[7:0] ^ mac_hash0(mac)};
+    rows[1] = {1'b1, instance_id[7:0] ^ mac_hash1(mac)};
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 4; step++) begin
+      int          position = (start + step) % 4;
+      logic [8:0]  row = rows[position / 2];
+      int          entry = position % 2;
+      if (!mac_build[row][64*entry + 63] && !mac_position_used[row[7:0]][{row[8], 1'b0} + entry]) begin
+        mac_build[row][64*entry +: 64] = mac_entry(valid, instance_id[8], mac, 8'(alias_pool[pick(alias_pool.size())]),
+                                                  6'(random64(TEST_STREAM)));
+        mac_position_used[row[7:0]][{row[8], 1'b0} + entry] = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic touch_key(input logic [8:0] instance_id, input logic [47:0] mac);
+    mac_touched[{1'b0, instance_id[7:0] ^ mac_hash0(mac)}] = 1'b1;
+    mac_touched[{1'b1, instance_id[7:0] ^ mac_hash1(mac)}] = 1'b1;
+    key_instance.push_back(instance_id);
+    key_mac.push_back(mac);
+  endtask
+
+  task automatic build_access_tables();
+    logic [8:0]  instance_id;
+    logic [47:0] mac;
+    int          base_key;
+
+    alias_pool = {0, 255};
+    fill_pool(alias_pool, 256, 12);
+    /*verilator unroll_disable*/
+    foreach (alias_pool[index])
+      table_write(TABLE_ALIAS, alias_pool[index] + 256 * pick(2), random_alias_row(index % 9));
+
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 512; row++) begin
+      mac_build[row] = random128(TEST_STREAM);
+      mac_build[row][63] = 1'b0;
+      mac_build[row][127] = 1'b0;
+      mac_touched[row] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    foreach (mac_position_used[row])
+      mac_position_used[row] = '0;
+    key_instance.delete();
+    key_mac.delete();
+
+    // Plain hits, one starting in each position
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 12; key++) begin
+      instance_id = 9'(pick(512));
+      mac = 48'(random64(TEST_STREAM));
+      if (place_key(instance_id, mac, 1'b1, key % 4))
+        touch_key(instance_id, mac);
+    end
+
+    // Collisions on a row of way 0
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 3; key++) begin
+      base_key = pick(key_mac.size());
+      mac = 48'(random64(TEST_STREAM));
+      instance_id = {1'(pick(2)), key_instance[base_key][7:0] ^ mac_hash0(key_mac[base_key]) ^ mac_hash0(mac)};
+      if (place_key(instance_id, mac, 1'b1, 0))
+        touch_key(instance_id, mac);
+    end
+
+    // The same key twice, and a key behind an invalid copy of itself
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 2; key++) begin
+      base_key = pick(key_mac.size());
+      void'(place_key(key_instance[base_key], key_mac[base_key], 1'b1, pick(4)));
+    end
+    instance_id = 9'(pick(512));
+    mac = 48'(random64(TEST_STREAM));
+    if (place_key(instance_id, mac, 1'b0, 0)) begin
+      void'(place_key(instance_id, mac, 1'b1, 1));
+      touch_key(instance_id, mac);
+    end
+
+    // Misses
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 4; key++)
+      touch_key(9'(pick(512)), 48'(random64(TEST_STREAM)));
+
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 512; row++)
+      if (mac_touched[row])
+        table_write(TABLE_MAC, row, mac_build[row]);
+  endtask
+
+  task automatic build_tables(input bit access_tables, input int force_segment);
+    build_core_tables(force_segment);
+    if (access_tables)
+      build_access_tables();
+  endtask
+
+  task automatic start_traffic(input int profile, input int gap_percent);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_profile[lane] = profile;
+      lane_gap_percent[lane] = gap_percent;
+    end
+  endtask
+
+  task automatic set_receivers(input int delay, input int spread);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      receiver_delay[lane] = delay;
+      receiver_spread[lane] = spread;
+    end
+  endtask
+
+  task automatic standard_setup(input bit access_tables, input int force_segment);
+    logic [19:0] evi_base = 20'h100 + 20'(pick(20'h40000));
+    logic [19:0] esi_base = 20'h100 + 20'(pick(20'h40000));
+    build_tables(access_tables, force_segment);
+    gen_evi_base = '{evi_base, evi_base};
+    gen_esi_base = '{esi_base, esi_base};
+    write_credits(16);
+    configure_and_enable(evi_base, esi_base);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(core_high_ns * 0.4);
+    core_rst_n = 1'b0;
+    core_fall_edges = 0;
+    sender_reset = 1'b1;
+    desc_valid <= '0;
+    res_credit <= '0;
+    expect_flush();
+    may_ready = 1'b0;
+    enabled_stable = 1'b0;
+    credits_loaded_model = 1'b0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      credit_due[lane] = '0;
+      sw_credit[lane] = 6'd16;
+      lane_gap_once[lane] = 1'b0;
+    end
+    sw_evi_base = '0;
+    sw_esi_base = '0;
+    sw_command = '0;
+    sw_stage = '{default: '0};
+    stage_known = 1'b1;
+    sw_read_done = 1'b0;
+    lookup_evi_base = '0;
+    lookup_esi_base = '0;
+  endtask
+
+  // The sender leaves reset with the engine and offers a descriptor at the very next edge.
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    sender_reset = 1'b0;
+    accepted_at_release = accepted_count;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      sender_has[lane] = generate_descriptor(lane, sender_desc[lane]);
+      desc_valid[lane] <= sender_has[lane];
+      desc_data[112*lane +: 112] <= sender_desc[lane];
+    end
+    fork
+      begin
+        @(posedge core_clk);
+        if (desc_valid == '0)
+          fail("no descriptor offered in the first cycle after core reset");
+        if (desc_ready != '0)
+          fail("desc_ready high in the first cycle after core reset");
+      end
+    join_none
+  endtask
+
+  task automatic check_cleared_registers();
+    reg_expect(ADDR_CONTROL, 32'd0, '1, "CONTROL after core reset");
+    reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS after core reset");
+    reg_expect(ADDR_EVI_BASE, 32'd0, '1, "EVI_BASE after core reset");
+    reg_expect(ADDR_ESI_BASE, 32'd0, '1, "ESI_BASE after core reset");
+    reg_expect(ADDR_COMMAND, 32'd0, COMMAND_MASK, "COMMAND after core reset");
+    reg_expect(ADDR_READ_DATA, 32'd0, '1, "READ_DATA after core reset");
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 4; word++)
+      reg_expect(ADDR_STAGE + 16'(4 * word), 32'd0, '1, "STAGE after core reset");
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(ADDR_CREDIT + 16'(4 * lane), 32'd16, 32'h3F, "CREDIT after core reset");
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_fall_edges = 0;
+    reg_fall_edges = 0;
+    reg_reset_grace = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #(core_high_ns * 0.3);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b1;
+    reg_reset_grace = 1'b0;
+    reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS after power-up");
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  // CASE RUNS
+  function automatic bit file_present(input string path);
+    int descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic run_case();
+    string       folder = {"tests/cases/", case_name};
+    int          table_count = -1;
+    int          desc_count = -1;
+    int          expect_count_total = -1;
+    logic [7:0]  lane;
+    longint      results_before;
+    int          spare;
+
+    /*verilator unroll_disable*/
+    foreach (case_tables[index])
+      case_tables[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (case_descs[index])
+      case_descs[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (case_expects[index])
+      case_expects[index] = '0;
+    if (!file_present({folder, "/config.hex"}) || !file_present({folder, "/credit.hex"})
+        || !file_present({folder, "/tables.hex"}) || !file_present({folder, "/desc.hex"})
+        || !file_present({folder, "/expect.hex"})) begin
+      fail($sformatf("case files missing in %s", folder));
+      return;
+    end
+    $readmemh({folder, "/config.hex"}, case_config);
+    $readmemh({folder, "/credit.hex"}, case_credit);
+    $readmemh({folder, "/tables.hex"}, case_tables);
+    $readmemh({folder, "/desc.hex"}, case_descs);
+    $readmemh({folder, "/expect.hex"}, case_expects);
+
+    /*verilator unroll_disable*/
+    for (int index = 0; index < MAX_RECORDS; index++) begin
+      if (table_count < 0 && case_tables[index] == '1) table_count = index;
+      if (desc_count < 0 && case_descs[index] == '1) desc_count = index;
+      if (expect_count_total < 0 && case_expects[index] == '1) expect_count_total = index;
+    end
+    if (table_count < 0 || desc_count < 0 || expect_count_total < 0) begin
+      fail($sformatf("case %s: a file has no terminator line", case_name));
+      return;
+    end
+    if (desc_count != expect_count_total || desc_count == 0) begin
+      fail($sformatf("case %s: %0d descriptors against %0d results", case_name, desc_count, expect_count_total));
+      return;
+    end
+    $display("case %s: %0d table rows, %0d descriptors, credit %0d, bases %h %h", case_name, table_count,
+             desc_count, case_credit[0], case_config[0][39:20], case_config[0][19:0]);
+
+    /*verilator unroll_disable*/
+    for (int index = 0; index < LANES; index++) begin
+      case_lane_count[index] = 0;
+      case_lane_next[index] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < desc_count; index++) begin
+      lane = case_descs[index][119:112];
+      if (lane >= LANES || case_expects[index][103:96] != lane) begin
+        fail($sformatf("case %s record %0d: lane %0d in desc.hex, %0d in expect.hex", case_name, index, lane,
+                       case_expects[index][103:96]));
+        return;
+      end
+      case_lane_record[lane][case_lane_count[lane]] = index;
+      case_lane_count[lane]++;
+    end
+
+    // Tables, bases, credits, then enable
+    /*verilator unroll_disable*/
+    for (int index = 0; index < table_count; index++) begin
+      int code = int'(case_tables[index][143:140]);
+      if (code > TABLE_ALIAS) begin
+        fail($sformatf("case %s: table code %0d in tables.hex", case_name, code));
+        return;
+      end
+      table_write(code, int'(case_tables[index][139:128]), case_tables[index][127:0]);
+    end
+    write_credits(int'(case_credit[0]));
+    gen_evi_base = '{case_config[0][39:20], case_config[0][39:20]};
+    gen_esi_base = '{case_config[0][19:0], case_config[0][19:0]};
+    configure_and_enable(case_config[0][39:20], case_config[0][19:0]);
+
+    spare = int'(case_credit[0]) - 12;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < LANES; index++) begin
+      if (spare >= 0)
+        receiver_delay[index] = pick((spare < 4 ? spare : 4) + 1);
+      else
+        receiver_delay[index] = pick(6);
+      receiver_spread[index] = 0;
+    end
+    results_before = result_kind_count[0] + result_kind_count[1] + result_kind_count[2] + result_kind_count[3];
+    start_traffic(PROFILE_CASE, 0);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < LANES; index++)
+      lane_gap_percent[index] = index * 5;
+    while (accepted_count < desc_count)
+      core_cycles(1);
+    core_cycles(LATENCY + 2);
+    if (result_kind_count[0] + result_kind_count[1] + result_kind_count[2] + result_kind_count[3] - results_before
+        != desc_count)
+      fail($sformatf("case %s: %0d results checked for %0d descriptors", case_name,
+                     result_kind_count[0] + result_kind_count[1] + result_kind_count[2] + result_kind_count[3]
+                     - results_before, desc_count));
+  endtask
+
+  // SEGMENT STATE AND ESI INVALIDATION IN TRAFFIC
+  task automatic run_segments();
+    int          esi_index;
+    int          source_segment;
+    logic [127:0] row;
+
+    watch_segment = pick(64);
+    standard_setup(1'b0, watch_segment);
+    set_receivers(2, 2);
+    start_traffic(PROFILE_CORE, 0);
+    core_cycles(300);
+    if (result_kind_count[KIND_FLOOD] == 0)
+      fail("no flood results in traffic");
+
+    // Segment marked down
+    row = shadow_row(TABLE_SEGMENT, watch_segment);
+    row[7] = 1'b0;
+    table_write(TABLE_SEGMENT, watch_segment, row);
+    core_cycles(300);
+    if (watch_flood_before == 0)
+      fail("no result accepted before the segment went down was seen flooding to it");
+
+    // ESI entry invalidated
+    esi_index = esi_pool[0];
+    watch_esi_label = lookup_esi_base + 20'(esi_index);
+    gen_esi_base = '{lookup_esi_base, lookup_esi_base};
+    esi_pool = {esi_index, esi_index, esi_pool[1], esi_pool[2]};
+    core_cycles(200);
+    row = shadow_row(TABLE_ESI, esi_index);
+    row[20] = 1'b0;
+    table_write(TABLE_ESI, esi_index, row);
+    core_cycles(300);
+    if (watch_esi_flood_before == 0 || watch_esi_drop_after == 0)
+      fail($sformatf("ESI invalidation not exercised (%0d floods before, %0d drops after)", watch_esi_flood_before,
+                     watch_esi_drop_after));
+
+    // Source segment mode flipped, segment up again
+    source_segment = int'(esi_table[esi_pool[2]][5:0]);
+    row = shadow_row(TABLE_SEGMENT, source_segment);
+    row[0] = ~row[0];
+    table_write(TABLE_SEGMENT, source_segment, row);
+    row = shadow_row(TABLE_SEGMENT, watch_segment);
+    row[7] = 1'b1;
+    table_write(TABLE_SEGMENT, watch_segment, row);
+    core_cycles(300);
+    if (watch_flood_after_up == 0)
+      fail("no flood to the segment after it came up again");
+
+    /*verilator unroll_disable*/
+    for (int reason = 1; reason <= 4; reason++)
+      if (drop_reason_count[reason] == 0)
+        fail($sformatf("drop reason %0d never seen", reason));
+  endtask
+
+  // CREDIT STALLS AND THE RELOAD RULE
+  task automatic run_credits();
+    int grants [LANES] = '{1, 2, 3, 5, 8, 12, 16, 40};
+    int delays [LANES] = '{0, 3, 9, 1, 20, 5, 4, 0};
+
+    build_tables(1'b1, -1);
+    gen_evi_base = '{20'h2468, 20'h2468};
+    gen_esi_base = '{20'h0F00, 20'h0F00};
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(ADDR_CREDIT + 16'(4 * lane), 32'(grants[lane]));
+      receiver_delay[lane] = delays[lane];
+      receiver_spread[lane] = lane == 7 ? 30 : 0;
+    end
+    core_percent = 50;
+    configure_and_enable(20'h2468, 20'h0F00);
+    reg_expect(ADDR_STATUS, 32'h20, '1, "STATUS after enable");
+    start_traffic(PROFILE_MIXED, 0);
+    lane_gap_percent[6] = 20;
+    core_cycles(1500);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 6; lane++)
+      if (stall_count[lane] == 0)
+        fail($sformatf("lane %0d never stalled for credit", lane));
+
+    // Receiver holds its credits while enable is cleared and set again
+    set_receivers(120, 0);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(ADDR_CREDIT + 16'(4 * lane), 32'd63);
+    core_cycles(150);
+    set_enable(1'b0);
+    set_enable(1'b1);
+    core_cycles(200);
+
+    // Credits returned while disabled still count
+    set_enable(1'b0);
+    core_cycles(250);
+    set_enable(1'b1);
+    core_cycles(200);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(ADDR_CREDIT + 16'(4 * lane), 32'd63, 32'h3F, "CREDIT after a write past the load");
+    reg_expect(ADDR_STATUS, 32'h20, '1, "STATUS after enable cycling");
+  endtask
+
+  // TABLE AND CONFIG WRITES IN TRAFFIC
+  task automatic run_writes();
+    logic [19:0] evi_base;
+    logic [19:0] esi_base;
+    logic [127:0] row;
+    int           target;
+    int           mac_row;
+    int           entry;
+
+    standard_setup(1'b1, -1);
+    evi_base = sw_evi_base;
+    esi_base = sw_esi_base;
+    gen_evi_base = '{evi_base, evi_base + 20'd512};
+    gen_esi_base = '{esi_base, esi_base + 20'd64};
+    set_receivers(0, 4);
+    core_percent = 50;
+    start_traffic(PROFILE_MIXED, 0);
+    core_cycles(50);
+
+    /*verilator unroll_disable*/
+    for (int write = 0; write < 70; write++) begin
+      case (pick(7))
+        0: table_write(TABLE_EVI, evi_pool[pick(evi_pool.size())], 128'(random_evi_entry(pick(100) < 80)));
+        1: table_write(TABLE_ESI, esi_pool[pick(esi_pool.size())] + 64 * pick(8), random_esi_row(pick(100) < 80));
+        2: table_write(TABLE_SEGMENT, pick(512), random_segment_row(pick(100) < 70));
+        3: table_write(TABLE_GROUP, instance_pool[pick(instance_pool.size())], random_group_row());
+        4: begin
+          target = pick(key_mac.size());
+          mac_row = pick(2) ? {1'b0, key_instance[target][7:0] ^ mac_hash0(key_mac[target])}
+                            : {1'b1, key_instance[target][7:0] ^ mac_hash1(key_mac[target])};
+          row = shadow_row(TABLE_MAC, mac_row);
+          entry = pick(2);
+          case (pick(3))
+            0: row[64*entry + 63] = ~row[64*entry + 63];
+            1: row[64*entry + 6 +: 8] = 8'(alias_pool[pick(alias_pool.size())]);
+            default: row[64*entry +: 64] = mac_entry(1'b1, key_instance[target][8], key_mac[target],
+                                                     8'(alias_pool[pick(alias_pool.size())]), 6'(pick(64)));
+          endcase
+          table_write(TABLE_MAC, mac_row, row);
+        end
+        5: table_write(TABLE_ALIAS, alias_pool[pick(alias_pool.size())] + 256 * pick(2), random_alias_row(pick(9)));
+        default: write_bases(pick(2) ? evi_base : evi_base + 20'd512, pick(2) ? esi_base : esi_base + 20'd64);
+      endcase
+      core_cycles(pick(40));
+    end
+    if (slot_total < 60)
+      fail($sformatf("only %0d write slots seen", slot_total));
+  endtask
+
+  // TABLE READS
+  task automatic busy_read(input int lane, input int profile, input int code, input int row, input int word,
+                           input string what);
+    logic [31:0] value;
+    lane_profile[lane] = profile;
+    core_cycles(4);
+    issue_read(code, row, word, lane);
+    expect_read_waiting(what);
+    expect_read_waiting(what);
+    lane_gap_once[lane] = 1'b1;
+    wait_read(value, 6, what);
+    check_read_data(code, row, word, value, what);
+    lane_profile[lane] = PROFILE_MIXED;
+  endtask
+
+  task automatic run_reads();
+    logic [31:0]  value;
+    logic [31:0]  status;
+    logic [127:0] row;
+    int           mac_row;
+    int           read_lane = 0;
+    logic [15:0]  unmapped [6] = '{16'h001C, 16'h0030, 16'h003C, 16'h0060, 16'h0100, 16'hFFFC};
+    int           bad_codes [4] = '{6, 7, 9, 15};
+
+    standard_setup(1'b1, -1);
+    set_receivers(1, 3);
+    core_percent = 50;
+
+    // Identity, byte addressing, unmapped space
+    reg_expect(16'h0001, ID_VALUE, '1, "ID at byte 1");
+    reg_expect(16'h0003, ID_VALUE, '1, "ID at byte 3");
+    reg_write(16'h001C, 32'hFFFF_FFFF);
+    reg_write(16'h0060, 32'hFFFF_FFFF);
+    /*verilator unroll_disable*/
+    foreach (unmapped[index])
+      reg_expect(unmapped[index], 32'd0, '1, "unmapped address");
+    reg_expect(ADDR_EVI_BASE, 32'(sw_evi_base), '1, "EVI_BASE");
+    reg_expect(ADDR_ESI_BASE, 32'(sw_esi_base), '1, "ESI_BASE");
+    reg_expect(ADDR_CONTROL, 32'd1, '1, "CONTROL");
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      reg_expect(ADDR_CREDIT + 16'(4 * lane), 32'd16, '1, "CREDIT");
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 4; word++)
+      reg_expect(ADDR_STAGE + 16'(4 * word), sw_stage[word], '1, "STAGE");
+    reg_expect(ADDR_COMMAND, sw_command, COMMAND_MASK, "COMMAND");
+
+    // Core-side tables under full-rate access-side traffic
+    start_traffic(PROFILE_ACCESS, 0);
+    /*verilator unroll_disable*/
+    foreach (evi_pool[index]) begin
+      table_read_check(TABLE_EVI, evi_pool[index], 0, read_lane, "EVI read");
+      read_lane = (read_lane + 1) % LANES;
+    end
+    table_read_check(TABLE_EVI, evi_pool[2], 3, 5, "EVI upper word");
+    /*verilator unroll_disable*/
+    foreach (esi_pool[index]) begin
+      table_read_check(TABLE_ESI, esi_pool[index] + 64 * pick(8), 0, read_lane, "ESI read");
+      read_lane = (read_lane + 1) % LANES;
+    end
+    table_read_check(TABLE_ESI, esi_pool[0], 1, 2, "ESI upper word");
+    /*verilator unroll_disable*/
+    for (int segment = 0; segment < 64; segment += 9) begin
+      table_read_check(TABLE_SEGMENT, segment, 0, read_lane, "segment read");
+      read_lane = (read_lane + 1) % LANES;
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 4; word++) begin
+        table_read_check(TABLE_GROUP, instance_pool[index], word, read_lane, "group read");
+        read_lane = (read_lane + 1) % LANES;
+      end
+    end
+
+    // Access-side tables under full-rate core-side traffic
+    start_traffic(PROFILE_CORE, 0);
+    /*verilator unroll_disable*/
+    for (int key = 0; key < 4; key++) begin
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 4; word++) begin
+        mac_row = word < 2 ? {1'b0, key_instance[key][7:0] ^ mac_hash0(key_mac[key])}
+                           : {1'b1, key_instance[key][7:0] ^ mac_hash1(key_mac[key])};
+        table_read_check(TABLE_MAC, mac_row, word, read_lane, "MAC read");
+        read_lane = (read_lane + 1) % LANES;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      /*verilator unroll_disable*/
+      for (int word = 0; word < 4; word++) begin
+        table_read_check(TABLE_ALIAS, alias_pool[index] + 256 * pick(2), word, read_lane, "alias read");
+        read_lane = (read_lane + 1) % LANES;
+      end
+    end
+
+    // Same-side traffic: the read waits, then takes a single gap
+    start_traffic(PROFILE_MIXED, 0);
+    busy_read(1, PROFILE_EVI_BANK0, TABLE_EVI, evi_pool[0], 0, "EVI bank 0 busy");
+    busy_read(2, PROFILE_EVI_BANK1, TABLE_EVI, evi_pool[1], 0, "EVI bank 1 busy");
+    busy_read(3, PROFILE_ESI, TABLE_ESI, esi_pool[0], 0, "ESI busy");
+    busy_read(4, PROFILE_GROUP_BANK0, TABLE_GROUP, instance_pool[0], 1, "group bank 0 busy");
+    busy_read(5, PROFILE_GROUP_BANK1, TABLE_GROUP, instance_pool[2], 2, "group bank 1 busy");
+    busy_read(6, PROFILE_SEGMENT, TABLE_SEGMENT, int'(esi_table[esi_pool[0]][5:0]), 0, "segment busy");
+    mac_row = {1'b0, key_instance[0][7:0] ^ mac_hash0(key_mac[0])};
+    busy_read(7, PROFILE_ACCESS, TABLE_MAC, mac_row, 3, "MAC way 0 busy");
+    mac_row = {1'b1, key_instance[1][7:0] ^ mac_hash1(key_mac[1])};
+    busy_read(0, PROFILE_ACCESS, TABLE_MAC, mac_row, 0, "MAC way 1 busy");
+    busy_read(3, PROFILE_ALIAS, TABLE_ALIAS, alias_pool[1], 3, "alias busy");
+
+    // A waiting read leaves the port free, a second read overruns, a write gives the slot
+    lane_profile[5] = PROFILE_EVI_BANK1;
+    core_cycles(4);
+    issue_read(TABLE_EVI, evi_pool[1], 0, 5);
+    expect_read_waiting("read behind busy traffic");
+    reg_write(ADDR_STAGE + 16'd8, 32'h1234_5678);
+    reg_expect(ADDR_STAGE + 16'd8, 32'h1234_5678, '1, "STAGE_2 while a read waits");
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID while a read waits");
+    issue_read(TABLE_ALIAS, alias_pool[0], 0, 2);
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_READ_OVERRUN] || !status[STATUS_READ_BUSY] || status[STATUS_READ_DONE])
+      fail($sformatf("read while a read waits: STATUS %h", status));
+    row = random_group_row();
+    table_write(TABLE_GROUP, instance_pool[5], row);
+    wait_read(value, 6, "read after a write gave the slot");
+    check_read_data(TABLE_EVI, evi_pool[1], 0, value, "read after a write gave the slot");
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_READ_OVERRUN])
+      fail("read_overrun cleared without a write of 1");
+    reg_write(ADDR_STATUS, 32'h4);
+    reg_expect(ADDR_STATUS, 32'h22, '1, "STATUS after clearing read_overrun");
+    lane_profile[5] = PROFILE_MIXED;
+
+    // Read after a write of the same row
+    table_write(TABLE_EVI, evi_pool[3], 128'(random_evi_entry(1'b1)));
+    table_read_check(TABLE_EVI, evi_pool[3], 0, 6, "EVI read after write");
+    mac_row = {1'b1, key_instance[2][7:0] ^ mac_hash1(key_mac[2])};
+    row = shadow_row(TABLE_MAC, mac_row);
+    row[127:64] = ~row[127:64];
+    table_write(TABLE_MAC, mac_row, row);
+    table_read_check(TABLE_MAC, mac_row, 2, 1, "MAC read after write");
+
+    // Codes that are not tables
+    /*verilator unroll_disable*/
+    foreach (bad_codes[index]) begin
+      open_window(WINDOW_OPTIONAL);
+      reg_write(ADDR_COMMAND, command_word(1'b0, 0, 0, 5, bad_codes[index]));
+      close_window();
+      reg_read(ADDR_STATUS, status);
+      if (!status[STATUS_BAD_COMMAND])
+        fail($sformatf("write command with code %0d did not set bad_command", bad_codes[index]));
+      reg_write(ADDR_STATUS, 32'h8);
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_BAD_COMMAND])
+        fail("bad_command not cleared by a write of 1");
+    end
+    open_window(WINDOW_OPTIONAL);
+    reg_write(ADDR_COMMAND, command_word(1'b1, 0, 0, 0, 8));
+    close_window();
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_BAD_COMMAND])
+      fail("read of the config did not set bad_command");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_BAD_COMMAND] || status[STATUS_READ_OVERRUN] || status[STATUS_RESET_SEEN]
+        || !status[STATUS_CREDITS_LOADED])
+      fail($sformatf("STATUS %h after writing ones", status));
+    table_read_check(TABLE_SEGMENT, 64 + 17, 0, 7, "segment read after bad commands");
+    core_cycles(50);
+  endtask
+
+  // CORE RESET IN TRAFFIC
+  bit          side_access_done;
+  logic [31:0] side_access_value;
+  longint      accepted_at_release;
+
+  task automatic traffic_after_reset(input logic [19:0] evi_base, input logic [19:0] esi_base);
+    if (accepted_count != accepted_at_release)
+      fail("descriptor accepted after core reset before enable was set");
+    gen_evi_base = '{evi_base, evi_base};
+    gen_esi_base = '{esi_base, esi_base};
+    configure_and_enable(evi_base, esi_base);
+    core_cycles(300);
+  endtask
+
+  task automatic run_core_reset();
+    logic [19:0] evi_base;
+    logic [19:0] esi_base;
+
+    build_tables(1'b1, -1);
+    evi_base = 20'h3_1000;
+    esi_base = 20'h0_0200;
+    gen_evi_base = '{evi_base, evi_base};
+    gen_esi_base = '{esi_base, esi_base};
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(ADDR_CREDIT + 16'(4 * lane), 32'(lane < 4 ? 16 : 6));
+      receiver_delay[lane] = lane < 4 ? 3 : 10;
+      receiver_spread[lane] = lane % 2 ? 5 : 0;
+    end
+    core_percent = 60;
+    configure_and_enable(evi_base, esi_base);
+    start_traffic(PROFILE_MIXED, 5);
+    core_cycles(300);
+
+    // First reset: a waiting read is dropped, a read raised during reset returns 0
+    lane_profile[0] = PROFILE_EVI_BANK0;
+    lane_gap_percent[0] = 0;
+    core_cycles(4);
+    issue_read(TABLE_EVI, evi_pool[0], 0, 0);
+    expect_read_waiting("read before core reset");
+    assert_core_reset();
+    core_cycles(6);
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b0, ADDR_ID, 32'd0, side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    /*verilator unroll_disable*/
+    for (int edge_count = 0; edge_count < 60; edge_count++) begin
+      @(posedge core_clk);
+      if (edge_count % 7 == 3)
+        spurious_credit[edge_count % LANES] = 1'b1;
+    end
+    #(core_high_ns * 0.5);
+    lane_profile[0] = PROFILE_MIXED;
+    release_core_reset();
+    wait (side_access_done);
+    if (side_access_value !== 32'd0)
+      fail($sformatf("read raised during core reset returned %h", side_access_value));
+    check_cleared_registers();
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      spurious_credit[lane] = 1'b1;
+    core_cycles(20);
+    evi_base = evi_base + 20'd512;
+    esi_base = esi_base + 20'd64;
+    traffic_after_reset(evi_base, esi_base);
+
+    // Second reset: a write raised during reset is acknowledged but not performed
+    assert_core_reset();
+    core_cycles(8);
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b1, ADDR_EVI_BASE, 32'h0005_5555, side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    core_cycles(40);
+    #(core_high_ns * 0.2);
+    release_core_reset();
+    wait (side_access_done);
+    reg_expect(ADDR_EVI_BASE, 32'd0, '1, "EVI_BASE written during core reset");
+    traffic_after_reset(evi_base - 20'd512, esi_base - 20'd64);
+
+    // Third reset: an access in the first reg_clk cycle after release sees cleared registers
+    reg_write(ADDR_STAGE, 32'hCAFE_0001);
+    assert_core_reset();
+    core_cycles(20);
+    @(posedge reg_clk);
+    #4.6;
+    release_core_reset();
+    reg_expect(ADDR_STAGE, 32'd0, '1, "STAGE_0 in the first cycle after core reset");
+    reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS after the third core reset");
+    traffic_after_reset(evi_base, esi_base);
+  endtask
+
+  // REGISTER RESET IN EACH HANDSHAKE PHASE
+  task automatic run_reg_reset();
+    string        phase_names [4] = '{"request up", "core performing", "acknowledge up", "request down"};
+    logic [127:0] data;
+    int           row;
+    int           hold;
+    logic [31:0]  marker;
+
+    standard_setup(1'b1, -1);
+    set_receivers(2, 2);
+    core_percent = 60;
+    start_traffic(PROFILE_MIXED, 0);
+    core_cycles(100);
+
+    /*verilator unroll_disable*/
+    for (int phase = 0; phase < 4; phase++) begin
+      row = evi_pool[pick(evi_pool.size())];
+      data = 128'(random_evi_entry(1'b1));
+      write_stage(data, 1);
+      pending_code = TABLE_EVI;
+      pending_row = row;
+      pending_data = data & width_mask(TABLE_EVI);
+      open_window(phase < 2 ? WINDOW_MAYBE : WINDOW_TABLE);
+
+      @(posedge reg_clk);
+      #(DRIVE_HOLD_NS);
+      reg_we = 1'b1;
+      reg_addr = ADDR_COMMAND;
+      reg_wdata = command_word(1'b0, 0, 0, row, TABLE_EVI);
+      reg_req = 1'b1;
+      case (phase)
+        0: begin
+          // request up, not yet through the core's synchronizer
+          @(posedge reg_clk);
+          #0.3;
+        end
+        1: begin
+          // core performing the write
+          @(posedge reg_clk);
+          #3.5;
+        end
+        2: begin
+          // acknowledge up
+          do @(posedge reg_clk); while (!reg_ack);
+          #0.7;
+        end
+        default: begin
+          // request down, acknowledge still up
+          do @(posedge reg_clk); while (!reg_ack);
+          #(DRIVE_HOLD_NS);
+          reg_req = 1'b0;
+          @(posedge reg_clk);
+          #0.7;
+        end
+      endcase
+
+      reg_rst_n = 1'b0;
+      reg_fall_edges = 0;
+      reg_reset_grace = 1'b1;
+      reg_req = 1'b0;
+      hold = 4 + pick(4);
+      repeat (hold) @(posedge reg_clk);
+      #(0.2 + 0.1 * pick(45));
+      reg_rst_n = 1'b1;
+      reg_reset_grace = 1'b0;
+
+      // First access right after release
+      marker = 32'(random64(TEST_STREAM));
+      case (phase)
+        0: begin
+          reg_write(ADDR_STAGE + 16'd4, marker);
+          reg_expect(ADDR_STAGE + 16'd4, marker, '1, "STAGE_1 after register reset");
+        end
+        1: reg_expect(ADDR_ID, ID_VALUE, '1, "ID after register reset");
+        2: begin
+          core_cycles(20);
+          close_window();
+          table_write(TABLE_EVI, evi_pool[0], 128'(random_evi_entry(1'b1)));
+          table_read_check(TABLE_EVI, evi_pool[0], 0, 3, "EVI read after register reset");
+        end
+        default: begin
+          reg_expect(ADDR_STATUS, {26'd0, 6'h20} | {30'd0, sw_read_done, 1'b0}, '1, "STATUS after register reset");
+          reg_write(ADDR_STAGE + 16'd12, marker);
+          reg_expect(ADDR_STAGE + 16'd12, marker, '1, "STAGE_3 after register reset");
+        end
+      endcase
+      reg_expect(ADDR_STAGE, sw_stage[0], '1, "STAGE_0 kept through register reset");
+      core_cycles(20);
+      $display("register reset with %s: table write %s", phase_names[phase],
+               window_slot_seen ? "performed once" : "not performed");
+      if (window_open)
+        close_window();
+      core_cycles(100 + pick(100));
+    end
+    reg_expect(ADDR_CONTROL, 32'd1, '1, "CONTROL kept through register reset");
+  endtask
+
+  // SUSTAINED WORKLOAD AT THE MINIMUM CREDIT GRANT
+  task automatic run_workload();
+    logic [31:0] status;
+    real         start_ns;
+    real         window_ns;
+    real         figure;
+    int          read_lane = 0;
+
+    standard_setup(1'b1, -1);
+    set_receivers(4, 0);
+    core_percent = 50;
+    start_traffic(PROFILE_MIXED, 0);
+    core_cycles(200);
+
+    @(posedge core_clk);
+    window_accepts = 0;
+    window_counting = 1'b1;
+    start_ns = $realtime;
+    $display("FIGURE workload_start_ns %0.3f", start_ns);
+    while ($realtime - start_ns < 3000.0 * period_ns) begin
+      table_read_check(TABLE_GROUP, instance_pool[pick(instance_pool.size())], pick(4), read_lane, "workload read");
+      read_lane = (read_lane + 1) % LANES;
+      reg_read(ADDR_STATUS, status);
+    end
+    @(posedge core_clk);
+    window_counting = 1'b0;
+    window_ns = $realtime - start_ns;
+    figure = real'(window_accepts) / window_ns;
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    $display("workload: %0d lookups over %0.1f ns (%0d cycles)", window_accepts, window_ns,
+             $rtoi(window_ns / period_ns + 0.5));
+    $display("FIGURE lookups_per_ns %0.4f", figure);
+    if (window_ns < 2000.0 * period_ns)
+      fail("workload window shorter than 2000 cycles");
+    if (figure < 8.99)
+      fail($sformatf("lookups_per_ns %0.4f below 8.99", figure));
+  endtask
+
+  // MAIN
+  initial begin : main
+    cycle = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    /*verilator unroll_disable*/
+    for (int stream = 0; stream <= LANES; stream++)
+      random_state[stream] = 64'h9E37_79B9_7F4A_7C15 * 64'(seed * 16 + stream + 1);
+    /*verilator unroll_disable*/
+    for (int stream = 0; stream <= LANES; stream++)
+      repeat (4) void'(random64(stream));
+
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    desc_valid = '0;
+    desc_data = '0;
+    res_credit = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_ack_seen = 1'b0;
+    core_fall_edges = 0;
+    reg_fall_edges = 0;
+    reg_reset_grace = 1'b1;
+    core_reset_reg_edges = 0;
+    sender_reset = 1'b0;
+    may_ready = 1'b0;
+    enabled_stable = 1'b0;
+    credits_loaded_model = 1'b0;
+    window_open = 1'b0;
+    window_kind = WINDOW_TABLE;
+    window_slot_seen = 1'b0;
+    slot_total = 0;
+    accepted_count = 0;
+    window_accepts = 0;
+    window_counting = 1'b0;
+    core_percent = 50;
+    watch_segment = -1;
+    watch_down_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    watch_up_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    watch_flood_before = 0;
+    watch_flood_after_up = 0;
+    watch_esi_label = '1;
+    watch_esi_invalid_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    watch_esi_flood_before = 0;
+    watch_esi_drop_after = 0;
+    sw_evi_base = '0;
+    sw_esi_base = '0;
+    sw_stage = '{default: '0};
+    stage_known = 1'b1;
+    sw_command = '0;
+    sw_read_done = 1'b0;
+    lookup_evi_base = '0;
+    lookup_esi_base = '0;
+    segment_enable = '0;
+    reference_unwritten = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (evi_written[index]) evi_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (esi_written[index]) esi_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (segment_written[index]) segment_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (group_written[index]) group_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (mac_written[index]) mac_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (alias_written[index]) alias_written[index] = 1'b0;
+    /*verilator unroll_disable*/
+    foreach (evi_table[index]) evi_table[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (esi_table[index]) esi_table[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (segment_table[index]) segment_table[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (group_table[index]) group_table[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (mac_table[index]) mac_table[index] = '0;
+    /*verilator unroll_disable*/
+    foreach (alias_table[index]) alias_table[index] = '0;
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 4; kind++)
+      result_kind_count[kind] = 0;
+    /*verilator unroll_disable*/
+    for (int reason = 0; reason < 8; reason++)
+      drop_reason_count[reason] = 0;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_profile[lane] = PROFILE_IDLE;
+      lane_gap_percent[lane] = 0;
+      lane_gap_once[lane] = 1'b0;
+      sender_has[lane] = 1'b0;
+      sender_desc[lane] = '0;
+      sender_record[lane] = 0;
+      receiver_delay[lane] = 4;
+      receiver_spread[lane] = 0;
+      credit_due[lane] = '0;
+      spurious_credit[lane] = 1'b0;
+      expect_head[lane] = 0;
+      expect_count[lane] = 0;
+      credit_grant[lane] = 0;
+      accepts_total[lane] = 0;
+      credit_cum[lane] = 0;
+      credit_cum_d1[lane] = 0;
+      credit_cum_d2[lane] = 0;
+      stall_count[lane] = 0;
+      sw_credit[lane] = 6'd16;
+      case_lane_count[lane] = 0;
+      case_lane_next[lane] = 0;
+    end
+    gen_evi_base = '{default: '0};
+    gen_esi_base = '{default: '0};
+
+    // Core clock from the plusarg, register clock at a phase that differs per run
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      period_ns = 0.889;
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    reg_phase_ns = 0.137 + 0.6173 * real'(seed % 8);
+    watchdog_ns = 400000.0;
+    $display("test %s, seed %0d, core_clk %0.3f ns (%0.3f high), reg_clk 5.000 ns from %0.3f ns", test_name, seed,
+             period_ns, core_high_ns, reg_phase_ns);
+
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    fork
+      forever begin
+        #(core_low_ns) core_clk = 1'b1;
+        #(core_high_ns) core_clk = 1'b0;
+      end
+      begin
+        #(reg_phase_ns);
+        forever begin
+          reg_clk = 1'b1;
+          #2.5 reg_clk = 1'b0;
+          #2.5;
+        end
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+        $finish;
+      end
+    join_none
+
+    power_up();
+
+    case (test_name)
+      "case":       run_case();
+      "segments":   run_segments();
+      "credits":    run_credits();
+      "writes":     run_writes();
+      "reads":      run_reads();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      "workload":   run_workload();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Drain
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      lane_profile[lane] = PROFILE_IDLE;
+    core_cycles(LATENCY + 4);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      if (expect_count[lane] != 0)
+        fail($sformatf("lane %0d has %0d results outstanding at the end", lane, expect_count[lane]));
+    $display("test %s: %0d lookups, results flood %0d pseudowire %0d pass %0d drop %0d, %0d write slots",
+             test_name, accepted_count, result_kind_count[KIND_FLOOD], result_kind_count[KIND_PSEUDOWIRE],
+             result_kind_count[KIND_PASS], result_kind_count[KIND_DROP], slot_total);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -375,16 +375,18 @@ Core reset:
 - ``desc_ready`` and ``res_valid`` are low from the third rising edge of
   ``core_clk`` after ``core_rst_n`` falls until the reset is released, and
   ``desc_ready`` stays low until software sets ``enable`` again.
-- The core domain stays in reset for three cycles after the synchronized
-  reset releases, so the lanes, which register ``rst_n`` once more, leave
-  reset before the top does.
+- The core domain holds its reset for three cycles after the synchronized
+  reset releases, so that even a one-cycle reset reaches every lane through
+  the registers of the lane reset.
 - Descriptors in flight are lost and get no result. The sender and the
   receiver must be reset with the engine, since credit counts start again.
 - Every pipeline, credit counter and register of the register map is
   cleared, and ``reset_seen`` is set. Table contents are kept, including the
   segment enable bits, which are a copy of the segment rows.
 - A waiting table read is dropped.
-- ``reg_ack`` is not given while the core domain is in reset. A request that
+- No new acknowledge is given while the core domain is in reset. An
+  acknowledge that was already in the ``reg_clk`` synchronizer when the reset
+  took hold still completes its access, which was performed. A request that
   was raised before or during the core reset and is still high after it is
   acknowledged without being performed, and a read returns 0. An access that
   was performed before the reset is not performed again.

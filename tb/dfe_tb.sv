@@ -1123,15 +1123,23 @@ module dfe_tb;
     stage_known = 1'b1;
   endtask
 
-  // The row address may carry bits above the table's size, which the engine ignores.
-  task automatic table_write(input int code, input int row, input logic [127:0] data);
+  // The row address may carry bits above the table's size, which the engine ignores. The lane and
+  // word fields name nothing for a write, so they carry any value.
+  task automatic table_write_fields(input int code, input int row, input logic [127:0] data, input int lane,
+                                    input int word);
     write_stage(data, table_width(code) > 32 ? 4 : 1);
     pending_code = code;
     pending_row = row;
     pending_data = data & width_mask(code);
     open_window(WINDOW_TABLE);
-    reg_write(ADDR_COMMAND, command_word(1'b0, pick(8), 0, row, code));
+    reg_write(ADDR_COMMAND, command_word(1'b0, lane, word, row, code));
     close_window();
+  endtask
+
+  task automatic table_write(input int code, input int row, input logic [127:0] data);
+    int lane = pick(8);
+    int word = pick(4);
+    table_write_fields(code, row, data, lane, word);
   endtask
 
   task automatic write_bases(input logic [19:0] evi_base, input logic [19:0] esi_base);
@@ -1448,6 +1456,21 @@ module dfe_tb;
     end
   endtask
 
+  // A sender on an idle lane places or drops what it holds, which can take a while on a lane short of credit
+  task automatic wait_senders_empty();
+    bit holding;
+    int waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      holding = 1'b0;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++)
+        if (sender_has[lane])
+          holding = 1'b1;
+    end while (holding && waited < 200);
+  endtask
+
   task automatic set_receivers(input int delay, input int spread);
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1721,8 +1744,14 @@ module dfe_tb;
 
   // CREDIT STALLS AND THE RELOAD RULE
   task automatic run_credits();
-    int grants [LANES] = '{1, 2, 3, 5, 8, 12, 16, 40};
-    int delays [LANES] = '{0, 3, 9, 1, 20, 5, 4, 0};
+    int     grants  [LANES] = '{1, 2, 3, 5, 8, 12, 16, 40};
+    int     delays  [LANES] = '{0, 3, 9, 1, 20, 5, 4, 0};
+    int     surplus [LANES] = '{70, 61, 60, 100, 56, 5, 47, 40};   // grant plus surplus at, under and over 63
+    longint free;
+    longint held           [LANES];
+    longint accepts_before [LANES];
+    int     waited;
+    bit     outstanding;
 
     build_tables(1'b1, -1);
     gen_evi_base = '{20'h2468, 20'h2468};
@@ -1763,6 +1792,52 @@ module dfe_tb;
     for (int lane = 0; lane < LANES; lane++)
       reg_expect(ADDR_CREDIT + 16'(4 * lane), 32'd63, 32'h3F, "CREDIT after a write past the load");
     reg_expect(ADDR_STATUS, 32'h20, '1, "STATUS after enable cycling");
+
+    // Surplus pulses saturate the counter at 63
+    start_traffic(PROFILE_IDLE, 0);
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      outstanding = 1'b0;
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++)
+        if (sender_has[lane] || expect_count[lane] != 0 || credit_due[lane] != '0)
+          outstanding = 1'b1;
+    end while (outstanding && waited < 400);
+    if (outstanding)
+      fail("results or credits still outstanding before the surplus pulses");
+    core_cycles(4);
+
+    /*verilator unroll_disable*/
+    for (int pulse = 0; pulse < 100; pulse++) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++)
+        if (pulse < surplus[lane])
+          spurious_credit[lane] = 1'b1;
+      core_cycles(1);
+    end
+    core_cycles(4);
+
+    // The model drops what the counter cannot hold
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      free = credit_grant[lane] + credit_cum[lane] - accepts_total[lane];
+      held[lane] = free > 63 ? 63 : free;
+      credit_grant[lane] -= int'(free - held[lane]);
+      accepts_before[lane] = accepts_total[lane];
+    end
+
+    // Receivers hold their credits past the window, so each lane takes exactly what its counter holds
+    set_receivers(120, 0);
+    start_traffic(PROFILE_MIXED, 0);
+    core_cycles(100);
+    start_traffic(PROFILE_IDLE, 0);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++)
+      if (accepts_total[lane] - accepts_before[lane] != held[lane])
+        fail($sformatf("lane %0d took %0d descriptors on a counter of %0d after surplus credit pulses", lane,
+                       accepts_total[lane] - accepts_before[lane], held[lane]));
   endtask
 
   // TABLE AND CONFIG WRITES IN TRAFFIC
@@ -1824,6 +1899,37 @@ module dfe_tb;
     expect_read_waiting(what);
     expect_read_waiting(what);
     lane_gap_once[lane] = 1'b1;
+    wait_read(value, 6, what);
+    check_read_data(code, row, word, value, what);
+    lane_profile[lane] = PROFILE_MIXED;
+  endtask
+
+  // A dropped read and a table write, both with other lane, word and row fields, pass while the read
+  // waits. A write to the same macro keeps it waiting, and a write elsewhere serves it at its slot.
+  task automatic held_read(input int lane, input int profile, input int code, input int row, input int word,
+                           input int write_code, input int write_row, input logic [127:0] write_data,
+                           input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    int          other_lane = (lane + 3) % LANES;
+    bit          same_macro = write_code == code && (table_rows(code) < 512 || (write_row ^ row) % 512 < 256);
+
+    lane_profile[lane] = profile;
+    core_cycles(4);
+    issue_read(code, row, word, lane);
+    expect_read_waiting(what);
+
+    reg_write(ADDR_COMMAND, command_word(1'b1, other_lane, (word + 2) % 4, (row + 37) % 256, TABLE_ALIAS));
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_READ_OVERRUN] || !status[STATUS_READ_BUSY] || status[STATUS_READ_DONE])
+      fail($sformatf("%s: read command while a read waits, STATUS %h", what, status));
+    reg_write(ADDR_STATUS, 32'h4);
+
+    table_write_fields(write_code, write_row, write_data, other_lane, (word + 1) % 4);
+    if (same_macro) begin
+      expect_read_waiting(what);
+      lane_gap_once[lane] = 1'b1;
+    end
     wait_read(value, 6, what);
     check_read_data(code, row, word, value, what);
     lane_profile[lane] = PROFILE_MIXED;
@@ -1947,6 +2053,15 @@ module dfe_tb;
     reg_expect(ADDR_STATUS, 32'h22, '1, "STATUS after clearing read_overrun");
     lane_profile[5] = PROFILE_MIXED;
 
+    // A waiting read keeps its own row and word
+    held_read(3, PROFILE_GROUP_BANK0, TABLE_GROUP, instance_pool[0], 1, TABLE_GROUP, instance_pool[1],
+              random_group_row(), "group read held across a write to its bank");
+    mac_row = {1'b1, key_instance[1][7:0] ^ mac_hash1(key_mac[1])};
+    held_read(6, PROFILE_ACCESS, TABLE_MAC, mac_row, 2, TABLE_ESI, esi_pool[3], random_esi_row(1'b1),
+              "MAC read served at the slot of an ESI write");
+    held_read(1, PROFILE_ALIAS, TABLE_ALIAS, alias_pool[1], 3, TABLE_ALIAS, alias_pool[2], random_alias_row(pick(9)),
+              "alias read held across a write to its table");
+
     // Read after a write of the same row
     table_write(TABLE_EVI, evi_pool[3], 128'(random_evi_entry(1'b1)));
     table_read_check(TABLE_EVI, evi_pool[3], 0, 6, "EVI read after write");
@@ -2000,8 +2115,13 @@ module dfe_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [19:0] evi_base;
-    logic [19:0] esi_base;
+    logic [19:0]  evi_base;
+    logic [19:0]  esi_base;
+    int           row;
+    logic [127:0] data;
+    logic [31:0]  old_entry;
+    logic [31:0]  value;
+    int           read_lane;
 
     build_tables(1'b1, -1);
     evi_base = 20'h3_1000;
@@ -2082,6 +2202,49 @@ module dfe_tb;
     reg_expect(ADDR_STAGE, 32'd0, '1, "STAGE_0 in the first cycle after core reset");
     reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS after the third core reset");
     traffic_after_reset(evi_base, esi_base);
+
+    // Fourth reset: a table write cut by the reset is performed at most once. The reset falls in the
+    // cycle after the write's slot, ahead of its acknowledge, so the request is still high when the
+    // core leaves reset. The staging row is cleared by then, so a second write would leave zeros.
+    row = evi_pool[pick(evi_pool.size())];
+    old_entry = evi_table[row];
+    data = 128'(random_evi_entry(1'b1));
+    side_access_done = 1'b0;
+    fork
+      begin
+        table_write(TABLE_EVI, row, data);
+        side_access_done = 1'b1;
+      end
+    join_none
+    wait (window_open && window_slot_seen);
+    assert_core_reset();
+    core_cycles(30);
+    if (side_access_done)
+      fail("table write acknowledged before the core reset, so the held request was not exercised");
+    #(core_high_ns * 0.7);
+    release_core_reset();
+    wait (side_access_done);
+    sw_command = '0;
+    check_cleared_registers();
+
+    read_lane = pick(LANES);
+    issue_read(TABLE_EVI, row, 0, read_lane);
+    wait_read(value, READ_POLLS, "EVI row after a write cut by core reset");
+    if (value !== data[31:0] && value !== old_entry)
+      fail($sformatf("EVI row %0d reads %h after a write cut by core reset, expected %h or the old %h", row, value,
+                     data[31:0], old_entry));
+    if (value !== data[31:0])
+      shadow_store(TABLE_EVI, row, 128'(old_entry));
+    $display("core reset after a write slot: table write %s", value === data[31:0] ? "performed once"
+                                                                                    : "not performed");
+    table_read_check(TABLE_EVI, row, 0, (read_lane + 4) % LANES, "EVI row in a second lane after core reset");
+    reg_expect(ADDR_STATUS, 32'h12, '1, "STATUS after the fourth core reset and two reads");
+
+    // First write slot after the reset
+    traffic_after_reset(evi_base - 20'd512, esi_base - 20'd64);
+    table_write(TABLE_EVI, evi_pool[1], 128'(random_evi_entry(1'b1)));
+    core_cycles(100);
+    table_read_check(TABLE_EVI, evi_pool[1], 0, pick(LANES), "EVI row written after the fourth core reset");
   endtask
 
   // REGISTER RESET IN EACH HANDSHAKE PHASE
@@ -2390,6 +2553,7 @@ module dfe_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++)
       lane_profile[lane] = PROFILE_IDLE;
+    wait_senders_empty();
     core_cycles(LATENCY + 4);
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++)

@@ -52,3 +52,25 @@ xcheck:
 model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
+
+# CONTINUOUS INTEGRATION
+# The lane goes through placement, the top through synthesis on the placed lane's views,
+# and each level's constraints are held to the limits by the early run.
+CI_BUILD := build/ci
+.PHONY: test function floorplan-fault dfe_top-early-synth
+test: model-check xcheck function dfe_lane-place dfe_lane-check floorplan-fault dfe_lane-early dfe_top-early-synth
+
+function:
+	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/dfe_top_function
+	signoff run signoff/dfe_lane.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/dfe_lane_function
+
+floorplan-fault: dfe_lane-place
+	mkdir -p $(CI_BUILD)
+	openroad -python -no_init -no_splash -exit tests/faults/turn_macro.py $(LANE_BUILD)/3_place.odb $(CI_BUILD)/turned.odb u_mac_way1/u_ram
+	if openroad -python -no_init -no_splash -exit scripts/check_floorplan.py --level dfe_lane $(CI_BUILD)/turned.odb > $(CI_BUILD)/turned.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a turned macro"; exit 1; fi
+	grep "FAIL  u_mac_way1/u_ram in R0" $(CI_BUILD)/turned.log
+
+dfe_top-early-synth: dfe_lane-views-placed
+	$(MAKE) dfe_top-synth
+	signoff run signoff/dfe_top.toml -j $(THREADS) --early $(TOP_BUILD)/1_2_yosys.v --out $(CI_BUILD)/dfe_top_early

@@ -245,15 +245,18 @@ def check_layers(block, plan):
                 if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
                     used.add(decoder.getLayer())
     for bterm in block.getBTerms():
+        supply = bterm.getSigType() in ("POWER", "GROUND")
         for bpin in bterm.getBPins():
-            used.update(shape.getTechLayer() for shape in bpin.getBoxes())
+            used.update(shape.getTechLayer() for shape in bpin.getBoxes()
+                        if not (supply and shape.getTechLayer().getRoutingLevel() <= supply_top))
     above = sorted({layer.getName() for layer in used if layer.getRoutingLevel() > top})
     check(not above, f"no wire or pin above {plan['top_layer']}", above)
 
 
 def source(net):
-    # Follows buffers back from a net to the port or the instance that drives it
-    for _ in range(16):
+    # Follows buffers back from a net to the port or the instance that drives it. The
+    # top's scan enable crosses the whole engine through about twenty repeaters.
+    for _ in range(64):
         if net is None:
             return None
         for bterm in net.getBTerms():

@@ -53,7 +53,7 @@ reason = "scan flops replace the plain ones after synthesis and are chained afte
 # POWER
 # The sustained workload at the minimum credit grant, over its measured window
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=11"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

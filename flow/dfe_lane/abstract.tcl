@@ -1,8 +1,17 @@
 source flow/common/open.tcl
 set build $::env(BUILD)
-open_design $build/3_place.odb
-read_sdc flow/dfe_lane/dfe_lane_view.sdc
-estimate_parasitics -placement
+
+# The views come from the routed lane. CI, which places the lane but does not route it,
+# writes them from the placed database with estimated parasitics.
+if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) eq "place"} {
+  open_design $build/3_place.odb
+  read_sdc flow/dfe_lane/dfe_lane_view.sdc
+  estimate_parasitics -placement
+} else {
+  open_design $build/6_final.odb
+  read_sdc flow/dfe_lane/dfe_lane_view.sdc
+  read_spef $build/6_final.spef
+}
 
 # One corner per session, so that each view gets its own corner's clock to output
 file mkdir $build/views

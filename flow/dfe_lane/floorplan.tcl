@@ -118,9 +118,13 @@ foreach item $band {
     channel { set x [expr {$x + $free * $value / $weights}] }
     gap     { set x [expr {$x + $value}] }
     column {
+      # The lower macro stands 144 nm west of the upper one. The upper macro's rd_out[0]
+      # pin lies 48 nm above its lower edge, and M4 wants 72 nm between that pin and the
+      # lower macro's obstruction, which covers the whole macro.
       set height [expr {[[$evi_top getMaster] getHeight] / double($dbu)}]
       place_macro -macro_name [$evi_top getName] -orientation $value -location [list $x [expr {$core_top - $height}]]
-      place_macro -macro_name [$evi_bottom getName] -orientation $value -location [list $x [expr {$core_top - 2 * $height}]]
+      place_macro -macro_name [$evi_bottom getName] -orientation $value \
+        -location [list [expr {$x - 0.144}] [expr {$core_top - 2 * $height}]]
       set x [micron $evi_top xMax]
     }
     default {
@@ -159,9 +163,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PIN ACCESS BLOCKAGES
 # Cells stay 2 um further from each pin edge of the band. The blockage leaves out the endcaps
 # that close the channel's rows, which the detailed placer would otherwise count as misplaced.
+# Each EVI macro gets its own, since the two pin edges are 144 nm apart, and the column is
+# split at the last row edge below the upper macro's halo.
 set pin_keepout 2.0
 set endcap [expr {[[$db findMaster TAPCELL_ASAP7_75t_L] getWidth] / double($dbu)}]
-foreach inst [list $evi_bottom $group0 $group1 $mac0 $mac1 $alias] {
+foreach inst [list $evi_top $evi_bottom $group0 $group1 $mac0 $mac1 $alias] {
   if {[$inst getOrient] eq "MY"} {
     set west [expr {[micron $inst xMax] + $halo}]
     set east [expr {$west + $pin_keepout}]
@@ -169,8 +175,13 @@ foreach inst [list $evi_bottom $group0 $group1 $mac0 $mac1 $alias] {
     set east [expr {[micron $inst xMin] - $halo}]
     set west [expr {$east - $pin_keepout}]
   }
+  set bottom [expr {[micron $inst yMin] - $halo}]
+  set top [micron $inst yMax]
+  if {$inst eq $evi_bottom} {
+    set top [expr {$rail_margin + floor(($top - $halo - $rail_margin) / $row_height) * $row_height}]
+  }
   set probe_x [expr {round(($west + $east) / 2 * $dbu)}]
-  set probe_y [expr {round(($band_bottom + 1.0) * $dbu)}]
+  set probe_y [expr {round(([micron $inst yMin] + 1.0) * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMin] <= $probe_x && $probe_x <= [$box xMax] && [$box yMin] <= $probe_y && $probe_y <= [$box yMax]} {
@@ -178,7 +189,7 @@ foreach inst [list $evi_bottom $group0 $group1 $mac0 $mac1 $alias] {
       set east [expr {min($east, [$box xMax] / double($dbu) - $endcap)}]
     }
   }
-  create_blockage -region [list $west [expr {$band_bottom - $halo}] $east $core_top]
+  create_blockage -region [list $west $bottom $east $top]
 }
 
 # PINS

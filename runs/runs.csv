@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
+00a,dfe_lane,synth,,,,,,8446,6117,first synthesis at full size; 964 flops; 9 macros
+00b,dfe_lane,place,97.9,0.0,,,,,6117,placed at SS with scan flops and ideal clocks; core 146.9 x 113.9 um
+00c,dfe_top,synth,,,,,,70600,7951,first synthesis; 7943 own cells and 8 lanes; LANES stays 8
+00d,dfe_top,place,-1.2,-1.2,22.5,,,,19405,placed with the lane's timing view; outline 340.2 x 543.8 um
+01a,dfe_lane,cts,,,,,,,,SRAM tap on the clock port; stage stopped at a lead of 25.2 ps at FF against 45
+01b,dfe_lane,cts,59.7,0.0,1.2,,,955.7,7374,two delay buffers ahead of the register tree; lead 52.7 ps at FF and 105.2 at SS; 104 hold buffers
+02,dfe_lane,route,27.5,0.0,0.0,0,,959.3,7417,decap fill ahead of detailed route; router stopped at 10% of its first pass after 17 minutes
+03a,dfe_lane,route,50.2,0.0,-0.7,0,1,959.3,7417,first complete route; one M4 spacing marker at the abutted EVI macros; hold missed at input ports
+03b,dfe_lane,route,56.3,0.0,2.7,0,0,965.5,7521,lower EVI macro 144 nm west; hold margin 2 ps at global route; 230 hold buffers
+04a,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,SIGNOFF FAIL; lvs wells: 294 n-wells cut off by unfilled blockage gaps; no bench; unread reserved inputs; no record row
+04b,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,blockages removed before fill; lvs passes; figures recorded; SIGNOFF FAIL on the bench and structure items
+04c,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,SIGNOFF OPEN with eight pending items (bench file missing; reserved inputs unread)
+05,dfe_top,grt-trial,,-7352.1,,congested,,,18277,trial global route outside the flow; register block placed in the row 1 channel

@@ -1,0 +1,15 @@
+name,figure,value
+dfe_lane,bench_lookups_per_ns,8.9989
+dfe_lane,bench_workload_end_ns,23682.5
+dfe_lane,bench_workload_start_ns,20963.1
+dfe_lane,cell_area_um2,965.473
+dfe_lane,core_area_um2,16741.7
+dfe_lane,die_area_um2,17148.8
+dfe_lane,excepted_endpoints,0
+dfe_lane,exceptions,1
+dfe_lane,hold_slack_ns,0.00275
+dfe_lane,period_ns,0.889
+dfe_lane,setup_slack_ns,0.056279
+dfe_lane,synth_cells,6108
+dfe_lane,timed_endpoints,6780
+dfe_lane,wire_length_um,97537.6

@@ -92,9 +92,16 @@ command, which the project needs and does not contain.
 
 `make test` is the test command, and `.ci/run` calls it. It runs the model's
 self-test and the check of the generated cases, `signoff run --only
-lock,design,bench,mutants` on both levels, the lane's flow through global
-placement with its floorplan check, and `signoff run --early` on both levels.
+lock,design,bench,mutants,coverage` on both levels, the lane's flow through global
+placement with its floorplan check (and that check failing, as it must, on
+a copy with a turned macro), the four-state reset check in Icarus (and its
+planted fault), and `signoff run --early` on both levels. On a clean
+checkout with 4 threads it took 16 minutes.
 
-`make` rebuilds the layouts from the committed files, and `make signoff`
-rebuilds every level to GDS and runs the sign-off command and the project's
-own scripts on it. It takes hours and runs outside CI.
+`make dfe_lane-signoff` rebuilds the lane from a clean checkout to GDS and
+runs the sign-off command on it. In the recorded runs its stages took about
+40 minutes on 4 threads, detailed routing most of it, and the sign-off run 7
+to 16 minutes. `make
+dfe_top` builds the engine top through placement on the routed lane's views.
+The top is not routed yet, so there is no whole `make signoff` over both
+levels.

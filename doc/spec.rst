@@ -265,9 +265,13 @@ Engine
   whole outline and stays free for the chip's buses. The top routes signals
   on M1 to M7 and uses M8 and M9 for power only.
 
-With the planned lane of 164 x 127 um, the engine is 15 + 2 x 164 + 12 + 15 =
-370 um wide and 35 + 4 x 127 + 3 x 12 = 579 um tall, plus a north margin of
-13 um for the top row's pins and grid, giving 370 x 592 um (1.60:1).
+The plan's lane of 164 x 127 um gave an engine of 15 + 2 x 164 + 12 + 15 =
+370 um by 35 + 4 x 127 + 3 x 12 + 13 = 592 um (1.60:1), the last 13 um being
+a north margin for the top row's pins and grid. The lane as synthesized has a
+die of 149.1 x 115.0 um, so the engine is 15.0 + 2 x 149.1 + 12.0 + 15.0 =
+340.2 um by 34.9 + 4 x 115.0 + 3 x 11.9 + 13.1 = 543.8 um (1.598:1). The
+channels are the widest that keeps every lane on the placement grid and its
+pins on routing tracks: 11.99 um vertical and 11.89 um horizontal.
 
 Channel tracks
 ~~~~~~~~~~~~~~
@@ -294,8 +298,11 @@ Lane
 - The logic band runs along the south edge. Descriptors enter at its west end
   and results leave at its east end.
 - The outline is set from the first synthesis to 52% utilization, counting
-  cells and macros over the core. The macros take 7,724 um2 of the planned
-  20,828 um2 (164 x 127 um).
+  cells and macros over the core. The first synthesis gave 6,117 cells and
+  747 um2 of cell area, against the plan's 20,000 cells. With scan flops
+  counted at their own size and the 164:127 proportions kept, the core is
+  146.9 x 113.9 um (16,742 um2), of which the macros' outlines take
+  7,874 um2. The placed lane reads 53.1% and the routed lane 53.5%.
 
 Clock tree
 ----------

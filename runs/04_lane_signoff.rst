@@ -1,7 +1,7 @@
 Lane signoff: first whole runs
 ==============================
 
-We ran the whole signoff on the routed lane five times, each in 7 to 13
+We ran the whole signoff on the routed lane six times, each in 7 to 16
 minutes on 4 cores. Timing, routing and DRC passed from the first run on. The
 testbench and the configuration changed between the runs, and the last runs
 were the first with a bench that builds.
@@ -45,22 +45,23 @@ and power and IR could not start::
             error run: power.workload is plusargs, or one of the bench's runs: ..., test=workload,seed=11
     SIGNOFF FAIL dfe_lane (not signed off): 25 passed; failed: power, ir, record; ...
 
-The configuration names the workload ``test=workload``, and the bench's run
-is ``test=workload,seed=11``. A trial of power and IR alone, with that name
-in a copy of the configuration in the build folder, read::
+The configuration named the workload ``test=workload``, and the bench's run
+is ``test=workload,seed=11``. Once the configuration named the run, the fifth
+run measured both::
 
-    FAIL  ir           0 of 2 items passed, 295 s
+    FAIL  ir           0 of 3 items passed, 647 s
             fail drop/VDD: 1.4817 % (at most 1), 10.4 mV at u_segment/u_ram (31.595, 25.632)
             fail drop/VSS: 1.4736 % (at most 1), 10.3 mV at u_segment/u_ram (31.595, 25.248)
-    figures: power_mw=57.652
+    figures: ... power_mw=57.652 ...
 
 The drop map is flat over the macro band (under 4 mV) and peaks at the two
 small macros in the logic band: 10.4 mV at the segment macro and 6.9 mV at
 the ESI macro. Each draws 0.6 mW through its M4 supply bars, and the segment
 macro meets VDD through 16 via arrays from two M5 straps. The grid is frozen
 for B0, so the lane must meet its 1.0% share at A0, and the grid over those
-two macros is the next work. Both items stand in the pending list with these
-figures.
+two macros is the next work. The drop stands in the pending list with its
+figure. The new figures (bench throughput, power) were recorded with
+``--record`` on their own checks.
 
 Results
 -------
@@ -79,8 +80,8 @@ Cells, cell area              7,521, 965.5 um2
 Utilization                   53.5%
 Wire length                   97,538 um
 Lookups in the workload       8.9989 per ns
-Power, trial                  57.7 mW
-IR drop, trial                1.48% (limit 1.0%)
+Power (TT, workload)          57.7 mW
+IR drop, VDD and VSS          1.48% and 1.47% (limit 1.0%)
 ============================  ==================================
 
 Hold at FF is the same in both modes, since the flow repairs the scan paths

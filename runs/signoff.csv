@@ -9,6 +9,7 @@ dfe_lane,excepted_endpoints,0
 dfe_lane,exceptions,1
 dfe_lane,hold_slack_ns,0.00275
 dfe_lane,period_ns,0.889
+dfe_lane,power_mw,57.6519
 dfe_lane,setup_slack_ns,0.056279
 dfe_lane,synth_cells,6108
 dfe_lane,timed_endpoints,6780

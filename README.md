@@ -50,7 +50,8 @@ Closed:
 - RTL of both levels at full size, and the self-checking testbench with
   eleven runs, which pass on RTL and on the synthesized netlists.
 - The lane through routing and GDS, with no DRC marker, setup and hold met
-  at every corner, and LVS passing.
+  at every corner, and LVS passing. Its last whole sign-off run ended
+  SIGNOFF OPEN, with the IR drop the only open check.
 - The engine top through placement with the lane's timing view.
 
 Open (each with its figure in `signoff/pending`):

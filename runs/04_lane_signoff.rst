@@ -63,6 +63,11 @@ two macros is the next work. The drop stands in the pending list with its
 figure. The new figures (bench throughput, power) were recorded with
 ``--record`` on their own checks.
 
+The sixth run ended open on the drop alone::
+
+    OPEN  ir           0 of 2 items passed, 652 s
+    SIGNOFF OPEN dfe_lane (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Results
 -------
 

@@ -12,3 +12,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 04b,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,blockages removed before fill; lvs passes; figures recorded; SIGNOFF FAIL on the bench and structure items
 04c,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,SIGNOFF OPEN with eight pending items (bench file missing; reserved inputs unread)
 05,dfe_top,grt-trial,,-7352.1,,congested,,,18277,trial global route outside the flow; register block placed in the row 1 channel
+04d,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,bench builds: bench coverage mutants gatesim pass; power and ir cannot start on the workload name; SIGNOFF FAIL
+04e,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,workload named: 57.7 mW; IR 1.48% on VDD at u_segment/u_ram against 1.0%; SIGNOFF FAIL
+04f,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,figures recorded; SIGNOFF OPEN with ir pending (27 passed)

@@ -15,3 +15,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 04d,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,bench builds: bench coverage mutants gatesim pass; power and ir cannot start on the workload name; SIGNOFF FAIL
 04e,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,workload named: 57.7 mW; IR 1.48% on VDD at u_segment/u_ram against 1.0%; SIGNOFF FAIL
 04f,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,figures recorded; SIGNOFF OPEN with ir pending (27 passed)
+06a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,own M5 straps at 1.08 um over the 64-word macros; IR 0.70%; SIGNOFF PASS

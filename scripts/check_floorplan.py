@@ -272,6 +272,24 @@ def source(net):
     return None
 
 
+def follow_buffers(net):
+    # Buffers and inverters between a port or a flop and the next SI or the scan_out port are
+    # allowed. A flop's QN can also feed its logic, so every branch through them is searched.
+    frontier = [net]
+    for _ in range(8):
+        following = []
+        for candidate in frontier:
+            if candidate is None:
+                continue
+            if any(iterm.getMTerm().getName() == "SI" for iterm in candidate.getITerms()) or \
+               any(re.fullmatch(r"scan_out(\[\d+\])?", port.getName()) for port in candidate.getBTerms()):
+                return candidate
+            following += [iterm.getInst().findITerm("Y").getNet() for iterm in candidate.getITerms()
+                          if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "INV"))]
+        frontier = following
+    return net
+
+
 def check_scan(block, plan):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts()
@@ -298,7 +316,7 @@ def check_scan(block, plan):
     for bterm in block.getBTerms():
         if not re.fullmatch(r"scan_in(\[\d+\])?", bterm.getName()) or bterm.getNet() is None:
             continue
-        net, length = bterm.getNet(), 0
+        net, length = follow_buffers(bterm.getNet()), 0
         while True:
             loads = [iterm for iterm in net.getITerms()
                      if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
@@ -309,14 +327,7 @@ def check_scan(block, plan):
                 break
             reached.add(flop.getName())
             length += 1
-            net = flop.findITerm("QN").getNet()
-            # Buffers between a flop and the next SI or the port are allowed
-            while net is not None and not any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
-                buffers = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                           and iterm.getInst().getMaster().getName().startswith(("BUF", "INV"))]
-                if len(buffers) != 1:
-                    break
-                net = buffers[0].getInst().findITerm("Y").getNet()
+            net = follow_buffers(flop.findITerm("QN").getNet())
         ends = net is not None and any(re.fullmatch(r"scan_out(\[\d+\])?", port.getName()) for port in net.getBTerms())
         if length and ends:
             chains += 1

@@ -28,8 +28,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set macros [lsort -unique $macros]
-define_pdn_grid -name macros -macro -cells $macros -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M5}
+set small_macros [lsearch -all -inline -glob $macros fakeram7_64x*]
+set band_macros [lsearch -all -inline -not -glob $macros fakeram7_64x*]
+
+define_pdn_grid -name band_macros -macro -cells $band_macros -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid band_macros -layers {M4 M5}
+
+# The analysis feeds a macro's current into the middle of each M4 bar. With the core
+# straps 5.4 um apart, the ESI and segment macros in the logic band dropped 1.48%,
+# so they get their own M5 straps every 1.08 um (0.70% in the same analysis).
+define_pdn_grid -name small_macros -macro -cells $small_macros -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid small_macros -layers {M4 M5}
+add_pdn_connect -grid small_macros -layers {M5 M6}
 
 pdngen
 

@@ -53,6 +53,59 @@ model-check:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
+# SIGNOFF OVER EVERY LEVEL
+# Each level's whole run, then the checks that signoff does not make. A level
+# that fails stops the target, since its failures are the next work.
+.PHONY: signoff dfe_top-signoff own-checks scan-shift flat-timing targets
+signoff: dfe_lane-signoff dfe_top-signoff own-checks
+
+dfe_top-signoff: dfe_top-gds dfe_lane-signoff
+	signoff run signoff/dfe_top.toml -j $(THREADS) --out $(TOP_BUILD)/signoff_full
+
+own-checks: xcheck scan-shift flat-timing targets
+
+# Shift through every chain of both levels, then a lane netlist with one
+# chain broken, which the check must fail on that chain alone
+SCAN_BUILD := build/scan
+scan-shift:
+	python3 scripts/scan_shift.py dfe_lane
+	python3 scripts/scan_shift.py dfe_top
+	python3 tests/faults/break_chain.py $(LANE_BUILD)/6_final.v $(LANE_BUILD)/scan_chains.json \
+	  $(SCAN_BUILD)/broken/6_final.v --chain 3 --flop 40
+	python3 scripts/scan_shift.py dfe_lane --netlist $(SCAN_BUILD)/broken/6_final.v --work $(SCAN_BUILD)/broken \
+	  --expect-failure "chain 3"
+
+# Flat timing of the top with eight routed lanes, one mode and corner a
+# session, then a lane netlist whose module name no longer links
+TARGETS_BUILD := build/targets
+flat-timing:
+	mkdir -p $(TARGETS_BUILD)
+	for session in "func SS" "func FF" "shift SS" "shift FF"; do \
+	  set -- $$session; \
+	  MODE=$$1 CORNER=$$2 sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	    > $(TARGETS_BUILD)/flat_$$1_$$2.log || { tail -20 $(TARGETS_BUILD)/flat_$$1_$$2.log; exit 1; }; \
+	  grep -E "^(func|shift) " $(TARGETS_BUILD)/flat_$$1_$$2.log; \
+	done
+	python3 tests/faults/stale_lane_module.py $(LANE_BUILD)/6_final.v $(TARGETS_BUILD)/stale_lane.v
+	if LANE_NETLIST=$(TARGETS_BUILD)/stale_lane.v sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	  > $(TARGETS_BUILD)/stale_lane.log; then echo "FAIL: flat timing linked a stale lane"; exit 1; fi
+	grep "FLAT TIMING FAIL: 8 instances without a cell or module" $(TARGETS_BUILD)/stale_lane.log
+
+# The targets that signoff does not measure, then a top with one wire on a
+# reserved M7 track
+targets:
+	mkdir -p $(TARGETS_BUILD)
+	openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
+	  --lane $(LANE_BUILD)/6_final.odb --top $(TOP_BUILD)/6_final.odb \
+	  --lane-report $(LANE_BUILD)/signoff_full/report.json --top-report $(TOP_BUILD)/signoff_full/report.json \
+	  --work $(TARGETS_BUILD)
+	openroad -python -no_init -no_splash -exit tests/faults/reserved_track_wire.py $(TOP_BUILD)/6_final.odb \
+	  $(TARGETS_BUILD)/reserved_wire.odb reg_req
+	if openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
+	  --top $(TARGETS_BUILD)/reserved_wire.odb --lane $(LANE_BUILD)/6_final.odb --work $(TARGETS_BUILD)/fault \
+	  > $(TARGETS_BUILD)/reserved_wire.log; then echo "FAIL: targets passed a wire on a reserved track"; exit 1; fi
+	grep "FAIL  reserved M7 tracks .*reg_req at" $(TARGETS_BUILD)/reserved_wire.log
+
 # CONTINUOUS INTEGRATION
 # The lane goes through placement, the top through synthesis on the placed lane's views,
 # and each level's constraints are held to the limits by the early run.

@@ -1,4 +1,4 @@
-include = "signoff/dfe_top.limits.toml"
+include = ["signoff/dfe_top.limits.toml", "signoff/dfe_top_bumps.toml"]
 design = "designs/dfe_top.json"
 patience = 3
 
@@ -9,10 +9,13 @@ gds = "build/dfe_top/6_final.gds"
 
 # MACROS
 # The lane is hardened once and placed eight times. Its views are written from
-# its own placed database, one session for each corner.
+# its routed database, one session for each corner, and its own whole run
+# must pass.
 [[macro]]
 name = "dfe_lane"
 lef = "build/dfe_lane/views/dfe_lane.lef"
+gds = "build/dfe_lane/6_final.gds"
+report = "build/dfe_lane/signoff_full/report.json"
 lib = { SS = "build/dfe_lane/views/dfe_lane_SS.lib", TT = "build/dfe_lane/views/dfe_lane_TT.lib", FF = "build/dfe_lane/views/dfe_lane_FF.lib" }
 
 # The kit's models OR a write into the array, and the 64x28 ships none
@@ -122,7 +125,8 @@ stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and are chained after placement"
 
 # POWER
-# The sustained workload at the minimum credit grant, over its measured window
+# The sustained workload at the minimum credit grant, over its measured window.
+# The bumps' feed points are in their own generated file.
 [power]
 workload = "test=workload,seed=11"
 from_ns = "workload_start_ns"

@@ -39,4 +39,52 @@ foreach blockage $channels {
   odb::dbBlockage_destroy $blockage
 }
 
+# STRIPS
+# Each unit goes to the strip that the floorplan plans for it: the register
+# port, its crossing, the register block and the broadcast root in the south
+# strip, each row's stage and descriptor side in the west strip beside that
+# row, and the result side in the east strip. Left to itself the placer put
+# the register block in the channel of rows 1 and 2, and the trial route
+# congested there. The placer diverges at its first step with region
+# constraints, and the detailed placer then pushes every other cell out of
+# the regions, port buffers too, so each member is moved once to the nearest
+# spot of its strip, and legalization keeps it close to that spot.
+set core [$block getCoreArea]
+proc move_into {name box patterns} {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  set members 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set instance_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $instance_name]} {
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr members
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        break
+      }
+    }
+  }
+  puts [format "strip %s: %d cells, %.1f%% of its area" $name $members \
+    [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
+  if {$members == 0} { error "no cells for strip $name" }
+}
+
+move_into south [list [$core xMin] [$core yMin] [$core xMax] [$lane(0) yMin]] \
+  {u_reg_port/* u_core_reset/* u_reg_block/* u_table_command/*}
+for {set row 0} {$row < 4} {incr row} {
+  set west [expr {2 * $row}]
+  set east [expr {$west + 1}]
+  move_into west_$row [list [$core xMin] [$lane($west) yMin] [$lane($west) xMin] [$lane($west) yMax]] \
+    [list [format {g_row\[%d\].u_row_stage/*} $row] [format {g_lane\[%d\].u_west/*} $west] \
+      [format {g_lane\[%d\].u_west/*} $east]]
+  move_into east_$row [list [$lane($east) xMax] [$lane($east) yMin] [$core xMax] [$lane($east) yMax]] \
+    [list [format {g_lane\[%d\].u_east/*} $west] [format {g_lane\[%d\].u_east/*} $east]]
+}
+
 write_db $build/3_1_global_place.odb

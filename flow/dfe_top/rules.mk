@@ -10,7 +10,7 @@ TOP_ENV = DESIGN=dfe_top BUILD=$(TOP_BUILD) \
 top_stage = $(STAGE) $(1) --build $(TOP_BUILD) $(STAGE_FAILS) --env $(TOP_ENV)
 
 .PHONY: dfe_top dfe_top-synth dfe_top-floorplan dfe_top-pins dfe_top-reserve dfe_top-pdn dfe_top-scan \
-  dfe_top-place dfe_top-check dfe_top-early clean-dfe_top
+  dfe_top-place dfe_top-stitch dfe_top-cts dfe_top-grt dfe_top-route dfe_top-final dfe_top-gds dfe_top-check dfe_top-early clean-dfe_top
 
 dfe_top: dfe_top-place
 
@@ -94,6 +94,77 @@ dfe_top-place: dfe_top-scan
 	  --outputs $(TOP_BUILD)/reports/3_place_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/timing.tcl
 	grep -E "^(wns|tns|hold|cells)" $(TOP_BUILD)/reports/3_place_timing.rpt
+
+# SCAN CHAINS
+dfe_top-stitch: dfe_top-place
+	$(call top_stage,3_5_stitch) \
+	  --inputs flow/dfe_top/stitch.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_3_detail_place.odb \
+	  --outputs $(TOP_BUILD)/3_5_stitch.odb $(TOP_BUILD)/scan_chains.json \
+	  -- $(OPENROAD) flow/dfe_top/stitch.tcl
+	grep -E "^(Scan flops|Synchronizer|Chain)" $(TOP_BUILD)/logs/3_5_stitch.log
+
+# CLOCK TREE
+dfe_top-cts: dfe_top-stitch
+	$(call top_stage,4_cts) \
+	  --inputs flow/dfe_top/cts.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/3_5_stitch.odb \
+	  --outputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts_lane_lead.rpt $(TOP_BUILD)/reports/4_cts_timing.rpt \
+	  -- $(OPENROAD) flow/dfe_top/cts.tcl
+	grep -E "^(wns|tns|hold)" $(TOP_BUILD)/reports/4_cts_timing.rpt
+
+# ROUTING
+# Global routing is judged before detailed routing starts: the stage fails on overflow.
+dfe_top-grt: dfe_top-cts
+	$(call top_stage,5_1_grt) \
+	  --inputs flow/dfe_top/grt.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/4_cts.odb \
+	  --outputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_timing.rpt \
+	  -- $(OPENROAD) flow/dfe_top/grt.tcl
+	grep -E "^(wns|tns|hold)" $(TOP_BUILD)/reports/5_1_grt_timing.rpt
+
+dfe_top-route: dfe_top-grt
+	$(call top_stage,5_2_route) \
+	  --inputs flow/dfe_top/route.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_1_grt.odb \
+	  --outputs $(TOP_BUILD)/5_2_route.odb \
+	  -- $(OPENROAD) flow/dfe_top/route.tcl
+	grep -E "^Routing violations" $(TOP_BUILD)/logs/5_2_route.log
+
+# FINAL DATABASE, GDS AND TIMING
+dfe_top-final: dfe_top-route
+	$(call top_stage,6_final) \
+	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
+	  -- $(OPENROAD) flow/dfe_top/final.tcl
+	for mode in func shift; do \
+	  $(call top_stage,6_timing_$$mode) MODE=$$mode \
+	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	      flow/dfe_top/dfe_top_$$mode.sdc $(LANE_VIEW_FILES) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
+	    --outputs $(TOP_BUILD)/reports/6_final_timing_$$mode.rpt \
+	    -- $(OPENROAD) flow/dfe_top/final_timing.tcl || exit 1; \
+	  grep -E "^(wns|tns|hold)" $(TOP_BUILD)/reports/6_final_timing_$$mode.rpt | sed "s/^/$$mode: /"; \
+	done
+
+# The lane enters the stream as its own GDS, and its fakeram cells stay empty, as
+# GDS_ALLOW_EMPTY lets the platform's merge script do.
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CURDIR)/$(LANE_VIEWS)/dfe_lane.lef
+TOP_GDS_INPUTS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(LANE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LANE_VIEW_FILES)
+	mkdir -p $(TOP_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+dfe_top-gds: dfe_top-final $(TOP_BUILD)/klayout.lyt
+	$(STAGE) 6_gds --build $(TOP_BUILD) --fail-on '^\[ERROR' \
+	  --inputs $(TOP_BUILD)/6_final.def $(TOP_BUILD)/klayout.lyt $(LANE_BUILD)/6_final.gds \
+	  --outputs $(TOP_BUILD)/6_final.gds --env 'GDS_ALLOW_EMPTY=fakeram.*' \
+	  -- klayout -zz -rd design_name=dfe_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	    -rd 'in_files=$(TOP_GDS_INPUTS)' -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	grep -E "WARNING|ERROR|All LEF" $(TOP_BUILD)/logs/6_gds.log
 
 # CHECKS
 dfe_top-check: dfe_top-place

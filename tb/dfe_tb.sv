@@ -245,6 +245,7 @@ module dfe_tb;
   localparam int PROFILE_SEGMENT     = 9;
   localparam int PROFILE_ALIAS       = 10;
   localparam int PROFILE_CASE        = 11;
+  localparam int PROFILE_MISS        = 12;
 
   // Write windows
   localparam int WINDOW_TABLE    = 0;   // table write, exactly one slot
@@ -788,6 +789,27 @@ module dfe_tb;
     return access_descriptor(instance_id, mac, 32'(random64(stream)), 6'(random64(stream)), 16'(random64(stream)));
   endfunction
 
+  // Inverting two whole bytes of a MAC keeps H_0 and H_1, so a miss built from a key reads written rows
+  function automatic logic [111:0] random_miss(input int stream);
+    int          key;
+    int          first;
+    int          second;
+    logic [8:0]  instance_id;
+    logic [47:0] mac;
+    logic [7:0]  remote;
+    /*verilator unroll_disable*/
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      key = random_below(stream, key_mac.size());
+      first = random_below(stream, 6);
+      second = (first + 1 + random_below(stream, 5)) % 6;
+      instance_id = key_instance[key] ^ {1'(random_below(stream, 2)), 8'd0};
+      mac = key_mac[key] ^ (48'hFF << (8 * first)) ^ (48'hFF << (8 * second));
+      if (!mac_hit(instance_id, mac, remote))
+        break;
+    end
+    return access_descriptor(instance_id, mac, 32'(random64(stream)), 6'(random64(stream)), 16'(random64(stream)));
+  endfunction
+
   function automatic bit generate_descriptor(input int lane, output logic [111:0] descriptor);
     int stream = lane;
     int record;
@@ -806,6 +828,8 @@ module dfe_tb;
         descriptor = random_access(stream, 1'b0);
       PROFILE_ALIAS:
         descriptor = random_access(stream, 1'b1);
+      PROFILE_MISS:
+        descriptor = random_miss(stream);
       PROFILE_CASE: begin
         if (case_lane_next[lane] >= case_lane_count[lane])
           return 1'b0;
@@ -1904,6 +1928,30 @@ module dfe_tb;
     lane_profile[lane] = PROFILE_MIXED;
   endtask
 
+  // Same-side traffic that leaves the macro idle at its read stage. The lane must accept on every
+  // cycle from the command to the read's return, so the read cannot have waited for an empty slot.
+  task automatic idle_read(input int lane, input int profile, input int code, input int row, input int word,
+                           input string what);
+    int     delay = receiver_delay[lane];
+    int     spread = receiver_spread[lane];
+    longint start_cycle;
+    longint start_accepts;
+
+    receiver_delay[lane] = 2;
+    receiver_spread[lane] = 0;
+    lane_profile[lane] = profile;
+    core_cycles(12);
+    start_cycle = cycle;
+    start_accepts = accepts_total[lane];
+    table_read_check(code, row, word, lane, what);
+    if (accepts_total[lane] - start_accepts != cycle - start_cycle)
+      fail($sformatf("%s: lane %0d took %0d descriptors in %0d cycles, so the read may have used a gap", what, lane,
+                     accepts_total[lane] - start_accepts, cycle - start_cycle));
+    lane_profile[lane] = PROFILE_MIXED;
+    receiver_delay[lane] = delay;
+    receiver_spread[lane] = spread;
+  endtask
+
   // A dropped read and a table write, both with other lane, word and row fields, pass while the read
   // waits. A write to the same macro keeps it waiting, and a write elsewhere serves it at its slot.
   task automatic held_read(input int lane, input int profile, input int code, input int row, input int word,
@@ -1913,9 +1961,14 @@ module dfe_tb;
     logic [31:0] status;
     int          other_lane = (lane + 3) % LANES;
     bit          same_macro = write_code == code && (table_rows(code) < 512 || (write_row ^ row) % 512 < 256);
+    int          delay = receiver_delay[lane];
+    int          spread = receiver_spread[lane];
 
+    // A fixed credit delay within the grant, so no credit stall opens a slot for the read
+    receiver_delay[lane] = 2;
+    receiver_spread[lane] = 0;
     lane_profile[lane] = profile;
-    core_cycles(4);
+    core_cycles(12);
     issue_read(code, row, word, lane);
     expect_read_waiting(what);
 
@@ -1933,6 +1986,8 @@ module dfe_tb;
     wait_read(value, 6, what);
     check_read_data(code, row, word, value, what);
     lane_profile[lane] = PROFILE_MIXED;
+    receiver_delay[lane] = delay;
+    receiver_spread[lane] = spread;
   endtask
 
   task automatic run_reads();
@@ -1940,6 +1995,9 @@ module dfe_tb;
     logic [31:0]  status;
     logic [127:0] row;
     int           mac_row;
+    int           esi_row;
+    int           other_instance;
+    int           word;
     int           read_lane = 0;
     logic [15:0]  unmapped [6] = '{16'h001C, 16'h0030, 16'h003C, 16'h0060, 16'h0100, 16'hFFFC};
     int           bad_codes [4] = '{6, 7, 9, 15};
@@ -1986,6 +2044,7 @@ module dfe_tb;
       table_read_check(TABLE_SEGMENT, segment, 0, read_lane, "segment read");
       read_lane = (read_lane + 1) % LANES;
     end
+    table_read_check(TABLE_SEGMENT, 64 * 5 + 40, 2, 0, "segment upper word");
     /*verilator unroll_disable*/
     for (int index = 0; index < 4; index++) begin
       /*verilator unroll_disable*/
@@ -2030,6 +2089,17 @@ module dfe_tb;
     busy_read(0, PROFILE_ACCESS, TABLE_MAC, mac_row, 0, "MAC way 1 busy");
     busy_read(3, PROFILE_ALIAS, TABLE_ALIAS, alias_pool[1], 3, "alias busy");
 
+    // Reads beside same-side traffic that leaves the macro idle
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_read(lane, PROFILE_EVI_BANK1, TABLE_EVI, evi_pool[0], 0, "EVI bank 0 beside bank 1 lookups");
+      idle_read(lane, PROFILE_EVI_BANK0, TABLE_EVI, evi_pool[1], 0, "EVI bank 1 beside bank 0 lookups");
+      idle_read(lane, PROFILE_GROUP_BANK1, TABLE_GROUP, instance_pool[0], lane % 4, "group bank 0 beside bank 1 lookups");
+      idle_read(lane, PROFILE_GROUP_BANK0, TABLE_GROUP, instance_pool[2], (lane + 1) % 4,
+                "group bank 1 beside bank 0 lookups");
+      idle_read(lane, PROFILE_MISS, TABLE_ALIAS, alias_pool[lane] + 256 * (lane % 2), lane % 4, "alias beside MAC misses");
+    end
+
     // A waiting read leaves the port free, a second read overruns, a write gives the slot
     lane_profile[5] = PROFILE_EVI_BANK1;
     core_cycles(4);
@@ -2062,6 +2132,31 @@ module dfe_tb;
     held_read(1, PROFILE_ALIAS, TABLE_ALIAS, alias_pool[1], 3, TABLE_ALIAS, alias_pool[2], random_alias_row(pick(9)),
               "alias read held across a write to its table");
 
+    // In every lane, a group bank 1 read is served at the slot of an ESI write whose row names another
+    // group bank 1 row, with a word that differs between the two rows
+    esi_row = esi_pool[3] + 192;
+    other_instance = 256 + esi_row % 256;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      word = lane % 4;
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 4; step++)
+        if (row_word(TABLE_GROUP, shadow_row(TABLE_GROUP, instance_pool[2]), word)
+            === row_word(TABLE_GROUP, shadow_row(TABLE_GROUP, other_instance), word))
+          word = (word + 1) % 4;
+      held_read(lane, PROFILE_GROUP_BANK1, TABLE_GROUP, instance_pool[2], word, TABLE_ESI, esi_row,
+                random_esi_row(1'b1), "group bank 1 read served at the slot of an ESI write");
+    end
+
+    // A write to the row a read waits for comes first, and the read returns the written entry
+    /*verilator unroll_disable*/
+    for (int read = 0; read < 2 * LANES; read++) begin
+      row = shadow_row(TABLE_EVI, evi_pool[read % 2]);
+      row[21:0] = ~row[21:0];
+      held_read(read / 2, read % 2 ? PROFILE_EVI_BANK1 : PROFILE_EVI_BANK0, TABLE_EVI, evi_pool[read % 2], 0,
+                TABLE_EVI, evi_pool[read % 2], row, "EVI read held across a write of its row");
+    end
+
     // Read after a write of the same row
     table_write(TABLE_EVI, evi_pool[3], 128'(random_evi_entry(1'b1)));
     table_read_check(TABLE_EVI, evi_pool[3], 0, 6, "EVI read after write");
@@ -2084,6 +2179,12 @@ module dfe_tb;
       reg_read(ADDR_STATUS, status);
       if (status[STATUS_BAD_COMMAND])
         fail("bad_command not cleared by a write of 1");
+
+      reg_write(ADDR_COMMAND, command_word(1'b1, pick(LANES), pick(4), pick(512), bad_codes[index]));
+      reg_read(ADDR_STATUS, status);
+      if (!status[STATUS_BAD_COMMAND] || status[STATUS_READ_BUSY])
+        fail($sformatf("read command with code %0d: STATUS %h", bad_codes[index], status));
+      reg_write(ADDR_STATUS, 32'h8);
     end
     open_window(WINDOW_OPTIONAL);
     reg_write(ADDR_COMMAND, command_word(1'b1, 0, 0, 0, 8));

@@ -69,28 +69,34 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
      - Serious
      - Broadcast, read-back and lane reset registered once per row in the
        west strip. Lane budgets derived from about 300 um.
-     - Placed timing of the top with the lane's timing view (runs/); the
-       flat timing script is not written yet.
+     - Placed timing of the top with the lane's timing view (runs 05 and
+       07). Flat timing across both levels (``make flat-timing``) is written
+       and has not run on a routed top.
    * - 8
      - The top's 2.0% IR share failed with one source point per bump (2.7% at
        1.6 W/mm2).
      - Serious
      - Bumps given as source points over their pad footprint on the M9
        straps, bump pitch per rail stated, M8 and M9 sized for 2.0%.
-     - Not run yet: the top's ir check and the summed drop.
+     - The bump feed points are generated from the top's grid
+       (signoff/dfe_top_bumps.toml). The top's ir check and the summed drop
+       (``make targets``) have not run on a routed top.
    * - 9
      - The registered-port rule covered ``core_clk`` and ``scan_en``, which
        would put scan enable a cycle late and into its own chain.
      - Minor
      - Both exempt. ``scan_en`` is timed in shift and held by case analysis
        in func.
-     - Not run yet: the scan shift simulation.
+     - Scan shift simulation (``make scan-shift``): the lane's eight chains
+       shift with ``scan_en`` from the port. The top's chains wait for its
+       routed netlist.
    * - 10
      - The SRAM clock lead shrinks to about 26 ps at FF, leaving about -5 ps
        of hold at B0 on pins driven straight from a flop.
      - Minor
      - Lead specified at FF, at least 45 ps.
-     - Not run yet: hold at FF after the clock tree.
+     - Routed lane, run 06: SRAM lead 71.7 ps at FF, hold +2.8 ps at FF
+       with 5 ps uncertainty, signoff's slack check at every corner.
    * - 11
      - The pipeline table placed the label index and MAC hash before the
        lane's input register.

@@ -307,10 +307,32 @@ Lane
 Clock tree
 ----------
 
-- The core clock enters at the south strip and runs up the vertical channel
-  as a trunk with a tap per row. Lane clock pins are driven early by the
-  lane's own insertion delay, as its timing view gives it, so lane and top
-  registers meet near one arrival.
+- The core clock enters at the south strip. Two trunks leave the port side
+  by side and run up the vertical channel, each split at the middle of the
+  engine and again between rows 0 and 1 and between rows 2 and 3, so that
+  every row's tap is the same wire length from the port.
+- The register trunk has a tap for each row's west strip and east strip, two
+  for the ungated registers of the south strip and one for the south strip's
+  clock gates. The tree builder makes the leaf trees below each tap. Delay
+  buffers ahead of the south taps then bring every tap's mean arrival within
+  10 ps of the latest at FF, since the south taps are a trunk's length nearer
+  the port.
+- The lane trunk drives each lane's clock pin through a leaf buffer beside
+  it. The east lanes' leaves get delay buffers until all eight pins are
+  within 10 ps at FF, because the west lanes' pins are a row's channel
+  farther from their tap.
+- The lane pins lead the top's registers by the lane's own insertion delay
+  to its registers, so that lane and top registers meet near one arrival.
+  The target is the clock tree path of the lane's FF view (168 ps). Delay
+  buffers ahead of the register trunk are added until the mean lead at FF is
+  within 10 ps below it. The window that the lane's view allows is about
+  110 to 224 ps at FF: below it the lane's input registers miss hold against
+  the top's, and above it the top's result registers miss hold against the
+  lane's outputs.
+- The tree builder was first given the whole net. It spread the strips'
+  registers over 115 ps at FF and put the lanes and the clock gates on one
+  macro tree, which clocked the gated registers about 200 ps early. That
+  needed over 6,900 hold buffers before the resizer stopped.
 - Inside the lane, the SRAM clock pins are tapped ahead of the registers that
   drive the SRAM inputs, by at least 45 ps at FF (about 85 ps at SS). The
   macros need 50 ps of hold, and a lead of 45 ps at FF covers most of it by

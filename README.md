@@ -12,33 +12,38 @@ top (`dfe_top`).
 
 ![Routed lane: the macro band along the north edge, the logic band along the south edge](runs/img/dfe_lane_route.png)
 
-*The routed lane partition, 149 x 115 um (run 03).*
+*The routed lane partition, 149 x 115 um (run 06).*
 
-The design is **not signed off**. The A0 layout is in progress; what is open
-is listed below and in `signoff/pending`.
+The design is **not signed off**. The lane partition passes its whole
+sign-off run; the engine top is placed with its clock trees and scan chains
+but not routed. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, lane setup slack | 889 ps, >= 0 | +56.3 ps routed, SS | 04, a2720db |
-| Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 04, a2720db |
-| Top setup slack, placed with the lane's view | >= 0 (placement aim: -44 ps) | -1.2 ps, SS, ideal clocks | 00, a2720db |
-| Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 28cca9b |
-| Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 28cca9b |
-| Lane cells | about 20,000 (estimate) | 6,117 synthesized, 7,521 routed | 00 and 04 |
-| Top cells of its own | about 14,000 (estimate) | 7,943 synthesized, 19,405 placed | 00 |
-| LANES | 6 to 8, nearest 174,000 cells | 8 (56,879 cells synthesized) | 00 |
-| Partition utilization | 52% | 53.5% routed | 04 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 071c0e7 |
+| Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
+| Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
+| Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
+| Top setup slack | >= 0 | +1.4 ps at SS after the clock tree (estimate, not routed) | 07, 393b0a4 |
+| Top hold slack | >= 0 with 5 ps uncertainty | +2.0 ps at FF after the clock tree (estimate) | 07, 393b0a4 |
+| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 161 to 163 ps at FF | 07, 393b0a4 |
+| Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
+| Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
+| Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
+| Top cells of its own | about 14,000 (estimate) | 7,943 synthesized, 21,001 placed | 07 |
+| LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
+| Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 340.2 x 543.8 um, 1.598 | 00 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 25.0% synthesized, top 21.0% placed | 00 |
-| Max data transition | 150 ps (A0) | lane electrical check passes | 04 |
-| Lane static IR drop | 1.0% per rail | 1.48% VDD, 1.47% VSS (open) | 04 |
-| Top static IR drop | 2.0% per rail | not run | |
-| Hold buffers | at most 10% of cell area after B0 | lane 230 buffers; share after B0 not run | 03 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28cca9b |
-| Coverage | 90% lines and branches | 98.3% lines, 97.5% branches | 28cca9b |
+| SLVT share | at most 32% of cells | lane 16.8% routed, top 23.9% placed | 06, 07 |
+| Max data transition | 150 ps (A0) | lane electrical check passes | 06 |
+| Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
+| Top static IR drop | 2.0% per rail | not run (top not routed) | |
+| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 10.46% after its clock tree (open) | 06, 07 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | B0 hold and transition | 10 ps, 100 ps | not started | |
 
 ## What is closed and what is open
@@ -48,24 +53,33 @@ Closed:
 - Specification, interface document, design review table, Python reference
   model and the generated lookup cases.
 - RTL of both levels at full size, and the self-checking testbench with
-  eleven runs, which pass on RTL and on the synthesized netlists.
-- The lane through routing and GDS, with no DRC marker, setup and hold met
-  at every corner, and LVS passing. Its last whole sign-off run ended
-  SIGNOFF OPEN, with the IR drop the only open check.
-- The engine top through placement with the lane's timing view.
+  eleven runs, which pass on RTL and on the netlists.
+- The lane from synthesis to GDS and its views for the top. Its whole
+  sign-off run on `signoff/dfe_lane.toml` ends SIGNOFF PASS (run 06).
+- The engine top through placement in its strips, its four scan chains, and
+  its clock trees (run 07).
+- The project's own checks, each seen to fail on a bad input: the scan
+  shift simulation, the four-state reset check, flat timing across both
+  levels and the targets that signoff does not measure.
 
 Open (each with its figure in `signoff/pending`):
 
-- The lane's IR drop is 1.48% against its 1.0% share.
-- The engine top is not routed, so its sign-off, the flat timing across
-  both levels, the IR sum and the B0 ECO are not run.
-- The scan shift simulation through every chain is not written yet.
-- Mutants 16 and 97 survive. Neither changes a port of the engine, by
-  reading of the RTL and by running the bench on both mutated netlists, and
-  the bars pass.
+- The engine top does not route yet. Global routing with one congestion
+  iteration left 58,532 gcells of overflow, most of it in the 15 um west
+  strip, where the descriptor inputs carry 5,429 hold buffers. Its GDS,
+  whole sign-off run, IR drop, flat timing, the top's scan shift and the
+  targets that need the routed top follow from that.
+- The top's hold buffers are 10.46% of its cell area, over the 10% allowed
+  after B0. They come from the 5% derates on about 480 ps of clock latency
+  at FF against the input ports' 0 ps minimum delay (runs/07).
+- Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.
+  Each was run against all eleven bench runs with the same activity at the
+  ports as the unchanged RTL, and the bars pass.
+- The B0 ECO is not started.
 
-Figures for the SRAM paths rest on the macros' typical-only views with a
-10% derate, so they are estimates.
+Figures for the SRAM paths and the SRAM power rest on the macros'
+typical-only views with a 10% derate and on the specification's power per
+macro, so they are estimates.
 
 ## Layout of the repository
 
@@ -93,16 +107,16 @@ command, which the project needs and does not contain.
 
 `make test` is the test command, and `.ci/run` calls it. It runs the model's
 self-test and the check of the generated cases, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the lane's flow through global
-placement with its floorplan check (and that check failing, as it must, on
-a copy with a turned macro), the four-state reset check in Icarus (and its
-planted fault), and `signoff run --early` on both levels. On a clean
+lock,design,bench,mutants,coverage` on both levels, the lane's flow through
+global placement with its floorplan check (and that check failing, as it
+must, on a copy with a turned macro), the four-state reset check in Icarus
+(and its planted fault), and `signoff run --early` on both levels. On a clean
 checkout with 4 threads it took 16 minutes.
 
-`make dfe_lane-signoff` rebuilds the lane from a clean checkout to GDS and
-runs the sign-off command on it. In the recorded runs its stages took about
-40 minutes on 4 threads, detailed routing most of it, and the sign-off run 7
-to 16 minutes. `make
-dfe_top` builds the engine top through placement on the routed lane's views.
-The top is not routed yet, so there is no whole `make signoff` over both
-levels.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each, then the project's own checks (`make scan-shift`,
+`make flat-timing`, `make targets`, `make xcheck`), each with its failing
+case. It stops at the first level that fails. It has not been run whole,
+because the top does not route yet. `make dfe_lane-signoff` builds and signs
+off the lane alone: about 40 minutes of flow and 20 minutes of sign-off at
+4 to 8 threads (run 06).

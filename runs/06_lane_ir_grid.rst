@@ -42,8 +42,10 @@ Rerun and sign-off
 ------------------
 
 The lane was rebuilt from the grid stage on (``make dfe_lane-gds
-dfe_lane-views`` at 8 threads) and signed off whole with the committed
-configuration::
+dfe_lane-views`` at 8 threads, on the synthesis of the earlier 4-thread
+run) and signed off whole with the committed configuration. The stage runner
+keys each stage to its thread count, so a rebuild at another count starts
+again from synthesis and can differ in its figures::
 
     PASS  ir           2 of 2 items passed, 994 s
     PASS  drc          3 of 3 items passed, 1196 s

@@ -105,10 +105,41 @@ stronger trunk stages) and delay cells for hold repair are the next steps.
 Global route
 ------------
 
-Global routing of this database had not finished after an hour: both the
-stage and a separate run with one congestion iteration were still in the
-router's maze stage. The run was stopped with the session, so the top has no
-routed database, GDS or whole sign-off run yet.
+Global routing of this database had not finished after an hour in the
+router's maze stage, and was stopped. Separate runs with one congestion
+iteration (``-allow_congestion -congestion_iterations 1``) show why::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1318151        379189           28.77%            10 /  2 / 5793
+    M3             1679091        460174           27.41%             1 / 14 / 33274
+    M4             1277210        277948           21.76%            10 /  2 / 5978
+    M5             1237568        204758           16.55%             2 /  9 / 9363
+    M6              797367         99844           12.52%             8 /  1 / 2387
+    M7              569700         37018            6.50%             1 /  5 / 1737
+    Total          6879087       1458931           21.21%            32 / 33 / 58532
+
+Of the overflow counted at the congestion markers, 80% (28,742 of 35,933)
+lies in gcells of zero capacity, just inside the lanes' west and east edges.
+The lane's abstract covers the whole lane with an obstruction on M1 to M6,
+its own pins on M4 and M6 included, so the router finds no capacity in the
+gcell of any lane pin, and that overflow cannot be removed by iterating. The
+detailed router's pin access reaches all of them (no pin without an access
+point). With the 5,429 hold buffers removed the total fell only to 54,661,
+so they are not the cause.
+
+Cutting the obstruction back around each pin by one track pitch (to 1.2 um
+from the edge, on M4 and M6) left slivers of obstruction a pitch from each
+pin, and the detailed router's pin access then failed::
+
+    [ERROR DRT-0073] No access point for g_lane\[0\].u_lane/desc_data[0] (dfe_lane).
+
+The other global router (``global_route -use_cugr``) on the same database
+ended worse, with 162,912 of wire overflow on 18,559 nets, its bottleneck on
+M4 at the west edge of lane 2.
+
+The next run gives the lane's abstract a clear band along its pin edges, or
+lets the router treat the gcells at the lane's pins as open, and judges it at
+global route again.
 
 Unchecked
 ---------

@@ -137,9 +137,22 @@ The other global router (``global_route -use_cugr``) on the same database
 ended worse, with 162,912 of wire overflow on 18,559 nets, its bottleneck on
 M4 at the west edge of lane 2.
 
-The next run gives the lane's abstract a clear band along its pin edges, or
-lets the router treat the gcells at the lane's pins as open, and judges it at
-global route again.
+An abstract with the lane's own shapes (``-bloat_factor 2``) in a 2 um band
+along both pin edges, and the whole-lane obstruction elsewhere, kept pin
+access and left 51,048 of overflow after one iteration, so the pins are only
+part of the cause. Of the overflow marked over lanes 0 and 2 in rows 0 and 1,
+almost all is vertical, on M7, on nets that repair buffered from the
+broadcast root (``u_table_command/net...``): the root sits in the south strip
+at x = 40 to 120 um, and its repeaters were placed in the channels on the
+straight way to the row stages, so the wires climb over the lanes on the
+only free layer. One clock tap net (``register_clock_tap_west_0``, with the
+tree's double-spacing rule) also crosses the corner of lane 0 to a leaf
+buffer that the tree builder put in the south strip.
+
+The next runs keep the broadcast's repeaters in the south and west strips
+(or place the root at the south-west corner), give the lane's abstract an
+open band at its pin edges, keep each tap's leaf tree in its own strip, and
+judge the result at global route.
 
 Unchecked
 ---------

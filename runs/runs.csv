@@ -23,3 +23,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 07e,dfe_top,grt-trial,,,,54661,,,,the same without hold buffers
 07f,dfe_top,grt-trial,,,,,,,,obstruction cut back one pitch around each lane pin; DRT-0073 at pin access
 07g,dfe_top,grt-trial,,,,162912,,,,global_route -use_cugr on the same database; wire overflow on 18559 nets
+07h,dfe_top,grt-trial,,,,51048,,,,lane abstract with its own shapes in a 2 um band at the pin edges; broadcast repeaters climb over lanes 0 and 2 on M7

@@ -65,11 +65,11 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 - The engine top does not route yet. Global routing with one congestion
-  iteration left 58,532 gcells of overflow, 80% of it in gcells of zero
-  capacity at the lanes' pins, which the lane's abstract covers with its
-  obstruction (runs/07). Its GDS, whole sign-off run, IR drop, flat timing,
-  the top's scan shift and the targets that need the routed top follow from
-  that.
+  iteration left 58,532 gcells of overflow: at the lanes' pins, which the
+  lane's abstract covers with its obstruction, and on M7 over lanes 0 and 2,
+  where the broadcast root's repeaters in the channels pull its wires
+  (runs/07). Its GDS, whole sign-off run, IR drop, flat timing, the top's
+  scan shift and the targets that need the routed top follow from that.
 - The top's hold buffers are 10.46% of its cell area, over the 10% allowed
   after B0. They come from the 5% derates on about 480 ps of clock latency
   at FF against the input ports' 0 ps minimum delay (runs/07).

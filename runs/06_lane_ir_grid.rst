@@ -65,6 +65,11 @@ DRC and router markers            0               0
 Power (workload, seed 11)         57.7 mW         57.7 mW
 ================================  ==============  ==============
 
+The bench gained its new read checks while that run was going, so the lane
+was run whole once more on the same layout with the committed bench::
+
+    SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 The SRAM power in the drop rests on the specification's figures per macro,
 and the SRAM paths on typical-only views with a 10% derate, so those figures
 are estimates.

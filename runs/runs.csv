@@ -16,6 +16,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 04e,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,workload named: 57.7 mW; IR 1.48% on VDD at u_segment/u_ram against 1.0%; SIGNOFF FAIL
 04f,dfe_lane,signoff,56.3,0.0,2.8,0,0,965.5,7521,figures recorded; SIGNOFF OPEN with ir pending (27 passed)
 06a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,own M5 straps at 1.08 um over the 64-word macros; IR 0.70%; SIGNOFF PASS
+06b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,same layout with the committed bench (new read checks); SIGNOFF PASS
 07a,dfe_top,place,11.3,0.0,22.5,,,,21001,units moved into their strips after global placement; ideal clocks
 07b,dfe_top,cts-trial,,,,,,,,tree builder on the whole net: lanes and clock gates on one macro tree; RSZ-0060 after 6941 hold buffers
 07c,dfe_top,cts,1.4,0.0,2.0,,,3782.6,,own register and lane trunks with balanced taps; lane lead 161 to 163 ps at FF; 5429 hold buffers (10.46%)

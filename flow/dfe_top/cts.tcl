@@ -233,21 +233,26 @@ foreach inst [$block getInsts] {
 # The south taps are a trunk's length nearer the root than the rows' taps.
 # Taps whose registers see the clock earlier than the latest tap's get delay
 # buffers ahead of them, about one for each 14 ps that they lead at FF, until
-# every tap's mean arrival at FF is within 10 ps of the latest.
+# every tap's mean arrival at FF is within 10 ps of the latest tap's first
+# figure. The goal stays fixed, since a tap pushed a few ps past the latest
+# would otherwise start another round for all the others.
 set delays 0
+set goal ""
 for {set round 1} {1} {incr round} {
   report_worst_slack -max > /dev/null
   set means [dict create]
   dict for {tap pins} $tap_clock_pins {
     dict set means $tap [mean_arrival $pins FF]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$goal eq ""} {
+    set goal [tcl::mathfunc::max {*}[dict values $means]]
+  }
   puts [format "tap balance %d: %s" $round [join [lmap {tap mean} $means { format "%s %.1f" $tap $mean }] ", "]]
-  set early [dict filter $means script {tap mean} { expr {$mean < $latest - 10.0} }]
+  set early [dict filter $means script {tap mean} { expr {$mean < $goal - 10.0} }]
   if {![dict size $early]} break
   if {$round > 6} { error "taps still apart after 6 rounds" }
   dict for {tap mean} $early {
-    set count [expr {max(1, int(($latest - $mean) / 14.0))}]
+    set count [expr {max(1, round(($goal - $mean) / 14.0))}]
     for {set index 0} {$index < $count} {incr index} {
       incr delays
       insert_delay [$block findInst register_clock_tap_$tap] register_clock_tap_delay_$delays
@@ -263,20 +268,23 @@ puts "tap balance: $delays delay buffers"
 # east lanes', so the east lanes' leaves get delay buffers ahead of them in
 # the same way, until every lane pin is within 10 ps of the latest at FF.
 set delays 0
+set goal ""
 for {set round 1} {1} {incr round} {
   report_worst_slack -max > /dev/null
   set pins [dict create]
   foreach lane $lanes {
     dict set pins [$lane getName] [arrival [get_pins "[$lane getName]/core_clk"] FF]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  if {$goal eq ""} {
+    set goal [tcl::mathfunc::max {*}[dict values $pins]]
+  }
   puts [format "lane balance %d: %s" $round [join [lmap {lane time} $pins { format "%s %.1f" $lane $time }] ", "]]
-  set early [dict filter $pins script {lane time} { expr {$time < $latest - 10.0} }]
+  set early [dict filter $pins script {lane time} { expr {$time < $goal - 10.0} }]
   if {![dict size $early]} break
   if {$round > 6} { error "lane clock pins still apart after 6 rounds" }
   dict for {lane time} $early {
     regexp {g_lane\\?\[(\d+)\\?\]} $lane -> index
-    set count [expr {max(1, int(($latest - $time) / 14.0))}]
+    set count [expr {max(1, round(($goal - $time) / 14.0))}]
     for {set step 0} {$step < $count} {incr step} {
       incr delays
       insert_delay [$block findInst lane_clock_leaf_$index] lane_clock_delay_$delays
@@ -355,7 +363,16 @@ estimate_parasitics -placement
 # REPAIR AT SS AND FF
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# Most hold repair sits on the descriptor inputs, whose minimum delay of 0 ps
+# meets about 480 ps of clock latency with 5% derates on both sides. The
+# platform bars the HB delay cells with its other fractional sizes, but at FF
+# they give nearly twice the delay of a BUFx2 for their area, so hold repair
+# may use them.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose

@@ -16,7 +16,11 @@ set row 270
 set pin_grid 192
 set channel 12000
 
-set west_x [expr {round(15000.0 / $site) * $site}]
+# The west strip is wider than the east one. Besides the descriptor side of
+# every row it carries the broadcast up to the row stages, their read-back
+# and credit counts down to the south strip, and the west lanes' scan chains.
+# At 15 um the trial global route overflowed there beside row 0.
+set west_x [expr {round(22000.0 / $site) * $site}]
 set column_pitch [expr {(($lane_width + $channel) / $site) * $site}]
 set east_x [expr {$west_x + $column_pitch}]
 set die_width [expr {round(($east_x + $lane_width + 15000.0) / $site) * $site}]

@@ -41,49 +41,73 @@ foreach blockage $channels {
 
 # STRIPS
 # Each unit goes to the strip that the floorplan plans for it: the register
-# port, its crossing, the register block and the broadcast root in the south
-# strip, each row's stage and descriptor side in the west strip beside that
-# row, and the result side in the east strip. Left to itself the placer put
-# the register block in the channel of rows 1 and 2, and the trial route
-# congested there. The placer diverges at its first step with region
-# constraints, and the detailed placer then pushes every other cell out of
-# the regions, port buffers too, so each member is moved once to the nearest
-# spot of its strip, and legalization keeps it close to that spot.
+# port, its crossing, the register block and the broadcast root in the west
+# half of the south strip, each row's stage and descriptor side in the west
+# strip beside that row and the mouth of its channel, and the result side in
+# the east strip beside its row. Left to itself the placer put the register
+# block in the channel of rows 1 and 2. Region constraints make the placer
+# diverge at its first step, a second placement pass inside blockages left a
+# quarter of the cells outside, and clamping each cell into its strip stacked
+# whole units at the strip corners. So the cells of each strip are spread
+# over it by rank: their order in x and in y from the placement is kept, and
+# the ranks are laid out evenly over the strip's width and height.
 set core [$block getCoreArea]
-proc move_into {name box patterns} {
+
+proc map_into {name box patterns} {
   set block [ord::get_db_block]
   lassign $box x0 y0 x1 y1
-  set members 0
-  set area 0
+  set members {}
   foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     set instance_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $instance_name]} {
-        set master [$inst getMaster]
-        lassign [$inst getLocation] x y
-        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
-        set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
-        $inst setLocation $x $y
-        incr members
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        lappend members $inst
         break
       }
     }
   }
-  puts [format "strip %s: %d cells, %.1f%% of its area" $name $members \
+  set count [llength $members]
+  if {$count == 0} { error "no cells for strip $name" }
+
+  set area 0
+  foreach axis {0 1} low [list $x0 $y0] high [list $x1 $y1] {
+    set order [lsort -integer -index 1 [lmap inst $members { list $inst [lindex [$inst getLocation] $axis] }]]
+    set rank 0
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set master [$inst getMaster]
+      set size [expr {$axis ? [$master getHeight] : [$master getWidth]}]
+      set place [expr {round($low + ($rank + 0.5) * double($high - $low) / $count - $size / 2.0)}]
+      set place [expr {min(max($place, $low), $high - $size)}]
+      set location [$inst getLocation]
+      lset location $axis $place
+      $inst setLocation {*}$location
+      incr rank
+      if {$axis} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+  }
+  puts [format "strip %s: %d cells, %.1f%% of its area" $name $count \
     [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
-  if {$members == 0} { error "no cells for strip $name" }
 }
 
-move_into south [list [$core xMin] [$core yMin] [$core xMax] [$lane(0) yMin]] \
-  {u_reg_port/* u_core_reset/* u_reg_block/* u_table_command/*}
+# The broadcast root takes the south-west corner, at the foot of the west
+# strip that its wires climb to the row stages.
+set trunk [expr {([$lane(0) xMax] + [$lane(1) xMin]) / 2}]
+set root_east [expr {[$core xMin] + 40 * [$block getDbUnitsPerMicron]}]
+map_into root [list [$core xMin] [$core yMin] $root_east [$lane(0) yMin]] {u_table_command/*}
+map_into south [list $root_east [$core yMin] $trunk [$lane(0) yMin]] \
+  {u_reg_port/* u_core_reset/* u_reg_block/*}
 for {set row 0} {$row < 4} {incr row} {
   set west [expr {2 * $row}]
   set east [expr {$west + 1}]
-  move_into west_$row [list [$core xMin] [$lane($west) yMin] [$lane($west) xMin] [$lane($west) yMax]] \
+  set bottom [expr {$row == 0 ? [$lane($west) yMin] : [$lane([expr {$west - 2}]) yMax]}]
+  map_into west_$row [list [$core xMin] $bottom [$lane($west) xMin] [$lane($west) yMax]] \
     [list [format {g_row\[%d\].u_row_stage/*} $row] [format {g_lane\[%d\].u_west/*} $west] \
       [format {g_lane\[%d\].u_west/*} $east]]
-  move_into east_$row [list [$lane($east) xMax] [$lane($east) yMin] [$core xMax] [$lane($east) yMax]] \
+  map_into east_$row [list [$lane($east) xMax] $bottom [$core xMax] [$lane($east) yMax]] \
     [list [format {g_lane\[%d\].u_east/*} $west] [format {g_lane\[%d\].u_east/*} $east]]
 }
 

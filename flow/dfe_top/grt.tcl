@@ -25,7 +25,12 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Hold repair may use the HB delay cells, as after the clock tree
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2
+set_dont_use $delay_cells
 
 global_route -start_incremental
 detailed_placement

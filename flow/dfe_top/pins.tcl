@@ -75,10 +75,30 @@ set register_port [concat reg_clk reg_rst_n reg_req reg_we reg_ack \
   [bus reg_addr 0 15] [bus reg_wdata 0 31] [bus reg_rdata 0 31]]
 spread_pins $register_port M5 south 20.0 [expr {$trunk - 12.0}]
 
-set scan_bits [expr {[llength [lsearch -all -inline [lmap term [$block getBTerms] { $term getName }] scan_in*]]}]
-set scan [concat scan_en]
-for {set bit 0} {$bit < $scan_bits} {incr bit} { lappend scan "scan_in\[$bit\]" "scan_out\[$bit\]" }
-spread_pins $scan M5 south [expr {$trunk + 12.0}] [expr {$die_width - 20.0}]
+# Each lane's chains enter and leave at the bottom of its west edge, so their
+# ports sit at the foot of the strip or channel that leads there: the west
+# lanes' at the west strip, the east lanes' beside the clock at the foot of
+# the vertical channel. Spread elsewhere along the edge, these wires climbed
+# straight over the lanes, where only M7 runs north, and overflowed there.
+set west_x [ord::dbu_to_microns [[$west_lane getBBox] xMin]]
+set west_chains {}
+set east_chains {}
+foreach name $lanes {
+  regexp {(\d+)} $name -> lane
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {4 + 8 * $lane + $chain}]
+    if {$lane % 2} {
+      lappend east_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+    } else {
+      lappend west_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+}
+spread_pins $west_chains M5 south 1.5 [expr {$west_x - 1.5}]
+spread_pins $east_chains M5 south [expr {$trunk + 1.0}] [expr {$trunk + 12.0}]
+set top_chains [list scan_en]
+for {set bit 0} {$bit < 4} {incr bit} { lappend top_chains "scan_in\[$bit\]" "scan_out\[$bit\]" }
+spread_pins $top_chains M5 south [expr {$trunk + 14.0}] [expr {$trunk + 30.0}]
 
 # Every port must have a place by now.
 foreach term [$block getBTerms] {

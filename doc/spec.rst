@@ -251,11 +251,15 @@ Engine
   columns, and one horizontal south of each row above row 0. They hold only
   the top's repeaters and pipeline registers, in rows kept for them, and
   leave room for the B0 buffers.
-- A west strip (about 15 um) holds the descriptor registers, credit counters
-  and ready logic. An east strip (about 15 um) holds the result and credit
-  registers. A south strip (about 35 um) holds the register port, the
+- A west strip (22 um) holds the descriptor registers, credit counters and
+  ready logic, and each row's stage. An east strip (15 um) holds the result
+  and credit registers. A south strip (35 um) holds the register port, the
   crossing, the register block, the staging row and broadcast root, the clock
-  entry and the scan ports.
+  entry and the scan ports. The broadcast root takes the strip's south-west
+  corner, at the foot of the west strip.
+- Each lane's chains enter and leave at the bottom of its west edge, so the
+  west lanes' scan ports sit at the foot of the west strip and the east
+  lanes' at the foot of the vertical channel, next to the clock.
 - Pins follow their lane. The west and east pins of lanes 2r and 2r+1 lie
   within row r's height.
 - The broadcast, read-back and lane reset are registered once per row in the
@@ -268,10 +272,15 @@ Engine
 The plan's lane of 164 x 127 um gave an engine of 15 + 2 x 164 + 12 + 15 =
 370 um by 35 + 4 x 127 + 3 x 12 + 13 = 592 um (1.60:1), the last 13 um being
 a north margin for the top row's pins and grid. The lane as synthesized has a
-die of 149.1 x 115.0 um, so the engine is 15.0 + 2 x 149.1 + 12.0 + 15.0 =
-340.2 um by 34.9 + 4 x 115.0 + 3 x 11.9 + 13.1 = 543.8 um (1.598:1). The
-channels are the widest that keeps every lane on the placement grid and its
-pins on routing tracks: 11.99 um vertical and 11.89 um horizontal.
+die of 149.1 x 115.0 um. The west strip is 22 um rather than the planned 15,
+because besides the descriptor side it carries the broadcast up to rows 1 to
+3, their read-back and credit counts, and the west lanes' chains: beside row
+0 about 650 nets cross it northward, and a 15 um strip has about 600
+vertical tracks after the router's adjustment. The engine is therefore 22.0 +
+2 x 149.1 + 12.0 + 15.0 = 347.2 um by 34.9 + 4 x 115.0 + 3 x 11.9 + 13.1 =
+543.8 um (1.566:1). The channels are the widest that keeps every lane on the
+placement grid and its pins on routing tracks: 11.99 um vertical and 11.89
+um horizontal.
 
 Channel tracks
 ~~~~~~~~~~~~~~

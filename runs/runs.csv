@@ -25,3 +25,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 07f,dfe_top,grt-trial,,,,,,,,obstruction cut back one pitch around each lane pin; DRT-0073 at pin access
 07g,dfe_top,grt-trial,,,,162912,,,,global_route -use_cugr on the same database; wire overflow on 18559 nets
 07h,dfe_top,grt-trial,,,,51048,,,,lane abstract with its own shapes in a 2 um band at the pin edges; broadcast repeaters climb over lanes 0 and 2 on M7
+08a,dfe_top,place,-13.4,-46.7,22.1,,,,22173,strip cells spread by rank; broadcast root in the middle of the south strip; ideal clocks
+08b,dfe_top,grt-trial,0.7,0.0,2.0,17241,,3619.7,,root at the south-west corner (placed +12.9 ps); HB cells for hold: 1811 hold buffers (5.09%); one iteration; scan wires over the lanes
+08c,dfe_top,grt-trial,7.0,0.0,2.0,10806,,3493.0,,lane scan ports at the foot of their strip or channel; one iteration; west strip beside row 0
+08d,dfe_top,grt,3.2,0.0,-0.7,0,,3610.8,,west strip 22 um (placed +24.3 ps; after the tree +0.6 ps and 1658 hold buffers); global route converged in 11 iterations; 1745 hold buffers (4.91%)

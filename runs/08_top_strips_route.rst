@@ -1,0 +1,89 @@
+Top placement by rank and a wider west strip
+============================================
+
+Run 07 left the top's global route without convergence. This run found the
+cause in the placement and the pin plan rather than in the router, and fixed
+both before the route was judged again.
+
+Stacked units
+-------------
+
+A picture of run 07's clock-tree database, coloured by unit, showed the
+register block as a dense diamond at the south-west corner of the core, and
+each row stage as a diamond at the south-west corner of its lane. The strip
+stage had clamped each cell into its strip, so every cell that the global
+placer had put in a channel landed on the strip's nearest corner, and
+legalization spread the pile out from there. Of the nets inside the west
+strip that crossed a line 5 um above the south strip, 392 were the register
+block's own.
+
+Two ways to place inside the strips by the placer itself failed:
+
+- A second global placement with every other cell held and hard blockages
+  outside the strip diverged (``GPL-0305``) or finished with a quarter of the
+  south units' area still outside (overflow 0.245). The placer counts the
+  held cells under the blockages as free-area users, and cells that start
+  inside a wide blocked area feel no density force.
+- Scaling each unit's placed box into its strip kept the first placement's
+  clusters, since most cells of a unit sat on one channel edge.
+
+The strip stage now spreads the cells of each strip by rank: their order in
+x and in y from the first placement is kept, and the ranks are laid out
+evenly over the strip. The broadcast root takes the south-west 40 um of the
+south strip, at the foot of the west strip that its wires climb, which took
+placed WNS at SS from -13.4 ps (root in the middle of the south strip, 25
+repeaters to row 3) to +12.9 ps.
+
+Scan wires over the lanes
+-------------------------
+
+With the units spread, one iteration of global routing left 17,241 of
+overflow, almost all vertical over the lanes. The congestion report's nets
+traced back through their repeaters to the lanes' scan ports: the 128 lane
+chain ports were spread along the south edge east of the clock, and their
+wires climbed straight over the lanes to the lanes' west edges, where only M7
+runs north::
+
+    4059 ('PORT/scan_in[]', ('g_lane[].u_lane/scan_in[]',))
+    3889 ('g_lane[].u_lane/scan_out[]', ('PORT/scan_out[]',))
+
+Each lane's chain pins lie at the bottom of its west edge. The west lanes'
+chain ports now sit at the foot of the west strip, and the east lanes' at the
+foot of the vertical channel beside the clock. One iteration then left
+10,806, now in the west strip beside row 0.
+
+West strip
+----------
+
+Nets with a pin in the west strip crossing a horizontal line in row 0
+numbered 602 to 656: the broadcast to rows 1 to 3, their read-back and
+credit counts, the descriptor side of row 0 and the west lanes' chains. At
+15 um the strip has about 600 vertical tracks after the router's 25%
+adjustment. The floorplan now makes it 22 um, so the engine is 347.2 um by
+543.8 um (1.566:1), still within the band that rounds to 1.6. One iteration
+then left 4,199, all in single nets crossing a lane in a column whose M7
+capacity is zero.
+
+================================  ========  ========  ========  ========
+Figure                            Run 07    Rank      Scan      West
+                                            spread    ports     strip
+================================  ========  ========  ========  ========
+Placed WNS at SS, ideal clocks    +11.3 ps  +12.9 ps            +24.3 ps
+Setup WNS at SS after the tree    +1.4 ps   +0.7 ps   +7.0 ps   +0.6 ps
+Hold WNS at FF after the tree     +2.0 ps   +2.0 ps   +2.0 ps   +2.0 ps
+Hold buffers                      5,429     1,811     1,781     1,658
+Hold-buffer share of cell area    10.46%    5.09%     5.20%     4.83%
+Overflow, one iteration           58,532    17,241    10,806    4,199
+================================  ========  ========  ========  ========
+
+Hold buffers
+------------
+
+Hold repair after the tree and after global routing may now use the HB delay
+cells, which the platform bars with its other fractional sizes. At FF an
+HB4xp67 gives 28.5 ps for 0.102 um2 and a BUFx2 11.0 ps for 0.073 um2, so
+the share fell from 10.46% to 5.09% with the same latency.
+
+The tap balance loop chased its moving goal past six rounds on the new
+floorplan, since a tap pushed a few ps past the latest started another round
+for all the others. The goal is now the latest tap's first figure.

@@ -81,9 +81,34 @@ Hold buffers
 
 Hold repair after the tree and after global routing may now use the HB delay
 cells, which the platform bars with its other fractional sizes. At FF an
-HB4xp67 gives 28.5 ps for 0.102 um2 and a BUFx2 11.0 ps for 0.073 um2, so
-the share fell from 10.46% to 5.09% with the same latency.
+HB4xp67 gives 28.5 ps for 0.102 um2 and a BUFx2 11.0 ps for 0.073 um2. With
+them and the spread placement the share fell from 10.46% to 5.09%, at the
+same register latency (484 ps at FF). The two changes landed in one run, so
+their parts are not measured apart.
 
 The tap balance loop chased its moving goal past six rounds on the new
 floorplan, since a tap pushed a few ps past the latest started another round
 for all the others. The goal is now the latest tap's first figure.
+
+Global route
+------------
+
+The global route stage, with the router's full 50 iterations, ended without
+overflow after 11 of them, in 3 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3             1817352        485136           26.69%             0 /  0 /  0
+    M5             1339769        215592           16.09%             0 /  0 /  0
+    M7              608911         23383            3.84%             0 /  0 /  0
+    Total          7455024       1462662           19.62%             0 /  0 /  0
+
+After repair on the routed wires::
+
+    wns SS 3.2 ps
+    hold SS 10.7 ps
+    hold FF -0.7 ps
+    hold buffers 1745, 177.4 um2, 4.91% of 3610.8 um2 of cells
+
+Two repeaters in row 0's stage were left at 197 and 187 ps of transition
+against the 150 ps limit, and one hold path at FF at -0.7 ps. Both are
+judged again on the extracted layout.

@@ -5,7 +5,7 @@ import pya
 
 WIDTH = 800
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-COLOURS = {"M2": 0x4a90d9, "M3": 0x3cb371, "M4": 0xe07b39, "M5": 0x9b59b6, "M6": 0xc0392b}
+COLOURS = {"M2": 0x4a90d9, "M3": 0x3cb371, "M4": 0xe07b39, "M5": 0x9b59b6, "M6": 0xc0392b, "M7": 0x707070}
 OUTLINE = (235, 0)
 
 view = pya.LayoutView()
@@ -35,7 +35,7 @@ for instance in top.each_inst():
 view.add_missing_layers()
 
 # LAYERS
-# M2 to M6 only, each solid in a colour of its own. M1 rails, wells and implants would
+# M2 to M7 only, each solid in a colour of its own. M1 rails, wells and implants would
 # cover the wires at this size.
 iterator = view.begin_layers()
 while not iterator.at_end():

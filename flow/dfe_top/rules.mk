@@ -10,7 +10,7 @@ TOP_ENV = DESIGN=dfe_top BUILD=$(TOP_BUILD) \
 top_stage = $(STAGE) $(1) --build $(TOP_BUILD) $(STAGE_FAILS) --env $(TOP_ENV)
 
 .PHONY: dfe_top dfe_top-synth dfe_top-floorplan dfe_top-pins dfe_top-reserve dfe_top-pdn dfe_top-scan \
-  dfe_top-place dfe_top-stitch dfe_top-cts dfe_top-grt dfe_top-route dfe_top-final dfe_top-gds dfe_top-check dfe_top-early clean-dfe_top
+  dfe_top-place dfe_top-stitch dfe_top-cts dfe_top-grt dfe_top-route dfe_top-final dfe_top-gds dfe_top-picture dfe_top-check dfe_top-early clean-dfe_top
 
 dfe_top: dfe_top-place
 
@@ -165,6 +165,9 @@ dfe_top-gds: dfe_top-final $(TOP_BUILD)/klayout.lyt
 	    -rd 'in_files=$(TOP_GDS_INPUTS)' -rd seal_file= -rd out_file=$(TOP_BUILD)/6_final.gds \
 	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 	grep -E "WARNING|ERROR|All LEF" $(TOP_BUILD)/logs/6_gds.log
+
+dfe_top-picture: dfe_top-gds
+	klayout -zz -rd gds=$(TOP_BUILD)/6_final.gds -rd out=runs/img/dfe_top_route.png -r scripts/layout_picture.py
 
 # CHECKS
 dfe_top-check: dfe_top-place

@@ -42,6 +42,7 @@ help:
 # LEVELS
 include flow/dfe_lane/rules.mk
 -include flow/dfe_top/rules.mk
+include flow/dfe_lane/b0.mk
 
 # OWN CHECKS
 .PHONY: xcheck model-check

@@ -70,8 +70,9 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
      - Broadcast, read-back and lane reset registered once per row in the
        west strip. Lane budgets derived from about 300 um.
      - Placed timing of the top with the lane's timing view (runs 05 and
-       07). Flat timing across both levels (``make flat-timing``) is written
-       and has not run on a routed top.
+       07). Flat timing of the routed top with every lane copy's SPEF (run
+       08) fails at -38.7 ps setup at SS, on the lanes' read data to the row
+       stages, with the clock trunks off balance on the routed layout.
    * - 8
      - The top's 2.0% IR share failed with one source point per bump (2.7% at
        1.6 W/mm2).
@@ -79,17 +80,19 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
      - Bumps given as source points over their pad footprint on the M9
        straps, bump pitch per rail stated, M8 and M9 sized for 2.0%.
      - The bump feed points are generated from the top's grid
-       (signoff/dfe_top_bumps.toml). The top's ir check and the summed drop
-       (``make targets``) have not run on a routed top.
+       (signoff/dfe_top_bumps.toml). The top's IR analysis in run 08 reads
+       28.5% on VDD, along the channel between rows 1 and 2 and the west
+       strip, so the fix does not hold yet: the top's grid does not feed its
+       strips and channels.
    * - 9
      - The registered-port rule covered ``core_clk`` and ``scan_en``, which
        would put scan enable a cycle late and into its own chain.
      - Minor
      - Both exempt. ``scan_en`` is timed in shift and held by case analysis
        in func.
-     - Scan shift simulation (``make scan-shift``): the lane's eight chains
-       shift with ``scan_en`` from the port. The top's chains wait for its
-       routed netlist.
+     - Scan shift simulation (``make scan-shift``): all 68 chains of the
+       routed top (run 08) and the lane's eight shift with ``scan_en`` from
+       the port.
    * - 10
      - The SRAM clock lead shrinks to about 26 ps at FF, leaving about -5 ps
        of hold at B0 on pins driven straight from a flop.

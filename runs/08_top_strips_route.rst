@@ -1,5 +1,5 @@
-Top placement by rank and a wider west strip
-============================================
+Top placement by rank, a wider west strip, and the first routed top
+===================================================================
 
 Run 07 left the top's global route without convergence. This run found the
 cause in the placement and the pin plan rather than in the router, and fixed
@@ -112,3 +112,88 @@ After repair on the routed wires::
 Two repeaters in row 0's stage were left at 197 and 187 ps of transition
 against the 150 ps limit, and one hold path at FF at -0.7 ps. Both are
 judged again on the extracted layout.
+
+Detailed route
+--------------
+
+Detailed routing at 8 threads ended clean after 87 minutes, most of it in the
+first two iterations, with a peak of 18.2 GB::
+
+    [INFO DRT-0199]   Number of violations = 4215.    (iteration 0, 30 min)
+    [INFO DRT-0199]   Number of violations = 511.     (iteration 1, 42 min)
+    [INFO DRT-0199]   Number of violations = 206.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    Routing violations: 0
+
+The final stage first stopped in its timing report with ``STA-1652 ...
+pin register_clock_delay_0:10 not found``: the clock stage names each of its
+buffers after the net that the buffer drives, so a SPEF node of such a net
+read as a pin of the instance. The final stage now renames those 98 nets
+before it writes the database, netlist and SPEF.
+
+Routed timing
+-------------
+
+On the extracted layout the top misses setup and hold, and nine pins exceed
+the 150 ps transition limit, two of them on the clock trunks::
+
+    func: wns SS -30.9 ps, tns SS -234.1 ps, hold SS -34.5 ps, hold FF -51.2 ps
+    shift: wns SS 115.9 ps, hold SS -74.9 ps, hold FF -62.9 ps
+    g_row[0].u_row_stage/wire15167/A      150.00  194.63  -44.63 (VIOLATED)
+    lane_clock_high/A                     150.00  174.71  -24.71 (VIOLATED)
+    register_clock_low/A                  150.00  172.69  -22.69 (VIOLATED)
+
+The cause is the clock network. The clock stage balanced its taps, the lane
+pins and the lanes' lead on wire estimates at M5's resistance, and the
+routed trunks differ from that estimate by tens of ps on each 150 um
+segment. On the extracted layout the top's registers spread from 456 to 527
+ps at FF (681 to 809 ps at SS), against taps within 10 ps at the estimate,
+and the lane pins lead the mean register arrival by 113 to 138 ps at FF,
+against the lane's 168 ps of insertion. The hold misses at FF sit on the
+paths into the lanes' input pins, and the setup misses on the lanes' read
+data to the row stages. The next clock stage shortens the trunks'
+unbuffered segments and balances on global-route parasitics, or balances
+again on the routed layout as an ECO.
+
+Flat timing of both levels (``make flat-timing``, each lane copy with its
+own SPEF) agrees: func SS setup -38.7 ps, func FF hold -55.9 ps, shift SS
+setup +115.9 ps, shift FF hold -68.0 ps. The scan shift simulation of the
+routed top passes on all 68 chains, and fails on a broken lane chain alone,
+as it must.
+
+Whole sign-off run
+------------------
+
+The whole run on ``signoff/dfe_top.toml`` (``-j 8``) confirms the routed
+misses: setup -30.9 ps at SS on 22 endpoints, hold -51.2 ps at FF on 944
+endpoints in func mode and -62.9 ps at FF in shift mode, where the chain
+ports feed the lanes' chain pins. The flow repairs hold in func mode only, so
+those shift paths were never repaired. Nine pins exceed 150 ps of
+transition. Bench, coverage, mutants, gate simulation, equivalence, RTL
+match, structure, placement, grid, routing, antennas, LVS, power and macros
+pass, and their pending rows are removed.
+
+The crossings check found 65 unlisted crossings in func mode: the chain
+ports into the lanes' chain pins and the reg_clk chain's last flop into
+``scan_out[3]``. The func SDC leaves the chain ports unconstrained, so they
+count as asynchronous there. Both are now listed, with their reasons, and
+not yet judged by a run.
+
+The IR analysis of VDD reads a 28.5% drop at worst (0.500 V), and 617,342
+of 1,597,617 nodes drop more than 2%. They lie along the horizontal channel
+between rows 1 and 2 and along the west strip::
+
+    Worstcase IR drop: 2.00e-01 V
+    Percentage drop  : 28.51 %
+    (175, 276) 9575 nodes over 2% in a 25 x 12 um bin
+
+So the top's grid does not feed its strips and channels from the bumps. The
+clocks and IR verdicts and the DRC of the 385 windows had not come when this
+record was written.
+
+Unchecked
+---------
+
+The top's B0 ECO, ``make signoff`` from a clean checkout, and the record row
+of the top.

@@ -29,3 +29,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 08b,dfe_top,grt-trial,0.7,0.0,2.0,17241,,3619.7,,root at the south-west corner (placed +12.9 ps); HB cells for hold: 1811 hold buffers (5.09%); one iteration; scan wires over the lanes
 08c,dfe_top,grt-trial,7.0,0.0,2.0,10806,,3493.0,,lane scan ports at the foot of their strip or channel; one iteration; west strip beside row 0
 08d,dfe_top,grt,3.2,0.0,-0.7,0,,3610.8,,west strip 22 um (placed +24.3 ps; after the tree +0.6 ps and 1658 hold buffers); global route converged in 11 iterations; 1745 hold buffers (4.91%)
+08e,dfe_top,route,,,,0,0,,,detailed route clean after 87 min at 8 threads (iteration 0: 4215 violations)
+08f,dfe_top,final,-30.9,-234.1,-51.2,0,,3610.8,,extracted: clock trunks off balance; shift hold -62.9 ps; 9 pins over 150 ps; VDD IR 28.5%

@@ -111,6 +111,22 @@ from = ["u_reg_block/rdata*"]
 to = ["u_reg_port/reg_rdata*"]
 reason = "held in core_clk from before the acknowledge and taken on its synchronized rise"
 
+# The func SDC leaves the chain ports unconstrained, so their paths into the
+# lanes and out of the register-port chain count as crossings in that mode.
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["g_lane[*].u_lane.scan_in*"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so the lanes' scan flops take their functional data and never capture the chain input; shift mode times these ports"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_rdata*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the reg_clk chain ends at scan_out[3], which carries chain data only in shift mode, where it is timed"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -10,13 +10,15 @@ the tables through a 32-bit register port on its own clock. The lane
 (`dfe_lane`, nine SRAMs) is hardened once and placed eight times in the engine
 top (`dfe_top`).
 
-![Routed lane: the macro band along the north edge, the logic band along the south edge](runs/img/dfe_lane_route.png)
+![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed lane partition, 149 x 115 um (run 06).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 08).*
 
 The design is **not signed off**. The lane partition passes its whole
-sign-off run; the engine top is placed with its clock trees and scan chains
-but not routed. What is open is listed below and in `signoff/pending`.
+sign-off run. The engine top is routed to GDS with no routing violations,
+but misses setup and hold on the extracted layout, because its clock trunks
+were balanced on wire estimates that the routed trunks do not follow
+(run 08). What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,25 +28,27 @@ but not routed. What is open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | +1.4 ps at SS after the clock tree (estimate, not routed) | 07, 393b0a4 |
-| Top hold slack | >= 0 with 5 ps uncertainty | +2.0 ps at FF after the clock tree (estimate) | 07, 393b0a4 |
-| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 161 to 163 ps at FF | 07, 393b0a4 |
+| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open) | 08, 3063344 |
+| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open) | 08, 3063344 |
+| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 113 to 138 ps at FF, routed (open) | 08, 3063344 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 7,943 synthesized, 21,001 placed | 07 |
+| Top cells of its own | about 14,000 (estimate) | 7,943 synthesized, 21,028 placed | 08 |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
-| Engine outline | near 1.6:1 | 340.2 x 543.8 um, 1.598 | 00 |
+| Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8% routed, top 23.9% placed | 06, 07 |
+| SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
 | Max data transition | 150 ps (A0) | lane electrical check passes | 06 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | not run (top not routed) | |
-| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 10.46% after its clock tree (open) | 06, 07 |
+| Top static IR drop | 2.0% per rail | VDD 28.5% (open) | 08, 3063344 |
+| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 5.13% (A0, routed, 1,822 cells) | 06, 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
-| B0 hold and transition | 10 ps, 100 ps | not started | |
+| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations | 08, 3063344 |
+| Top sign-off | SIGNOFF PASS | fails on slack and transition; clocks, IR and DRC not yet reported (open) | 08, 3063344 |
+| B0 hold and transition | 10 ps, 100 ps | lane ECO written, not closed (see below) | |
 
 ## What is closed and what is open
 
@@ -56,27 +60,39 @@ Closed:
   eleven runs, which pass on RTL and on the netlists.
 - The lane from synthesis to GDS and its views for the top. Its whole
   sign-off run on `signoff/dfe_lane.toml` ends SIGNOFF PASS (run 06).
-- The engine top through placement in its strips, its four scan chains, and
-  its clock trees (run 07).
+- The engine top from synthesis to GDS: placement in its strips, its four
+  scan chains, its clock trees, global routing without overflow and detailed
+  routing without violations (run 08).
+- The scan shift simulation passes on all 68 chains of the routed top, and
+  on the lane's eight.
 - The project's own checks, each seen to fail on a bad input: the scan
   shift simulation, the four-state reset check, flat timing across both
   levels and the targets that signoff does not measure.
 
 Open (each with its figure in `signoff/pending`):
 
-- The engine top does not route yet. Global routing with one congestion
-  iteration left 58,532 gcells of overflow: at the lanes' pins, which the
-  lane's abstract covers with its obstruction, and on M7 over lanes 0 and 2,
-  where the broadcast root's repeaters in the channels pull its wires
-  (runs/07). Its GDS, whole sign-off run, IR drop, flat timing, the top's
-  scan shift and the targets that need the routed top follow from that.
-- The top's hold buffers are 10.46% of its cell area, over the 10% allowed
-  after B0. They come from the 5% derates on about 480 ps of clock latency
-  at FF against the input ports' 0 ps minimum delay (runs/07).
+- The routed top misses timing: setup -30.9 ps at SS and hold -51.2 ps at
+  FF in functional mode, hold -62.9 ps at FF in shift mode, and nine pins
+  over the 150 ps transition limit (run 08). Flat timing across both levels
+  agrees (-38.7 ps setup, -55.9 ps hold). The clock stage balanced its taps
+  and the lanes' lead on wire estimates, and on the extracted layout the
+  top's registers spread over 71 ps at FF while the lane pins lead them by
+  113 to 138 ps, against the lane's 168 ps of insertion. The clock stage
+  must balance on routed parasitics next.
+- The top's whole sign-off run (run 08) fails on slack and transition. Its
+  IR analysis shows VDD dropping 28.5% at worst, along the channel between
+  rows 1 and 2 and along the west strip, so the top's grid does not feed its
+  strips and channels. Its bench, coverage, mutants, gate simulation,
+  equivalence, RTL match, structure, placement, grid, routing, antennas,
+  LVS, power and macros pass. Its clocks, IR and DRC verdicts had not come
+  when this was written.
+- The B0 ECO of the lane is written (`flow/dfe_lane/b0_eco.tcl`,
+  `signoff/dfe_lane-b0.toml`) but disturbs more than 4% of the lane's cells.
+  The top's B0 ECO is not started.
 - Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.
   Each was run against all eleven bench runs with the same activity at the
   ports as the unchanged RTL, and the bars pass.
-- The B0 ECO is not started.
+- RTL freeze is not declared, since the top does not yet pass its whole run.
 
 Figures for the SRAM paths and the SRAM power rest on the macros'
 typical-only views with a 10% derate and on the specification's power per
@@ -118,6 +134,8 @@ checkout with 4 threads it took 16 minutes.
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`), each with its failing
 case. It stops at the first level that fails. It has not been run whole,
-because the top does not route yet. `make dfe_lane-signoff` builds and signs
+because the top does not yet pass its own run. The top takes about 2.5
+hours from placement to GDS at 8 threads, 87 minutes of it in detailed
+routing (run 08). `make dfe_lane-signoff` builds and signs
 off the lane alone: about 40 minutes of flow and 20 minutes of sign-off at
 4 to 8 threads (run 06).

@@ -188,9 +188,14 @@ between rows 1 and 2 and along the west strip::
     Percentage drop  : 28.51 %
     (175, 276) 9575 nodes over 2% in a 25 x 12 um bin
 
+The ir check then reported both rails::
+
+    fail drop/VDD: 28.508 % (at most 2), 200 mV at wire7046 (75.33, 288.09)
+    fail drop/VSS: 30.253 % (at most 2), 212 mV at clkbuf_leaf_8_register_clock_tap_west_3 (14.04, 528.12)
+
 So the top's grid does not feed its strips and channels from the bumps. The
-clocks and IR verdicts and the DRC of the 385 windows had not come when this
-record was written.
+clocks verdict and the DRC of the 385 windows had not come when this record
+was written.
 
 Unchecked
 ---------

@@ -193,8 +193,15 @@ The ir check then reported both rails::
     fail drop/VDD: 28.508 % (at most 2), 200 mV at wire7046 (75.33, 288.09)
     fail drop/VSS: 30.253 % (at most 2), 212 mV at clkbuf_leaf_8_register_clock_tap_west_3 (14.04, 528.12)
 
-So the top's grid does not feed its strips and channels from the bumps. The
-clocks verdict and the DRC of the 385 windows had not come when this record
+So the top's grid does not feed its strips and channels from the bumps. A
+count of the M6-to-M7 landing vias in the grid stage's database shows why:
+the channel between rows 1 and 2 has no VDD strap on M8 and no VDD landing
+(the grid script drops a channel strap that falls too near a lane row's
+strap), and the whole west strip has 165 VDD and 66 VSS landings, since M8
+over a lane row follows the lanes' pins and rarely meets the strip's own M6
+straps. The grid needs M6 under each M8 strap in the strips and a strap of
+each net in every channel; that changes the grid stage, so the top is
+placed and routed again. The clocks verdict and the DRC of the 385 windows had not come when this record
 was written.
 
 Unchecked

@@ -31,3 +31,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 08d,dfe_top,grt,3.2,0.0,-0.7,0,,3610.8,,west strip 22 um (placed +24.3 ps; after the tree +0.6 ps and 1658 hold buffers); global route converged in 11 iterations; 1745 hold buffers (4.91%)
 08e,dfe_top,route,,,,0,0,,,detailed route clean after 87 min at 8 threads (iteration 0: 4215 violations)
 08f,dfe_top,final,-30.9,-234.1,-51.2,0,,3610.8,,extracted: clock trunks off balance; shift hold -62.9 ps; 9 pins over 150 ps; VDD IR 28.5%
+09a,dfe_lane-b0,eco,35.4,0.0,3.5,,0,,,first B0 ECO: 386 buffers and 16 resizes, 5.35% of the lane's cells without taps (over 4%)
+09b,dfe_lane-b0,eco,54.9,0.0,5.0,,0,990.7,7758,drivers upsized before buffering: 246 added and 40 resized, 3.80%; whole run fails only record

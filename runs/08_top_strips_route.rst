@@ -156,6 +156,26 @@ data to the row stages. The next clock stage shortens the trunks'
 unbuffered segments and balances on global-route parasitics, or balances
 again on the routed layout as an ECO.
 
+Arrivals at the trunk buffers' outputs at FF, from the clock stage's
+estimate (M5 wire resistance, placement parasitics) and from the extracted
+layout, show where the balance went::
+
+    buffer                       estimate  extracted
+    register_clock_middle         195.6      193.6
+    register_clock_low            252.9      278.5
+    register_clock_row_0          285.3      320.8
+    register_clock_row_3          285.9      296.5
+    register_clock_tap_west_0     409.6      444.3
+    register_clock_tap_west_3     404.4      393.4
+    lane_clock_low                196.0      226.8
+    lane_clock_leaf_0             320.9      372.8
+    lane_clock_leaf_7             317.9      347.4
+
+The branches to rows 0 and 1 came out 25 to 35 ps slower than the estimate
+and those to rows 2 and 3 about 10 ps slower or faster, and the lane leaves
+26 to 52 ps slower, while the registers' mean moved by 4 ps. So the lanes'
+lead shrank by 30 to 50 ps, which is the hold miss at their input pins.
+
 Flat timing of both levels (``make flat-timing``, each lane copy with its
 own SPEF) agrees: func SS setup -38.7 ps, func FF hold -55.9 ps, shift SS
 setup +115.9 ps, shift FF hold -68.0 ps. The scan shift simulation of the

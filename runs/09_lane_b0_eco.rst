@@ -56,7 +56,13 @@ The worst data transition at sign-off is 98.9 ps, on a net that the ECO did
 not touch, so the margin there is small. Transition repair resized three
 registers. The frozen check passed on the clock tree and the logic.
 
+A second whole run, with ``--record``, wrote the B0 row into
+``runs/signoff.csv`` and ended::
+
+    figures: ... power_mw=57.696 period_ns=0.889 setup_slack_ns=0.054945 hold_slack_ns=0.005041 ...
+    SIGNOFF PASS dfe_lane-b0: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
 Unchecked
 ---------
 
-The run with ``--record`` that writes the B0 row, and the top's B0 ECO.
+The top's B0 ECO.

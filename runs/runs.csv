@@ -33,3 +33,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 08f,dfe_top,final,-30.9,-234.1,-51.2,0,,3610.8,,extracted: clock trunks off balance; shift hold -62.9 ps; 9 pins over 150 ps; VDD IR 28.5%
 09a,dfe_lane-b0,eco,35.4,0.0,3.5,,0,,,first B0 ECO: 386 buffers and 16 resizes, 5.35% of the lane's cells without taps (over 4%)
 09b,dfe_lane-b0,eco,54.9,0.0,5.0,,0,990.7,7758,drivers upsized before buffering: 246 added and 40 resized, 3.80%; whole run fails only record
+09c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,whole run with --record: SIGNOFF PASS (28 checks)

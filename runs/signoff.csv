@@ -14,3 +14,18 @@ dfe_lane,setup_slack_ns,0.056279
 dfe_lane,synth_cells,6108
 dfe_lane,timed_endpoints,6780
 dfe_lane,wire_length_um,97537.6
+dfe_lane-b0,bench_lookups_per_ns,8.9989
+dfe_lane-b0,bench_workload_end_ns,23682.5
+dfe_lane-b0,bench_workload_start_ns,20963.1
+dfe_lane-b0,cell_area_um2,990.682
+dfe_lane-b0,core_area_um2,16741.7
+dfe_lane-b0,die_area_um2,17148.8
+dfe_lane-b0,excepted_endpoints,0
+dfe_lane-b0,exceptions,1
+dfe_lane-b0,hold_slack_ns,0.005041
+dfe_lane-b0,period_ns,0.889
+dfe_lane-b0,power_mw,57.6956
+dfe_lane-b0,setup_slack_ns,0.054945
+dfe_lane-b0,synth_cells,6108
+dfe_lane-b0,timed_endpoints,6780
+dfe_lane-b0,wire_length_um,98188.7

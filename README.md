@@ -48,7 +48,7 @@ were balanced on wire estimates that the routed trunks do not follow
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations | 08, 3063344 |
 | Top sign-off | SIGNOFF PASS | fails on slack, transition and IR; clocks and DRC not yet reported (open) | 08, 3063344 |
-| B0 hold and transition | 10 ps, 100 ps | lane: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
 
 ## What is closed and what is open
 
@@ -86,10 +86,9 @@ Open (each with its figure in `signoff/pending`):
   equivalence, RTL match, structure, placement, grid, routing, antennas,
   LVS, power and macros pass. Its clocks and DRC verdicts had not come when
   this was written.
-- The lane's B0 ECO (`make dfe_lane-b0`, `signoff/dfe_lane-b0.toml`) touches
-  3.80% of the lane's cells, and its whole run passes every check but
-  `record`, which waits for the run that writes its row (run 09). The top's
-  B0 ECO is not started.
+- The top's B0 ECO is not started. The lane's (`make dfe_lane-b0`) touches
+  3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
+  ends SIGNOFF PASS (run 09).
 - Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.
   Each was run against all eleven bench runs with the same activity at the
   ports as the unchanged RTL, and the bars pass.

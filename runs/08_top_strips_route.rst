@@ -213,7 +213,8 @@ The ir check then reported both rails::
     fail drop/VDD: 28.508 % (at most 2), 200 mV at wire7046 (75.33, 288.09)
     fail drop/VSS: 30.253 % (at most 2), 212 mV at clkbuf_leaf_8_register_clock_tap_west_3 (14.04, 528.12)
 
-So the top's grid does not feed its strips and channels from the bumps. A
+So the top's grid does not feed its strips and channels from the bumps
+(``make targets``: lane plus top 29.20% on VDD and 30.96% on VSS). A
 count of the M6-to-M7 landing vias in the grid stage's database shows why:
 the channel between rows 1 and 2 has no VDD strap on M8 and no VDD landing
 (the grid script drops a channel strap that falls too near a lane row's
@@ -221,8 +222,21 @@ strap), and the whole west strip has 165 VDD and 66 VSS landings, since M8
 over a lane row follows the lanes' pins and rarely meets the strip's own M6
 straps. The grid needs M6 under each M8 strap in the strips and a strap of
 each net in every channel; that changes the grid stage, so the top is
-placed and routed again. The clocks verdict and the DRC of the 385 windows had not come when this record
-was written.
+placed and routed again.
+
+The run ended after 109 minutes::
+
+    fail port_skew/func/SS/core_clk: 0.052748 ns (at most 0.04445), g_lane[1].u_west/lane_desc_data[25]$_DFF_P_/CLK at 0.7444, mean 0.6917; 139 of 1744 port registers over
+    fail slew/func/TT: 63.671 ps (at most 60), u_reg_block/access_write$_DFF_P_/CLK; 3 of 3052 pins over
+    fail crossings/func: core_clk to reg_clk: no bound on the paths to u_reg_port/request$_SDFFE_PN0P_/SI
+    note: the deck ran on 385 of the die's 1925 windows; --seed draws others
+    SIGNOFF FAIL dfe_top (not signed off): 8 passed; ... open: crossings, ir, slack, clocks, electrical, record
+
+The unbounded crossing is the reg_clk chain's input: the func SDC delays
+every chain port against core_clk, while chain 3 starts at a reg_clk flop.
+DRC passes on the 385 windows that the deck drew. Most checks listed as
+failed failed only because their pending rows, written before the top was
+routed, had nothing left under them; those rows are removed.
 
 Unchecked
 ---------

@@ -42,12 +42,12 @@ were balanced on wire estimates that the routed trunks do not follow
 | SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
 | Max data transition | 150 ps (A0) | lane electrical check passes | 06 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | VDD 28.5%, VSS 30.3% (open) | 08, 3063344 |
+| Top static IR drop | 2.0% per rail | VDD 28.5%, VSS 30.3% (open); lane plus top 29.2% and 31.0% | 08, 3063344 |
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 5.13% (A0, routed, 1,822 cells) | 06, 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations | 08, 3063344 |
-| Top sign-off | SIGNOFF PASS | fails on slack, transition and IR; clocks and DRC not yet reported (open) | 08, 3063344 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, transition, clocks, IR, one crossing bound (open) | 08, 3063344 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
 
 ## What is closed and what is open
@@ -79,13 +79,15 @@ Open (each with its figure in `signoff/pending`):
   top's registers spread over 71 ps at FF while the lane pins lead them by
   113 to 138 ps, against the lane's 168 ps of insertion. The clock stage
   must balance on routed parasitics next.
-- The top's whole sign-off run (run 08) fails on slack, transition and IR
-  drop: VDD drops 28.5% and VSS 30.3% at worst, along the channel between
-  rows 1 and 2 and along the west strip, so the top's grid does not feed its
-  strips and channels. Its bench, coverage, mutants, gate simulation,
-  equivalence, RTL match, structure, placement, grid, routing, antennas,
-  LVS, power and macros pass. Its clocks and DRC verdicts had not come when
-  this was written.
+- The top's whole sign-off run (run 08) ends SIGNOFF FAIL. Slack,
+  transition, clock arrival at the port registers, IR drop and one crossing
+  bound fail. VDD drops 28.5% and VSS 30.3% at worst, along the channel
+  between rows 1 and 2 and along the west strip, so the top's grid does not
+  feed its strips and channels. The func SDC delays the reg_clk chain's
+  ports against core_clk, which leaves the path into that chain unbounded.
+  Its bench, coverage, mutants, gate simulation, equivalence, RTL match,
+  structure, placement, grid, routing, antennas, DRC (385 of 1,925 windows),
+  LVS, power, macros and the lane's own run pass.
 - The top's B0 ECO is not started. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (run 09).

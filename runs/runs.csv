@@ -35,3 +35,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 09b,dfe_lane-b0,eco,54.9,0.0,5.0,,0,990.7,7758,drivers upsized before buffering: 246 added and 40 resized, 3.80%; whole run fails only record
 09c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,whole run with --record: SIGNOFF PASS (28 checks)
 08g,dfe_top,signoff,-30.9,-234.1,-67.3,,0,3610.8,,whole run: SIGNOFF FAIL on slack, transition, clocks, IR (VDD 28.5%, VSS 30.3%) and one crossing bound; DRC clean on 385 of 1925 windows
+10a,dfe_top,grt,-15.6,-34.4,-1.0,0,,3651.8,,M6 bars under lane rows' M8 straps and channel straps first (landings west strip 649/539); clock balanced again on global-route wires (35 delay buffers); 2080 hold buffers (5.77%)

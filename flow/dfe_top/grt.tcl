@@ -1,7 +1,7 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 set build $::env(BUILD)
-open_design $build/4_cts.odb
+open_design $build/5_0_balance.odb
 set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_func.sdc
 

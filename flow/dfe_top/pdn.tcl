@@ -100,7 +100,7 @@ foreach row $lane_rows {
     set index 0
     foreach center [dict get $lane_pins $net] {
       if {$index % 2 == $parity && $center - $half >= 0 && $center + $half <= $lane_height} {
-        lappend straps [list [expr {$row + $center}] $net]
+        lappend straps [list [expr {$row + $center}] $net row]
       }
       incr index
     }
@@ -113,27 +113,46 @@ proc in_lane_row {low high} {
   }
   return 0
 }
+# An M6 strap near a channel's edge gets its M8 strap moved into the channel,
+# as long as the two still overlap by 200 nm, enough for two rows of cuts.
 foreach net {VDD VSS} {
   set centers {}
   foreach box [supply_boxes [$block findNet $net] M6] {
     lassign $box x0 y0 x1 y1
-    if {![in_lane_row $y0 $y1]} { lappend centers [expr {($y0 + $y1) / 2}] }
+    if {[in_lane_row $y0 $y1]} continue
+    set below [$core yMin]
+    set above [$core yMax]
+    foreach row $lane_rows {
+      if {$row + $lane_height <= $y0} { set below [expr {max($below, $row + $lane_height)}] }
+      if {$row >= $y1} { set above [expr {min($above, $row)}] }
+    }
+    if {$above - $below < 2 * $half} continue
+    set center [expr {min(max(($y0 + $y1) / 2, $below + $half), $above - $half)}]
+    if {min($y1, $center + $half) - max($y0, $center - $half) >= 200} { lappend centers $center }
   }
   foreach center [lsort -integer -unique $centers] {
-    if {![in_lane_row [expr {$center - $half}] [expr {$center + $half}]]} { lappend straps [list $center $net] }
+    lappend straps [list $center $net channel]
   }
 }
 
-# Where the two patterns meet, a strap closer than that is dropped.
+# Where the two patterns meet, a lane row's strap closer than that to a
+# channel's is dropped. The channel's straps go first, since a channel that
+# lost its strap of one net was fed only along M6 from the strips (run 08:
+# 28.5% drop on VDD between rows 1 and 2).
 set kept {}
-set last -1000000
-foreach strap [lsort -integer -index 0 $straps] {
-  set center [lindex $strap 0]
-  if {$center - $half < [$core yMin] || $center + $half > [$core yMax]} continue
-  if {$center - $last < 2 * $half + 1000} continue
-  lappend kept $strap
-  set last $center
+foreach kind {channel row} {
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap center net strap_kind
+    if {$strap_kind ne $kind} continue
+    if {$center - $half < [$core yMin] || $center + $half > [$core yMax]} continue
+    set clear 1
+    foreach other $kept {
+      if {abs($center - [lindex $other 0]) < 2 * $half + 1000} { set clear 0 }
+    }
+    if {$clear} { lappend kept $strap }
+  }
 }
+set kept [lsort -integer -index 0 $kept]
 
 set m8 [$tech findLayer M8]
 foreach net {VDD VSS} { set wire($net) [odb::dbSWire_create [$block findNet $net] ROUTED] }
@@ -190,6 +209,81 @@ foreach net {VDD VSS} {
   }
 }
 puts "M8 to M9 via arrays: $m8_m9"
+
+# M6 UNDER THE LANE ROWS' STRAPS
+# Across a lane row the M8 straps follow the lanes' pins and seldom lie over an
+# M6 strap of the top, so the strips and the vertical channel beside the row
+# had almost no landing (run 08: 165 on VDD along the whole west strip). Each
+# such strap gets an M6 bar of its net across every gap between lanes and core
+# edges in its row, joined to the M5 straps that it crosses, so the landings
+# below find it. A bar is shifted within its M8 strap, or left out, where it
+# would come near an M6 shape of the other net.
+set m5_m6_via ""
+foreach grid_wire [[$block findNet VDD] getSWires] {
+  foreach box [$grid_wire getWires] {
+    if {![$box isVia] || $m5_m6_via ne ""} continue
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+      set m5_m6_via $via
+    }
+  }
+}
+if {$m5_m6_via eq ""} { error "no M5 to M6 via in the grid" }
+
+set m6 [$tech findLayer M6]
+set bar_half 272
+set clearance 200
+set bars 0
+set bar_vias 0
+foreach strap $kept {
+  lassign $strap center net kind
+  if {$kind ne "row"} continue
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set blockers [supply_boxes [$block findNet $other] M6]
+  set edges [list [$core xMin]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dfe_lane"} continue
+    set box [$inst getBBox]
+    if {$center > [$box yMin] && $center < [$box yMax]} { lappend edges [$box xMin] [$box xMax] }
+  }
+  lappend edges [$core xMax]
+  set edges [lsort -integer $edges]
+  foreach {gap_x0 gap_x1} $edges {
+    set x0 [expr {$gap_x0 + $clearance}]
+    set x1 [expr {$gap_x1 - $clearance}]
+    if {$x1 - $x0 < 2000} continue
+    set placed ""
+    foreach shift {0 -264 264 -528 528} {
+      set y0 [expr {$center + $shift - $bar_half}]
+      set y1 [expr {$center + $shift + $bar_half}]
+      set clear 1
+      foreach blocker $blockers {
+        lassign $blocker bx0 by0 bx1 by1
+        if {$bx1 > $x0 - $clearance && $bx0 < $x1 + $clearance && $by1 > $y0 - $clearance && $by0 < $y1 + $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed [list $y0 $y1]
+        break
+      }
+    }
+    if {$placed eq ""} continue
+    lassign $placed y0 y1
+    odb::dbSBox_create $wire($net) $m6 $x0 $y0 $x1 $y1 STRIPE
+    incr bars
+    foreach strap5 [supply_boxes [$block findNet $net] M5] {
+      lassign $strap5 sx0 sy0 sx1 sy1
+      if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+        odb::dbSBox_create $wire($net) $m5_m6_via [expr {($sx0 + $sx1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+        incr bar_vias
+      }
+    }
+  }
+}
+puts "M6 bars under lane rows' straps: $bars, joined to M5 by $bar_vias vias"
 
 # M7 LANDINGS
 # M6 and M8 both run east, so M7 joins them only as a landing: a stack V6, M7,

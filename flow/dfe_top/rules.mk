@@ -106,7 +106,7 @@ dfe_top-stitch: dfe_top-place
 # CLOCK TREE
 dfe_top-cts: dfe_top-stitch
 	$(call top_stage,4_cts) \
-	  --inputs flow/dfe_top/cts.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/cts.tcl flow/dfe_top/clock.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/3_5_stitch.odb \
 	  --outputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts_lane_lead.rpt $(TOP_BUILD)/reports/4_cts_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/cts.tcl
@@ -115,9 +115,15 @@ dfe_top-cts: dfe_top-stitch
 # ROUTING
 # Global routing is judged before detailed routing starts: the stage fails on overflow.
 dfe_top-grt: dfe_top-cts
+	$(call top_stage,5_0_balance) \
+	  --inputs flow/dfe_top/balance.tcl flow/dfe_top/clock.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/4_cts.odb \
+	  --outputs $(TOP_BUILD)/5_0_balance.odb \
+	  -- $(OPENROAD) flow/dfe_top/balance.tcl
+	grep -E "^clock balance" $(TOP_BUILD)/logs/5_0_balance.log
 	$(call top_stage,5_1_grt) \
 	  --inputs flow/dfe_top/grt.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/4_cts.odb \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_0_balance.odb \
 	  --outputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/grt.tcl
 	grep -E "^(wns|tns|hold)" $(TOP_BUILD)/reports/5_1_grt_timing.rpt

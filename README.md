@@ -88,6 +88,10 @@ Open (each with its figure in `signoff/pending`):
   Its bench, coverage, mutants, gate simulation, equivalence, RTL match,
   structure, placement, grid, routing, antennas, DRC (385 of 1,925 windows),
   LVS, power, macros and the lane's own run pass.
+- Run 10 rebuilds the top with a grid that lands M8 in every strip and
+  channel and with its clock balanced again on global-route wires. It
+  reached global route without overflow, at -15.6 ps of setup at SS; its
+  detailed route, IR drop and sign-off are the next work.
 - The top's B0 ECO is not started. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (run 09).

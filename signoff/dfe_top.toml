@@ -73,14 +73,6 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # CROSSINGS
-# In shift mode the resets stay at their inactive level and no chain crosses
-# between the clocks, so that mode lists the reset ports on their own.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high while the chains shift"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
@@ -111,21 +103,14 @@ from = ["u_reg_block/rdata*"]
 to = ["u_reg_port/reg_rdata*"]
 reason = "held in core_clk from before the acknowledge and taken on its synchronized rise"
 
-# The func SDC leaves the chain ports unconstrained, so their paths into the
-# lanes and out of the register-port chain count as crossings in that mode.
+# The func SDC times only the hold of the chain inputs, so their paths into
+# the lanes count as crossings in that mode.
 [[crossing]]
 scheme = "other"
 from = ["scan_in*"]
 to = ["g_lane[*].u_lane.scan_in*"]
 modes = ["func"]
 reason = "scan_en is 0 in functional mode, so the lanes' scan flops take their functional data and never capture the chain input; shift mode times these ports"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.reg_rdata*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the reg_clk chain ends at scan_out[3], which carries chain data only in shift mode, where it is timed"
 
 # STRUCTURE
 [[allow]]

@@ -15,6 +15,7 @@ set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
 source flow/dfe_top/clock.tcl
+source flow/dfe_top/lanes.tcl
 
 # FLOORPLAN
 set lanes {}
@@ -89,6 +90,9 @@ dict for {tap pins} $tap_clock_pins {
 }
 
 # REGISTER TRUNK
+# The middle buffer drives both halves of the trunk through a feed each. On
+# run 08's routed layout, the halves' own buffers took 173 to 175 ps of
+# transition at SS from the middle buffer alone, over the 150 ps limit.
 set root_net [clock_net register_clock_root]
 clock_buffer register_clock_root $trunk_master [$port_box xMin] $root_y $clock_net $root_net
 set south_net [clock_net register_clock_south]
@@ -98,8 +102,10 @@ clock_buffer register_clock_trunk $trunk_master $centre_x [expr {($root_y + $mid
 set middle_net [clock_net register_clock_middle]
 clock_buffer register_clock_middle $trunk_master $centre_x $middle_y $trunk_net $middle_net
 foreach half {low high} y [list $low_y $high_y] rows {{0 1} {2 3}} {
+  set feed_net [clock_net register_clock_${half}_feed]
+  clock_buffer register_clock_${half}_feed $trunk_master $centre_x [expr {($middle_y + $y) / 2}] $middle_net $feed_net
   set half_net [clock_net register_clock_$half]
-  clock_buffer register_clock_$half $trunk_master $centre_x $y $middle_net $half_net
+  clock_buffer register_clock_$half $trunk_master $centre_x $y $feed_net $half_net
   foreach row $rows {
     set row_net [clock_net register_clock_row_$row]
     clock_buffer register_clock_row_$row $trunk_master $centre_x [lindex $row_y $row] $half_net $row_net
@@ -139,8 +145,10 @@ clock_buffer lane_clock_trunk $trunk_master $centre_x [expr {($root_y + $middle_
 set lane_middle_net [clock_net lane_clock_middle]
 clock_buffer lane_clock_middle $trunk_master $centre_x $middle_y $lane_trunk_net $lane_middle_net
 foreach half {low high} y [list $low_y $high_y] rows {{0 1} {2 3}} {
+  set feed_net [clock_net lane_clock_${half}_feed]
+  clock_buffer lane_clock_${half}_feed $trunk_master $centre_x [expr {($middle_y + $y) / 2}] $lane_middle_net $feed_net
   set half_net [clock_net lane_clock_$half]
-  clock_buffer lane_clock_$half $trunk_master $centre_x $y $lane_middle_net $half_net
+  clock_buffer lane_clock_$half $trunk_master $centre_x $y $feed_net $half_net
   foreach row $rows {
     set tap_net [clock_net lane_clock_row_$row]
     clock_buffer lane_clock_row_$row $trunk_master $centre_x [lindex $row_y $row] $half_net $tap_net
@@ -334,6 +342,7 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2
 set_dont_use $delay_cells
 
+move_off_lanes
 detailed_placement
 check_placement -verbose
 global_connect

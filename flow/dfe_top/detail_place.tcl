@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/dfe_top/lanes.tcl
 set build $::env(BUILD)
 
 open_design $build/3_2_repair.odb
@@ -13,6 +14,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 
 # DETAILED PLACEMENT
+move_off_lanes
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -37,16 +37,30 @@ set_input_delay {*}$core_outside -max 356 [get_ports {res_credit[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {res_credit[*]}]
 
 # SCAN CHAINS
-set_input_delay {*}$core_outside -max 400 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 444 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Top chain 3 holds the reg_clk flops. Chains 2 to 0 and every lane chain
+# shift on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < [llength [get_ports {scan_in[*]}]]} {incr bit} {
+  if {$bit == 3} continue
+  lappend core_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend core_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 444 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$reg_outside -max 400 [get_ports {scan_in[3]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$reg_outside -max 444 [get_ports {scan_out[3]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[3]}]
 
 # The chain ports carry data only while scan_en is high, and the shift mode
-# times them there.
-set_false_path -from [get_ports {scan_in[*]}]
+# times their setup there. Their hold stays timed here against the same
+# minimum delay as in shift mode, so that one hold repair serves both modes.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 # The same holds for the chain outputs.
-set_false_path -to [get_ports {scan_out[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # REGISTER PORT
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]

@@ -1,5 +1,6 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
+source flow/dfe_top/lanes.tcl
 set build $::env(BUILD)
 open_design $build/5_0_balance.odb
 set ::clock_tree_built 1
@@ -33,6 +34,7 @@ repair_timing -hold -hold_margin 2
 set_dont_use $delay_cells
 
 global_route -start_incremental
+move_off_lanes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 

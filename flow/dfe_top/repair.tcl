@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/dfe_top/lanes.tcl
 set build $::env(BUILD)
 
 open_design $build/3_1_global_place.odb
@@ -18,12 +19,14 @@ estimate_parasitics -placement
 # B0 limit of 100 ps and the A0 limit of 150 ps.
 repair_design -slew_margin 30 -cap_margin 20
 
-# Repeaters of a wire that crosses a lane first land on the lane, and
-# legalization moves them off it, which leaves long segments behind. A second
-# pass repairs those from legal places.
+# Repeaters of a wire that crosses a lane first land on the lane. They are
+# moved to its south side, and a second pass repairs the long segments that
+# this leaves from legal places.
+move_off_lanes
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
+move_off_lanes
 detailed_placement
 estimate_parasitics -placement
 

@@ -10,7 +10,7 @@ TOP_ENV = DESIGN=dfe_top BUILD=$(TOP_BUILD) \
 top_stage = $(STAGE) $(1) --build $(TOP_BUILD) $(STAGE_FAILS) --env $(TOP_ENV)
 
 .PHONY: dfe_top dfe_top-synth dfe_top-floorplan dfe_top-pins dfe_top-reserve dfe_top-pdn dfe_top-scan \
-  dfe_top-place dfe_top-stitch dfe_top-cts dfe_top-grt dfe_top-route dfe_top-final dfe_top-gds dfe_top-picture dfe_top-check dfe_top-early clean-dfe_top
+  dfe_top-place dfe_top-stitch dfe_top-cts dfe_top-grt dfe_top-route dfe_top-fix dfe_top-final dfe_top-gds dfe_top-picture dfe_top-check dfe_top-early clean-dfe_top
 
 dfe_top: dfe_top-place
 
@@ -82,11 +82,11 @@ dfe_top-place: dfe_top-scan
 	  --outputs $(TOP_BUILD)/3_1_global_place.odb \
 	  -- $(OPENROAD) flow/dfe_top/global_place.tcl
 	$(call top_stage,3_2_repair) \
-	  --inputs flow/dfe_top/repair.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_1_global_place.odb \
+	  --inputs flow/dfe_top/repair.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_1_global_place.odb \
 	  --outputs $(TOP_BUILD)/3_2_repair.odb \
 	  -- $(OPENROAD) flow/dfe_top/repair.tcl
 	$(call top_stage,3_3_detail_place) \
-	  --inputs flow/dfe_top/detail_place.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_2_repair.odb \
+	  --inputs flow/dfe_top/detail_place.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_2_repair.odb \
 	  --outputs $(TOP_BUILD)/3_3_detail_place.odb \
 	  -- $(OPENROAD) flow/dfe_top/detail_place.tcl
 	$(call top_stage,3_4_timing) \
@@ -106,7 +106,7 @@ dfe_top-stitch: dfe_top-place
 # CLOCK TREE
 dfe_top-cts: dfe_top-stitch
 	$(call top_stage,4_cts) \
-	  --inputs flow/dfe_top/cts.tcl flow/dfe_top/clock.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/cts.tcl flow/dfe_top/clock.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/3_5_stitch.odb \
 	  --outputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts_lane_lead.rpt $(TOP_BUILD)/reports/4_cts_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/cts.tcl
@@ -122,7 +122,7 @@ dfe_top-grt: dfe_top-cts
 	  -- $(OPENROAD) flow/dfe_top/balance.tcl
 	grep -E "^clock balance" $(TOP_BUILD)/logs/5_0_balance.log
 	$(call top_stage,5_1_grt) \
-	  --inputs flow/dfe_top/grt.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/grt.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_0_balance.odb \
 	  --outputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/grt.tcl
@@ -135,10 +135,20 @@ dfe_top-route: dfe_top-grt
 	  -- $(OPENROAD) flow/dfe_top/route.tcl
 	grep -E "^Routing violations" $(TOP_BUILD)/logs/5_2_route.log
 
+# The last setup, hold and transition misses are repaired on the extracted
+# wires, and only the nets that this touches are routed again.
+dfe_top-fix: dfe_top-route
+	$(call top_stage,5_3_fix) \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --outputs $(TOP_BUILD)/5_3_fix.odb $(TOP_BUILD)/reports/5_3_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/fix.tcl
+	grep -E "^(before|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_fix.log
+
 # FINAL DATABASE, GDS AND TIMING
-dfe_top-final: dfe_top-route
+dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_fix.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

@@ -1,0 +1,110 @@
+# Repair on a routed top: the start state is kept, new and resized cells are
+# legalized around locked ones, and only their nets are routed again.
+
+proc eco_start {} {
+  global eco_master eco_place eco_status
+  array unset eco_master
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    set eco_master($name) [[$inst getMaster] getName]
+    set eco_place($name) [list {*}[$inst getLocation] [$inst getOrient]]
+    set eco_status($name) [$inst getPlacementStatus]
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  remove_fillers
+  global_route -start_incremental
+}
+
+proc eco_legalize {} {
+  global eco_master eco_status
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists eco_master($name)] && $eco_master($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists eco_status($name)]} {
+      $inst setPlacementStatus $eco_status($name)
+    }
+  }
+  check_placement -verbose
+}
+
+# Cells added, resized or moved since eco_start
+proc eco_touched {} {
+  global eco_master eco_place
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {![info exists eco_master($name)] || $eco_master($name) ne [[$inst getMaster] getName]
+        || $eco_place($name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend touched $inst
+    }
+  }
+  return $touched
+}
+
+proc eco_route {touched prefix} {
+  set fillers {}
+  foreach vt $::vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rerouted: [dict size $nets]"
+  global_route -end_incremental -congestion_report_file ${prefix}congestion.rpt
+
+  detailed_route -output_drc ${prefix}route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "Routing violations: $violations"
+  check_antennas -report_file ${prefix}antennas.rpt
+  return $violations
+}
+
+# The power grid and the lanes' places, which an ECO must leave as they are
+proc frozen_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layer [$via getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        lappend shapes [list [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend shapes [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return [lsort $shapes]
+}

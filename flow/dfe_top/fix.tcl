@@ -1,0 +1,45 @@
+source flow/common/open_corners.tcl
+source flow/dfe_lane/report.tcl
+source flow/dfe_top/eco.tcl
+set build $::env(BUILD)
+open_design $build/5_2_route.odb
+
+set ::clock_tree_built 1
+read_sdc flow/dfe_top/dfe_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/reports
+write_spef $build/5_3_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_routed.spef
+}
+write_timing_report $build/reports/5_3_before.rpt
+puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
+
+# REPAIR
+# The last misses on the extracted wires. Repair at global route aims 30%
+# inside the transition limit and 10 ps past setup, so only the nets and paths
+# that routing made worse are left here.
+eco_start
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
+
+eco_legalize
+set touched [eco_touched]
+puts "cells added, resized or moved: [llength $touched]"
+
+# INCREMENTAL ROUTE
+set violations [eco_route $touched $build/reports/5_3_]
+write_db $build/5_3_fix.odb
+if {$violations > 0} {
+  error "$violations routing violations left"
+}

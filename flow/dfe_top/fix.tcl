@@ -21,16 +21,16 @@ write_timing_report $build/reports/5_3_before.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 
 # REPAIR
-# The last misses on the extracted wires. Repair at global route aims 30%
-# inside the transition limit and 10 ps past setup, so only the nets and paths
-# that routing made worse are left here.
+# The last misses on the extracted wires. Transition is repaired to 97.5 ps
+# and hold to 8 ps past the A0 uncertainty, so that the B0 limits of 100 ps
+# and 10 ps leave that ECO little to do within its 4% of the cells.
 eco_start
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells
 
 eco_legalize

@@ -1,16 +1,21 @@
 # Repair puts repeaters along a net's Steiner tree, which often crosses a
 # lane, and the legalizer then moves each one to the nearest free row. On a
-# wire that runs east to west across the middle of a lane that is north for
-# some and south for others: a read-back wire of row 0 so zigzagged twice
-# between the south strip and the channel of rows 0 and 1, over 640 ps. A
-# cell left on a lane on such a wire therefore goes to the channel or strip
-# just south of the lane, where the plan routes each row's crossing traffic.
-# Cells on wires that run north to south can keep to the nearest row, since
-# M7 carries those wires over the lane, and so can cells within reach of the
-# lane's west or east side.
+# wire that runs east to west across a lane that is north for some and south
+# for others: a read-back wire of row 0 so zigzagged twice between the south
+# strip and the channel of rows 0 and 1, over 640 ps. So every repeater tree
+# that runs east to west takes one side of each lane that it crosses: the
+# north side where the tree's own pins lie mostly near the lane's north edge,
+# and otherwise the south side, where the plan routes each row's crossing
+# traffic. Trees that run north to south keep to the nearest row, since M7
+# carries them over the lane, and so do cells within reach of a lane's west
+# or east side.
 proc move_off_lanes {} {
+  global tree_cache
+  array unset tree_cache
   set block [ord::get_db_block]
-  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {10 * $dbu}]
+  set north_band [expr {35 * $dbu}]
   set lanes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "dfe_lane"} {
@@ -30,31 +35,88 @@ proc move_off_lanes {} {
       if {$centre_x <= [$box xMin] || $centre_x >= [$box xMax]} continue
       if {$centre_y <= [$box yMin] || $centre_y >= [$box yMax]} continue
       if {$centre_x - [$box xMin] < $reach || [$box xMax] - $centre_x < $reach} break
-      if {[net_span $inst] eq "north_south"} break
-      $inst setLocation $x [expr {[$box yMin] - [$master getHeight]}]
+      lassign [tree_span $inst] direction mean_y
+      if {$direction eq "north_south"} break
+      if {[$box yMax] - $mean_y < $north_band} {
+        $inst setLocation $x [$box yMax]
+      } else {
+        $inst setLocation $x [expr {[$box yMin] - [$master getHeight]}]
+      }
       incr moved
       break
     }
   }
-  puts "cells moved off the lanes to their south side: $moved"
+  puts "cells moved off the lanes to their north or south side: $moved"
 }
 
-# The direction of the wires through a cell, from the spread of the other
-# pins on its nets
-proc net_span {inst} {
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The net that drives a repeater tree, found by walking up through repeaters
+proc tree_root {inst} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "" || $net eq "NULL"} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} { return $net }
+    set inst $driver
+  }
+  return ""
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The direction of a repeater tree, from the spread of its driver and of the
+# pins that it finally reaches, and the mean height of those pins. A cell that
+# is no repeater counts as a tree of its own nets.
+proc tree_span {inst} {
+  global tree_cache
+  if {[is_repeater $inst]} {
+    set root [tree_root $inst]
+    if {$root eq ""} { return [list north_south 0] }
+    set nets [list $root]
+  } else {
+    set root ""
+    set nets [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" || [$net isSpecial] ? [continue] : $net}
+    }]
+  }
+  if {$root ne "" && [info exists tree_cache($root)]} { return $tree_cache($root) }
+
   set xs {}
   set ys {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} continue
-      lassign [$other getAvgXY] found x y
-      if {!$found} {
-        set box [[$other getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst && $root eq ""} continue
+      if {[$iterm isInputSignal] && [is_repeater $other]} {
+        foreach out [$other getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+        continue
       }
+      if {[$iterm isOutputSignal] && [is_repeater $other]} continue
+      lassign [pin_location $iterm] x y
       lappend xs $x
       lappend ys $y
     }
@@ -65,11 +127,15 @@ proc net_span {inst} {
       lappend ys $y
     }
   }
-  if {[llength $xs] < 1} { return "north_south" }
-  lassign [$inst getLocation] own_x own_y
-  lappend xs $own_x
-  lappend ys $own_y
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {$width > $height ? "east_west" : "north_south"}]
+
+  if {[llength $xs] < 2} {
+    set span [list north_south 0]
+  } else {
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set mean_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set span [list [expr {$width > $height ? "east_west" : "north_south"}] $mean_y]
+  }
+  if {$root ne ""} { set tree_cache($root) $span }
+  return $span
 }

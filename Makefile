@@ -43,6 +43,7 @@ help:
 include flow/dfe_lane/rules.mk
 -include flow/dfe_top/rules.mk
 include flow/dfe_lane/b0.mk
+-include flow/dfe_top/b0.mk
 
 # OWN CHECKS
 .PHONY: xcheck model-check

@@ -2,7 +2,7 @@ LANE_B0_BUILD := build/dfe_lane_b0
 LANE_B0_SDC   := flow/dfe_lane/dfe_lane_b0_func.sdc flow/dfe_lane/dfe_lane_b0_shift.sdc
 LANE_B0_START := $(LANE_B0_BUILD)/a0
 
-.PHONY: dfe_lane-b0 dfe_lane-b0-eco dfe_lane-b0-timing dfe_lane-b0-gds dfe_lane-b0-signoff clean-dfe_lane-b0
+.PHONY: dfe_lane-b0 dfe_lane-b0-eco dfe_lane-b0-timing dfe_lane-b0-gds dfe_lane-b0-views dfe_lane-b0-signoff clean-dfe_lane-b0
 
 dfe_lane-b0: dfe_lane-b0-gds dfe_lane-b0-timing
 
@@ -61,3 +61,15 @@ dfe_lane-b0-signoff: dfe_lane-b0
 
 clean-dfe_lane-b0:
 	rm -rf $(LANE_B0_BUILD)
+
+# VIEWS FOR THE B0 TOP
+# As for A0, from the B0 lane and its extracted parasitics, one corner per session
+dfe_lane-b0-views: dfe_lane-b0-eco
+	@for corner in SS TT FF; do \
+	  $(STAGE) views_$$corner --build $(LANE_B0_BUILD) $(STAGE_FAILS) \
+	    --inputs flow/dfe_lane/abstract.tcl flow/common/open.tcl flow/dfe_lane/dfe_lane_view.sdc \
+	      $(LANE_B0_BUILD)/6_final.odb $(LANE_B0_BUILD)/6_final.spef \
+	    --outputs $(LANE_B0_BUILD)/views/dfe_lane_$$corner.lib $$([ $$corner = SS ] && echo $(LANE_B0_BUILD)/views/dfe_lane.lef) \
+	    --env $(LANE_ENV) BUILD=$(LANE_B0_BUILD) TIMING_CORNER=$$corner \
+	    -- $(OPENROAD) flow/dfe_lane/abstract.tcl || exit 1; \
+	done

@@ -3,6 +3,10 @@ LANE_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_64x21 fakeram7_64x28
 LANE_RTL     = $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/dfe_lane.json)
 LANE_SDC    := flow/dfe_lane/dfe_lane_func.sdc flow/dfe_lane/dfe_lane_shift.sdc
 
+# A run repeats exactly only at the same thread count, and the lane's recorded
+# runs used four: every lane target keeps four, whatever the top runs at
+dfe_lane-% dfe_lane: override THREADS = 4
+
 LANE_ENV = DESIGN=dfe_lane BUILD=$(LANE_BUILD) \
   'MACRO_LEFS=$(foreach macro,$(LANE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)' \
   'MACRO_LIBS=$(foreach macro,$(LANE_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)'

@@ -49,9 +49,15 @@ proc early_by {arrivals goal} {
   dict filter $arrivals script {key time} { expr {$time < $goal - 10.0} }
 }
 
+# Each round routes the whole design again, which moves the clock wires by
+# up to about 20 ps (run 11), so a goal fixed at the first round's latest
+# arrival was left behind, and after seven rounds the taps stayed 43 ps apart.
+# The goal is now the latest arrival of each round, and after three rounds
+# of delay buffers the balance stops where it is: the fix stage evens the
+# taps and lane pins again on the extracted wires, where no whole new route
+# follows.
 set trims 0
-set tap_goal ""
-set lane_goal ""
+set rounds 3
 for {set round 1} {1} {incr round} {
   report_worst_slack -max > /dev/null
   set taps [dict map {tap pins} $tap_pins { mean_arrival $pins FF }]
@@ -59,10 +65,8 @@ for {set round 1} {1} {incr round} {
   foreach lane $lanes {
     dict set pins [$lane getName] [arrival [get_pins "[$lane getName]/core_clk"] FF]
   }
-  if {$tap_goal eq ""} {
-    set tap_goal [tcl::mathfunc::max {*}[dict values $taps]]
-    set lane_goal [tcl::mathfunc::max {*}[dict values $pins]]
-  }
+  set tap_goal [tcl::mathfunc::max {*}[dict values $taps]]
+  set lane_goal [tcl::mathfunc::max {*}[dict values $pins]]
   set lead [expr {[mean_arrival $register_pins FF] - [tcl::mathop::+ {*}[dict values $pins]] / [llength $lanes]}]
   puts [format "clock balance %d: taps %.1f to %.1f, lane pins %.1f to %.1f, lead %.1f against %.1f ps at FF" $round \
     [tcl::mathfunc::min {*}[dict values $taps]] [tcl::mathfunc::max {*}[dict values $taps]] \
@@ -87,7 +91,10 @@ for {set round 1} {1} {incr round} {
     }
   }
   if {![llength $inserts]} break
-  if {$round > 6} { error "clock still apart on the routed wires after 6 rounds" }
+  if {$round > $rounds} {
+    puts "clock balance stopped after $rounds rounds with [expr {[llength $inserts] / 2}] branches still early"
+    break
+  }
 
   # Each round routes the whole design again, since repair stopped on the
   # parasitics that incremental routes left behind (EST-0104).

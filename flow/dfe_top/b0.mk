@@ -1,0 +1,73 @@
+TOP_B0_BUILD := build/dfe_top_b0
+TOP_B0_START := $(TOP_B0_BUILD)/a0
+TOP_B0_SDC   := flow/dfe_top/dfe_top_b0_func.sdc flow/dfe_top/dfe_top_b0_shift.sdc
+LANE_B0_VIEWS := $(LANE_B0_BUILD)/views
+LANE_B0_VIEW_FILES = $(LANE_B0_VIEWS)/dfe_lane.lef $(foreach corner,SS TT FF,$(LANE_B0_VIEWS)/dfe_lane_$(corner).lib)
+TOP_B0_ENV = DESIGN=dfe_top BUILD=$(TOP_B0_BUILD) \
+  MACRO_LEFS=$(LANE_B0_VIEWS)/dfe_lane.lef \
+  'MACRO_LIBS=$(LANE_B0_VIEWS)/dfe_lane_{corner}.lib'
+
+.PHONY: dfe_top-b0 dfe_top-b0-eco dfe_top-b0-timing dfe_top-b0-gds dfe_top-b0-signoff clean-dfe_top-b0
+
+dfe_top-b0: dfe_top-b0-gds dfe_top-b0-timing
+
+# A0 START AND B0 LANES
+# The ECO reads copies of the A0 top and places the B0 lane in each slot
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef:
+	$(MAKE) --no-print-directory dfe_top-final
+
+$(TOP_B0_START)/%: $(TOP_BUILD)/%
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(LANE_B0_VIEW_FILES) &:
+	$(MAKE) --no-print-directory dfe_lane-b0-views
+
+# ECO
+dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef $(LANE_B0_VIEW_FILES)
+	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
+	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/eco.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
+	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
+	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \
+	  --env $(TOP_B0_ENV) START=$(TOP_B0_START) \
+	  -- $(OPENROAD) flow/dfe_top/b0_eco.tcl
+	@grep -E "^(before|nets over|disturbed|nets rerouted|Routing violations)" $(TOP_B0_BUILD)/logs/b0_eco.log
+
+# TIMING
+dfe_top-b0-timing: dfe_top-b0-eco
+	@for mode in b0_func b0_shift; do \
+	  $(STAGE) 6_timing_$$mode --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
+	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	      flow/dfe_top/dfe_top_$$mode.sdc $(TOP_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.spef \
+	    --outputs $(TOP_B0_BUILD)/reports/6_final_timing_$$mode.rpt \
+	    --env $(TOP_B0_ENV) MODE=$$mode \
+	    -- $(OPENROAD) flow/dfe_top/final_timing.tcl || exit 1; \
+	  grep -E "^(wns|tns|hold)" $(TOP_B0_BUILD)/reports/6_final_timing_$$mode.rpt | sed "s/^/$$mode: /"; \
+	done
+
+# GDS
+# The B0 lane enters the stream as its own GDS
+TOP_B0_LEFS = $(filter-out %/dfe_lane.lef,$(TOP_LEFS)) $(CURDIR)/$(LANE_B0_VIEWS)/dfe_lane.lef
+TOP_B0_GDS_INPUTS = $(filter-out %/6_final.gds,$(TOP_GDS_INPUTS)) $(LANE_B0_BUILD)/6_final.gds
+
+$(TOP_B0_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LANE_B0_VIEW_FILES)
+	mkdir -p $(TOP_B0_BUILD)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_B0_LEFS) --reference-dir $(TOP_B0_BUILD)
+
+dfe_top-b0-gds: dfe_top-b0-eco $(TOP_B0_BUILD)/klayout.lyt
+	@$(STAGE) 6_gds --build $(TOP_B0_BUILD) --fail-on '^\[ERROR' \
+	  --inputs $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/klayout.lyt $(LANE_B0_BUILD)/6_final.gds \
+	  --outputs $(TOP_B0_BUILD)/6_final.gds --env 'GDS_ALLOW_EMPTY=fakeram.*' \
+	  -- klayout -zz -rd design_name=dfe_top -rd in_def=$(TOP_B0_BUILD)/6_final.def \
+	    -rd 'in_files=$(TOP_B0_GDS_INPUTS)' -rd seal_file= -rd out_file=$(TOP_B0_BUILD)/6_final.gds \
+	    -rd tech_file=$(TOP_B0_BUILD)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	@grep -E "WARNING|ERROR|All LEF" $(TOP_B0_BUILD)/logs/6_gds.log
+
+# SIGNOFF
+dfe_top-b0-signoff: dfe_top-b0 dfe_lane-b0-signoff
+	signoff run signoff/dfe_top-b0.toml -j $(THREADS) --out $(TOP_B0_BUILD)/signoff_full
+
+clean-dfe_top-b0:
+	rm -rf $(TOP_B0_BUILD)

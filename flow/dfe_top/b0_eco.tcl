@@ -1,0 +1,114 @@
+source flow/common/open_corners.tcl
+source flow/dfe_lane/report.tcl
+source flow/dfe_top/eco.tcl
+set build $::env(BUILD)
+set start $::env(START)
+open_design $start/6_final.odb
+set block [ord::get_db_block]
+
+# B0 CONSTRAINTS ON THE A0 LAYOUT
+# The lanes enter as their B0 views
+set ::clock_tree_built 1
+read_sdc flow/dfe_top/dfe_top_b0_func.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $start/6_final.spef
+}
+
+file mkdir $build/reports
+write_timing_report $build/reports/b0_before.rpt
+report_check_types -max_slew -violators > $build/reports/b0_before_slew.rpt
+set slew_pins [regexp -all {\(VIOLATED\)} [exec cat $build/reports/b0_before_slew.rpt]]
+puts "before: hold endpoints over [sta::endpoint_violation_count min], slew pins over $slew_pins"
+
+# START STATE
+set start_shapes [frozen_shapes]
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![$master isBlock]} { incr logic_cells }
+}
+eco_start
+
+# scan_en stays free, as in the flow, so that shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+# TRANSITION REPAIR
+# Only the nets over the limit are repaired, 10% inside it to cover the new
+# wires, whose parasitics are estimated here. Every other net is held.
+set leftover {}
+foreach line [split [exec cat $build/reports/b0_before_slew.rpt] \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+  set pin [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+  dict set leftover [get_full_name [get_nets -of_objects $pin]] 1
+}
+puts "nets over the transition limit: [dict size $leftover]"
+if {[dict size $leftover] > 0} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach name [dict keys $leftover] {
+    [sta::sta_to_db_net [get_nets $name]] setDoNotTouch 0
+  }
+  repair_design -slew_margin 10 -cap_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# HOLD REPAIR
+# 3 ps beyond the 10 ps uncertainty, for the clock wires that the incremental
+# route moves, with the HB delay cells freed as in the flow
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
+
+eco_legalize
+
+# DISTURBANCE
+# The share counts against the top's cells without taps and fill, since those
+# physical cells are not part of the netlist that the limit protects
+set touched [eco_touched]
+set share [expr {100.0 * [llength $touched] / $logic_cells}]
+set report [open $build/reports/b0_disturbance.rpt w]
+puts $report [format "disturbed %d of %d top cells without taps, %.2f%% (at most 4%%)" [llength $touched] $logic_cells $share]
+close $report
+puts [exec cat $build/reports/b0_disturbance.rpt]
+if {$share > 4.0} {
+  error [format "the ECO disturbs %.2f%% of the top's cells" $share]
+}
+
+# INCREMENTAL ROUTE
+set violations [eco_route $touched $build/reports/b0_]
+if {$violations > 0} {
+  write_db $build/b0_failed.odb
+  error "$violations routing violations left"
+}
+
+# FROZEN ITEMS
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {[frozen_shapes] ne $start_shapes} {
+  error "the ECO changed a lane's place or the power grid"
+}
+
+# DATABASE, DEF AND NETLIST
+# All three are written before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set physical [lsort -unique [lmap inst [$block getInsts] {
+  set master [$inst getMaster]
+  expr {[$master getType] in {CORE_WELLTAP CORE_SPACER} ? [$master getName] : [continue]}
+}]]
+write_verilog -remove_cells $physical $build/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef

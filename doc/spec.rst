@@ -265,6 +265,15 @@ Engine
 - The broadcast, read-back and lane reset are registered once per row in the
   west strip, at equal depth for every lane. They reach the west lane
   directly and the east lane through the row's channel.
+- Repeaters stay off the lanes. A repeater tree that runs east to west
+  across a lane takes one side of it for all its cells: the north side where
+  the tree's own pins lie mostly within 35 um of the lane's north edge, and
+  otherwise the south side, where each row's crossing traffic runs. Without
+  this rule the legalizer moved each repeater to the nearest free row, and a
+  read-back wire of row 0 zigzagged between the south strip and the channel
+  of rows 0 and 1, over 640 ps. Trees that run north to south, which M7
+  carries over a lane, and cells within 10 um of a lane's west or east side
+  go to the nearest free row.
 - Every third M7 track, counted from the M7 track origin, is blocked over the
   whole outline and stays free for the chip's buses. The top routes signals
   on M1 to M7 and uses M8 and M9 for power only.
@@ -326,6 +335,10 @@ Clock tree
   buffers ahead of the south taps then bring every tap's mean arrival within
   10 ps of the latest at FF, since the south taps are a trunk's length nearer
   the port.
+- Each trunk's middle buffer drives its two halves through a feed buffer
+  halfway to each, so that no trunk wire runs half the engine's height from
+  one driver; two trunk inputs were over the 150 ps transition limit without
+  them.
 - The lane trunk drives each lane's clock pin through a leaf buffer beside
   it. The east lanes' leaves get delay buffers until all eight pins are
   within 10 ps at FF, because the west lanes' pins are a row's channel
@@ -338,6 +351,14 @@ Clock tree
   110 to 224 ps at FF: below it the lane's input registers miss hold against
   the top's, and above it the top's result registers miss hold against the
   lane's outputs.
+- The clock stage balances on wire estimates, which the routed trunks do
+  not follow: on the extracted layout the taps spread over 71 ps at FF.
+  The same delay buffers therefore even the taps, the lane pins and the
+  lead twice more: on the global route's wires, in at most three rounds,
+  each against that round's latest arrival, since each whole new global
+  route moves the clock wires by about 20 ps; and once on the extracted
+  wires of the detailed route, after which only the touched nets are routed
+  again.
 - The tree builder was first given the whole net. It spread the strips'
   registers over 115 ps at FF and put the lanes and the clock gates on one
   macro tree, which clocked the gated registers about 200 ps early. That
@@ -381,6 +402,12 @@ Test
   the shift simulation allows for that.
 - ``scan_in`` and ``scan_out`` bits 3..0 are the top's chains, and bit
   4 + 8l + c is chain c of lane l.
+- In ``func`` the chain ports carry no data, so their setup is not timed
+  there, but their hold is, against the same minimum delay as in
+  ``shift``, so that the flow's hold repair, which runs in ``func``, covers
+  the shift paths into the lanes' chain pins. Chain 3's ports are delayed
+  against ``reg_clk`` and the others against ``core_clk``, each against its
+  chain's own clock.
 
 B0 revision
 -----------

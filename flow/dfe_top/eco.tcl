@@ -108,3 +108,12 @@ proc frozen_shapes {} {
   }
   return [lsort $shapes]
 }
+
+# Extracts the routed wires, writes them and reads them at every corner
+proc extract_and_read {file} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $file
+  foreach corner $::corners {
+    read_spef -corner $corner $file
+  }
+}

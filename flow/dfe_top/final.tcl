@@ -1,6 +1,6 @@
 source flow/common/open.tcl
 set build $::env(BUILD)
-open_design $build/5_3_fix.odb
+open_design $build/5_4_fix.odb
 
 global_connect
 check_placement -verbose

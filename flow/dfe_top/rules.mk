@@ -116,7 +116,7 @@ dfe_top-cts: dfe_top-stitch
 # Global routing is judged before detailed routing starts: the stage fails on overflow.
 dfe_top-grt: dfe_top-cts
 	$(call top_stage,5_0_balance) \
-	  --inputs flow/dfe_top/balance.tcl flow/dfe_top/clock.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/balance.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/4_cts.odb \
 	  --outputs $(TOP_BUILD)/5_0_balance.odb \
 	  -- $(OPENROAD) flow/dfe_top/balance.tcl
@@ -135,20 +135,27 @@ dfe_top-route: dfe_top-grt
 	  -- $(OPENROAD) flow/dfe_top/route.tcl
 	grep -E "^Routing violations" $(TOP_BUILD)/logs/5_2_route.log
 
-# The last setup, hold and transition misses are repaired on the extracted
-# wires, and only the nets that this touches are routed again.
+# The clock is evened once more on the extracted wires, then the last setup,
+# hold and transition misses are repaired there, each in a session of its
+# own, and only the nets that each touches are routed again.
 dfe_top-fix: dfe_top-route
-	$(call top_stage,5_3_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	$(call top_stage,5_3_clock) \
+	  --inputs flow/dfe_top/fix_clock.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
-	  --outputs $(TOP_BUILD)/5_3_fix.odb $(TOP_BUILD)/reports/5_3_before.rpt \
+	  --outputs $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/reports/5_3_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/fix_clock.tcl
+	grep -E "^(before|extracted clock|balanced clock|clock balance|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_clock.log
+	$(call top_stage,5_4_fix) \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb \
+	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
-	grep -E "^(before|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_fix.log
+	grep -E "^(before|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_4_fix.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_fix.odb \
+	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

@@ -4,7 +4,7 @@ source flow/dfe_top/clock.tcl
 source flow/dfe_top/clock_balance.tcl
 source flow/dfe_top/eco.tcl
 set build $::env(BUILD)
-open_design $build/5_2_route.odb
+open_design $build/5_3_split.odb
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 file mkdir $build/reports
-extract_and_read $build/5_3_routed.spef
-write_timing_report $build/reports/5_3_before.rpt
+extract_and_read $build/5_3_split.spef
+write_timing_report $build/reports/5_3_split.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 
 # CLOCK BALANCE ON THE EXTRACTED WIRES
@@ -40,7 +40,7 @@ if {[llength $inserts]} {
   eco_start
   set trims [add_clock_inserts $inserts clock_final_trim]
   eco_legalize
-  set violations [eco_route [eco_touched] $build/reports/5_3_]
+  set violations [eco_route [eco_touched] $build/reports/5_3_clock_]
   if {$violations > 0} {
     write_db $build/5_3_failed.odb
     error "$violations routing violations left after the clock balance"

@@ -139,10 +139,16 @@ dfe_top-route: dfe_top-grt
 # hold and transition misses are repaired there, each in a session of its
 # own, and only the nets that each touches are routed again.
 dfe_top-fix: dfe_top-route
+	$(call top_stage,5_3_split) \
+	  --inputs flow/dfe_top/fix_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --outputs $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/reports/5_3_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/fix_split.tcl
+	grep -E "^(before|clock load|slow clock|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_split.log
 	$(call top_stage,5_3_clock) \
 	  --inputs flow/dfe_top/fix_clock.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
-	  --outputs $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/reports/5_3_before.rpt \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb \
+	  --outputs $(TOP_BUILD)/5_3_clock.odb \
 	  -- $(OPENROAD) flow/dfe_top/fix_clock.tcl
 	grep -E "^(before|extracted clock|balanced clock|clock balance|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_clock.log
 	$(call top_stage,5_4_fix) \

@@ -20,12 +20,14 @@ write_timing_report $build/reports/5_3_before.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 
 # SLOW CLOCK WIRES
-# Clock buffers whose input is over 120 ps at any corner on the extracted
-# wires get a buffer at the elbow of that wire. This comes first, in a
-# session of its own, because the new wires must be routed and extracted
-# before the clock can be balanced on them.
+# Clock buffers whose input is over 95 ps at any corner on the extracted
+# wires get a buffer at the elbow of that wire. The B0 constraints hold
+# every pin to 100 ps, and the B0 ECO may not touch the clock tree, so the
+# tree must meet that figure from A0 on. This comes first, in a session of
+# its own, because the new wires must be routed and extracted before the
+# clock can be balanced on them.
 eco_start
-set splits [split_slow_clock_wires 120 $build/reports/5_3_clock_slew.rpt clock_split]
+set splits [split_slow_clock_wires 95 $build/reports/5_3_clock_slew.rpt clock_split]
 puts "slow clock wires split: $splits"
 if {$splits > 0} {
   eco_legalize

@@ -2,6 +2,7 @@ source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/clock_balance.tcl
+source flow/dfe_top/clock_split.tcl
 source flow/dfe_top/eco.tcl
 set build $::env(BUILD)
 open_design $build/5_2_route.odb

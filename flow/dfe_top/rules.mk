@@ -140,7 +140,7 @@ dfe_top-route: dfe_top-grt
 # own, and only the nets that each touches are routed again.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_split) \
-	  --inputs flow/dfe_top/fix_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/fix_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
 	  --outputs $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/reports/5_3_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix_split.tcl

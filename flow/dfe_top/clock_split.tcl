@@ -1,0 +1,109 @@
+# Clock wires that are too slow for their buffers, split on the extracted
+# layout by the fix stage. Needs clock.tcl.
+
+# The clock buffers, clock gates and their output nets, from both clock ports
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm reg_clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend nets [[$load findITerm GCLK] getNet]
+      } elseif {[string match {BUF*} $master] || [string match {HB*} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# A clock load over the given transition at any corner gets a buffer of its
+# own at the elbow of its wire, the corner of the driver's row and the
+# load's column (or the other corner where that one lies on a lane), or in
+# its middle where the wire runs mostly one way, which halves the wire that
+# one driver sees. The tree builder's and the repair's
+# wire buffers drive up to 130 um of trunk to the west strip and the west
+# lanes' leaves, which on global-route wires read up to 190 ps at SS; a
+# 16-drive buffer in their place still read 175 ps, so the wire, not the
+# driver, sets it (run 11). The limit is set on the whole design for this
+# session only, and only the inputs of the tree's own buffers are taken
+# from its report; registers' clock pins stay in the report only. Returns
+# the buffers added.
+proc split_slow_clock_wires {limit report prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set clock_nets [clock_network_nets]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend lanes [$inst getBBox] }
+  }
+  # Inputs of the tree's own buffers, by the name that the report prints
+  set buffer_inputs [dict create]
+  dict for {name net} $clock_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set buffer_inputs [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $iterm
+      }
+    }
+  }
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set added 0
+  foreach line [split [exec cat $report] \n] {
+    if {![regexp {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    if {![dict exists $buffer_inputs $name]} continue
+    set load [dict get $buffer_inputs $name]
+    dict unset buffer_inputs $name
+    set net [$load getNet]
+    # The driver is a buffer or the clock port
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [centre [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$driver eq ""} {
+      puts "clock load $name left as it is: no driver found"
+      continue
+    }
+    lassign $driver driver_x driver_y
+    lassign [centre [$load getInst]] load_x load_y
+    # A wire that runs mostly one way is split in its middle, and any other
+    # at its elbow
+    set dx [expr {abs($load_x - $driver_x)}]
+    set dy [expr {abs($load_y - $driver_y)}]
+    set middle [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
+    if {min($dx, $dy) < 0.25 * max($dx, $dy)} {
+      set candidates [list $middle]
+    } else {
+      set candidates [list [list $load_x $driver_y] [list $driver_x $load_y] $middle]
+    }
+    set place ""
+    foreach corner $candidates {
+      lassign $corner x y
+      set free 1
+      foreach box $lanes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set free 0 }
+      }
+      if {$free} { set place $corner; break }
+    }
+    if {$place eq ""} { set place [list $load_x $load_y] }
+    incr added
+    set split_net [clock_net ${prefix}_$added]
+    clock_buffer ${prefix}_$added $master {*}$place $net $split_net
+    $load disconnect
+    $load connect $split_net
+    puts [format "clock load %s: buffer %s_%d at %.1f, %.1f um" $name $prefix $added \
+      {*}[lmap v $place { expr {$v / 1000.0} }]]
+  }
+  return $added
+}

@@ -73,6 +73,8 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
        07). Flat timing of the routed top with every lane copy's SPEF (run
        08) fails at -38.7 ps setup at SS, on the lanes' read data to the row
        stages, with the clock trunks off balance on the routed layout.
+       Run 11's global route, with the clock evened on its wires, meets
+       setup at +2.2 ps at SS; its routed timing is not yet measured.
    * - 8
      - The top's 2.0% IR share failed with one source point per bump (2.7% at
        1.6 W/mm2).
@@ -83,7 +85,9 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
        (signoff/dfe_top_bumps.toml). The top's IR analysis in run 08 reads
        28.5% on VDD, along the channel between rows 1 and 2 and the west
        strip, so the fix does not hold yet: the top's grid does not feed its
-       strips and channels.
+       strips and channels. Run 10's grid adds M6 under every lane row's
+       M8 strap and a strap of each net in every channel; its IR drop is
+       not yet measured on a routed top.
    * - 9
      - The registered-port rule covered ``core_clk`` and ``scan_en``, which
        would put scan enable a cycle late and into its own chain.

@@ -36,3 +36,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 09c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,whole run with --record: SIGNOFF PASS (28 checks)
 08g,dfe_top,signoff,-30.9,-234.1,-67.3,,0,3610.8,,whole run: SIGNOFF FAIL on slack, transition, clocks, IR (VDD 28.5%, VSS 30.3%) and one crossing bound; DRC clean on 385 of 1925 windows
 10a,dfe_top,grt,-15.6,-34.4,-1.0,0,,3651.8,,M6 bars under lane rows' M8 straps and channel straps first (landings west strip 649/539); clock balanced again on global-route wires (35 delay buffers); 2080 hold buffers (5.77%)
+11a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder at four threads: same figures as 06; SIGNOFF PASS (28 checks)
+11b,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,rebuilt: same figures as 09 (3.80% of cells disturbed); SIGNOFF PASS (29 checks)
+11c,dfe_top,place,24.3,0.0,22.1,,,,20834,repeaters off the lanes by repeater tree; chain 3 ports on reg_clk; ideal clocks
+11d,dfe_top,cts,0.1,0.0,2.1,,,3472.9,,trunk feed buffers; lane lead 160.6 to 163.0 ps at FF; 1713 hold buffers (5.03%)
+11e,dfe_top,grt,2.2,0.0,2.0,0,,3600.8,,clock balanced once on global-route wires (29 delay buffers; later rounds had measured routes left missing); 2064 hold buffers (5.79%)
+11f,dfe_top,route-trial,,,,0,231,,,detailed route stalled at 231 violations after 10 passes (about 100 min): 219 on M6 at the lanes' edges against the grid's M6 bars; stopped

@@ -15,21 +15,24 @@ top (`dfe_top`).
 *The routed engine top, 347 x 544 um, with its eight lanes (run 08).*
 
 The design is **not signed off**. The lane partition passes its whole
-sign-off run. The engine top is routed to GDS with no routing violations,
-but misses setup and hold on the extracted layout, because its clock trunks
-were balanced on wire estimates that the routed trunks do not follow
-(run 08). What is open is listed below and in `signoff/pending`.
+sign-off run, and so does its B0 ECO; both were rebuilt from an empty build
+folder in run 11 and came out as in runs 06 and 09. The engine top was last
+routed to GDS in run 08, where it missed setup and hold on the extracted
+layout. Run 11 rebuilt it to global route without overflow at +2.2 ps of
+setup at SS; its first detailed route stalled on the grid's M6 bars at the
+lanes' edges, and the route with those bars cut back is the next result.
+What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt, same figures, 11 |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open) | 08, 3063344 |
-| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open) | 08, 3063344 |
+| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open); +2.2 ps at global route | 08, 3063344; 11, 1c4b409 |
+| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open); +2.0 ps at global route | 08, 3063344; 11, 1c4b409 |
 | Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 113 to 138 ps at FF, routed (open) | 08, 3063344 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
@@ -46,7 +49,7 @@ were balanced on wire estimates that the routed trunks do not follow
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 5.13% (A0, routed, 1,822 cells) | 06, 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
-| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations | 08, 3063344 |
+| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations (run 08); run 11: global route 0 overflow, first detailed route stopped at 231 violations on the M6 bars (open) | 08, 3063344; 11 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, transition, clocks, IR, one crossing bound (open) | 08, 3063344 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
 
@@ -83,16 +86,26 @@ Open (each with its figure in `signoff/pending`):
   transition, clock arrival at the port registers, IR drop and one crossing
   bound fail. VDD drops 28.5% and VSS 30.3% at worst, along the channel
   between rows 1 and 2 and along the west strip, so the top's grid does not
-  feed its strips and channels. The func SDC delays the reg_clk chain's
-  ports against core_clk, which leaves the path into that chain unbounded.
+  feed its strips and channels. That run's func SDC delayed the reg_clk
+  chain's ports against core_clk, which left the path into that chain
+  unbounded; the SDC now delays them against reg_clk, and the early run on
+  the synthesized top passes its constraint checks with it.
   Its bench, coverage, mutants, gate simulation, equivalence, RTL match,
   structure, placement, grid, routing, antennas, DRC (385 of 1,925 windows),
   LVS, power, macros and the lane's own run pass.
-- Run 10 rebuilds the top with a grid that lands M8 in every strip and
-  channel and with its clock balanced again on global-route wires. It
-  reached global route without overflow, at -15.6 ps of setup at SS; its
-  detailed route, IR drop and sign-off are the next work.
-- The top's B0 ECO is not started. The lane's (`make dfe_lane-b0`) touches
+- Run 10 rebuilt the top with a grid that lands M8 in every strip and
+  channel. Run 11 takes it on with repeaters kept off the lanes, the reg_clk
+  chain's ports on reg_clk, the clock balanced once on global-route wires
+  and a fix stage that splits slow clock wires, evens the clock and repairs
+  on the extracted wires. It reached global route without overflow at
+  +2.2 ps of setup at SS and +2.0 ps of hold at FF. Its first detailed route
+  stopped at 231 violations, 219 of them on M6 where the grid's M6 bars came
+  within 200 nm of the lanes' pins; the route stage now cuts the bars back
+  to 1.5 um from the lanes' edges. That route, the fix stage, the IR drop
+  with the new grid and the top's sign-off are the next results.
+- The top's B0 ECO has its stage, constraints and configuration
+  (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) but has not been run,
+  since it starts from the routed top. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (run 09).
 - Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.

@@ -104,11 +104,24 @@ lane's edge before routing, with the vias and landing pieces that stood on
 the part cut away; on the global-route database that touched all 246 bars,
 removed 328 vias and landing pieces, and left both supplies connected.
 
+The second detailed route, with the bars cut back, ended clean after 83
+minutes at eight threads::
+
+    M6 bars cut back at lane edges: 246, vias and landing pieces removed: 328
+    [INFO DRT-0199]   Number of violations = 4249.   (first pass)
+    [INFO DRT-0199]   Number of violations = 506.
+    [INFO DRT-0199]   Number of violations = 165.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    Routing violations: 0
+
 Unchecked
 ---------
 
-At the time of this record the second detailed route, with the bars cut
-back, is running. Its result, the fix stage (split clock wires, clock
-balance and repair on extracted wires), the final database, the top's IR
-drop with the run 10 grid, the whole sign-off run, flat timing and the
-top's B0 ECO are not yet measured.
+The fix stage (split clock wires, clock balance and repair on extracted
+wires) had started on this route when this record was written, and its
+result, the extracted timing, the final database, the top's IR drop with
+the run 10 grid, the whole sign-off run, flat timing and the top's B0 ECO
+are not yet measured. The cut of the bars lives in the route stage; the
+grid stage still draws them 200 nm from the lanes' edges.

@@ -19,8 +19,9 @@ sign-off run, and so does its B0 ECO; both were rebuilt from an empty build
 folder in run 11 and came out as in runs 06 and 09. The engine top was last
 routed to GDS in run 08, where it missed setup and hold on the extracted
 layout. Run 11 rebuilt it to global route without overflow at +2.2 ps of
-setup at SS; its first detailed route stalled on the grid's M6 bars at the
-lanes' edges, and the route with those bars cut back is the next result.
+setup at SS, and to a detailed route without violations once the grid's M6
+bars were cut back from the lanes' edges; the fix stage on the extracted
+wires, the final database and the sign-off run are the next results.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -49,7 +50,7 @@ What is open is listed below and in `signoff/pending`.
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 5.13% (A0, routed, 1,822 cells) | 06, 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
-| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations (run 08); run 11: global route 0 overflow, first detailed route stopped at 231 violations on the M6 bars (open) | 08, 3063344; 11 |
+| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations (run 08); run 11: global route 0 overflow; detailed route stopped at 231 violations on the grid's M6 bars, then 0 violations with the bars cut back | 08, 3063344; 11, 184e197 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, transition, clocks, IR, one crossing bound (open) | 08, 3063344 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
 
@@ -100,9 +101,11 @@ Open (each with its figure in `signoff/pending`):
   on the extracted wires. It reached global route without overflow at
   +2.2 ps of setup at SS and +2.0 ps of hold at FF. Its first detailed route
   stopped at 231 violations, 219 of them on M6 where the grid's M6 bars came
-  within 200 nm of the lanes' pins; the route stage now cuts the bars back
-  to 1.5 um from the lanes' edges. That route, the fix stage, the IR drop
-  with the new grid and the top's sign-off are the next results.
+  within 200 nm of the lanes' pins; with the bars cut back to 1.5 um from
+  the lanes' edges in the route stage, the second ended with no violation
+  and no antenna violation. The fix stage on that route, the extracted
+  timing, the IR drop with the new grid and the top's sign-off are the next
+  results.
 - The top's B0 ECO has its stage, constraints and configuration
   (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) but has not been run,
   since it starts from the routed top. The lane's (`make dfe_lane-b0`) touches

@@ -116,6 +116,24 @@ minutes at eight threads::
     [INFO ANT-0002] Found 0 net violations.
     Routing violations: 0
 
+Extracted, before the fix stage
+-------------------------------
+
+The fix stage's first session extracted the clean route and timed it in
+func mode before any change::
+
+    wns SS -120.8 ps, tns SS -9304.2 ps, hold SS -129.6 ps
+    wns FF 234.3 ps, hold FF -81.2 ps
+    setup endpoints over 198, hold endpoints over 227
+
+So the extracted layout is far from the global route's +2.2 ps, as in
+run 08, and the clock is the first suspect. The same session then split 11
+clock wires over 95 ps, seven of them the west-side wires to the taps and
+lane leaves, for example::
+
+    clock load lane_clock_leaf_4/A: buffer clock_split_2 at 18.0, 288.5 um
+    slow clock wires split: 11
+
 Unchecked
 ---------
 

@@ -43,3 +43,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 11e,dfe_top,grt,2.2,0.0,2.0,0,,3600.8,,clock balanced once on global-route wires (29 delay buffers; later rounds had measured routes left missing); 2064 hold buffers (5.79%)
 11f,dfe_top,route-trial,,,,0,231,,,detailed route stalled at 231 violations after 10 passes (about 100 min): 219 on M6 at the lanes' edges against the grid's M6 bars; stopped
 11g,dfe_top,route,,,,0,0,,,M6 bars cut back to 1.5 um from the lanes' edges before routing: clean after 83 min at 8 threads (first pass 4249); 0 antenna violations
+11h,dfe_top,extracted,-120.8,-9304.2,-81.2,,0,3600.8,,clean route extracted before the fix stage (func; hold SS -129.6 ps); 11 clock wires over 95 ps split; balance and repair not reached

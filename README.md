@@ -32,8 +32,8 @@ What is open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open); +2.2 ps at global route | 08, 3063344; 11, 1c4b409 |
-| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open); +2.0 ps at global route | 08, 3063344; 11, 1c4b409 |
+| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open); run 11: +2.2 ps at global route, -120.8 ps extracted before the fix stage (open) | 08, 3063344; 11, 1c4b409 and 184e197 |
+| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open); run 11: +2.0 ps at global route, -81.2 ps extracted before the fix stage (open) | 08, 3063344; 11, 1c4b409 and 184e197 |
 | Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 113 to 138 ps at FF, routed (open) | 08, 3063344 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |

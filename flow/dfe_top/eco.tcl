@@ -109,10 +109,15 @@ proc frozen_shapes {} {
   return [lsort $shapes]
 }
 
-# Extracts the routed wires, writes them and reads them at every corner
+# Extracts the routed wires, writes them and reads them at every corner. Only
+# after the database is written: the wires are not routable afterwards.
 proc extract_and_read {file} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $file
+  read_extracted $file
+}
+
+proc read_extracted {file} {
   foreach corner $::corners {
     read_spef -corner $corner $file
   }

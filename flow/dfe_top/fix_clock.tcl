@@ -14,33 +14,120 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
 file mkdir $build/reports
-extract_and_read $build/5_3_split.spef
+read_extracted $build/5_3_split.spef
 write_timing_report $build/reports/5_3_split.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 
 # CLOCK BALANCE ON THE EXTRACTED WIRES
-# The balance stage evens the taps and the lane pins on global-route wires,
-# which the detailed route follows only roughly. Here the arrivals are final,
-# so one pass of delay buffers, one for each 14 ps at FF, brings every tap to
-# the latest tap and every lane pin to the latest lane pin. The register
-# trunk is delayed as well if the lanes' lead then falls short of their
-# insertion. Only the nets that this touches are routed again, and repair
-# follows in a session of its own, since this one has ended an incremental
-# route already.
+# The balance stage evens the taps and the lane pins on global-route
+# estimates, which read the trunks' double-width wires at single width. On
+# run 11's extracted route the row taps came out 321 to 405 ps at FF and the
+# south taps, almost all buffer delay, 471 to 483, while the lane pins were
+# at 172 to 220. Bringing every tap up to the latest would have put the top's
+# registers 95 ps after the lanes' own. So the goal is set by the lanes:
+# every lane pin is brought up to the latest lane pin, and every tap to that
+# pin plus the lane's insertion delay, by adding delay buffers one for each
+# 14 ps at FF, or by taking out the tap's own delay buffers where it is late.
+# Only the nets that this touches are routed again, and repair follows in a
+# session of its own, since this one has ended an incremental route already.
 lassign [clock_branches] tap_pins lanes
 set lane_insertion [lane_insertion_ff]
 lassign [clock_figures $tap_pins $lanes] taps pins
 puts "[clock_summary {extracted clock} $taps $pins] against $lane_insertion ps"
-set inserts [clock_inserts $taps $pins $lane_insertion]
+
+# The delay buffers that serve only the given clock buffer and the copies
+# of it that repair made, nearest first. Split and trunk buffers on the way
+# are passed over and kept.
+proc delay_chain {inst} {
+  set chain {}
+  set base [string map {\\ {}} [$inst getName]]
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![string match "*$base" [string map {\\ {}} [[$iterm getInst] getName]]]} {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others || ![string match BUF* [[$driver getMaster] getName]]} break
+    set base [$driver getName]
+    if {[regexp {^(register_clock_tap_delay|clock_trim|clock_final_trim|lane_clock_delay)_\d+$} $base]} {
+      lappend chain $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Takes a delay buffer out: its loads move to its input net. Returns them.
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [lmap iterm $loads { $iterm getInst }]
+}
+
+set lane_goal [tcl::mathfunc::max {*}[dict values $pins]]
+set tap_goal [expr {$lane_goal + $lane_insertion}]
+set inserts {}
+set removals {}
+dict for {tap time} $taps {
+  set excess [expr {$time - $tap_goal}]
+  set tap_inst [$block findInst register_clock_tap_$tap]
+  if {$excess < -7.0} {
+    lappend inserts register_clock_tap_$tap [expr {round(-$excess / 14.0)}]
+    puts [format "tap %-12s %.1f ps, %d delay buffers added" $tap $time [expr {round(-$excess / 14.0)}]]
+  } elseif {$excess > 7.0} {
+    set removed 0.0
+    set count 0
+    set below [get_pins [$tap_inst getName]/A]
+    foreach delay [delay_chain $tap_inst] {
+      set step [expr {[arrival $below FF] - [arrival [get_pins [$delay getName]/A] FF]}]
+      if {$removed + $step / 2.0 > $excess} break
+
+      # A step over 24 ps carries a long wire, which would then load the
+      # buffer ahead of it
+      if {$step > 24.0} break
+      set removed [expr {$removed + $step}]
+      lappend removals $delay
+      incr count
+      set below [get_pins [$delay getName]/A]
+    }
+    puts [format "tap %-12s %.1f ps, %d delay buffers taken out (%.1f ps)" $tap $time $count $removed]
+  }
+}
+dict for {lane time} $pins {
+  regexp {g_lane\\?\[(\d+)\\?\]} $lane -> index
+  set count [expr {round(($lane_goal - $time) / 14.0)}]
+  if {$count > 0} {
+    lappend inserts lane_clock_leaf_$index $count
+    puts [format "lane %d pin %.1f ps, %d delay buffers added" $index $time $count]
+  }
+}
 
 set trims 0
-if {[llength $inserts]} {
+if {[llength $inserts] || [llength $removals]} {
   eco_start
+  set reconnected {}
+  foreach delay $removals {
+    lappend reconnected {*}[remove_delay $delay]
+  }
   set trims [add_clock_inserts $inserts clock_final_trim]
   eco_legalize
-  set violations [eco_route [eco_touched] $build/reports/5_3_clock_]
+  set violations [eco_route [lsort -unique [concat [eco_touched] $reconnected]] $build/reports/5_3_clock_]
   if {$violations > 0} {
     write_db $build/5_3_failed.odb
     error "$violations routing violations left after the clock balance"
@@ -49,8 +136,9 @@ if {[llength $inserts]} {
 # The database is written before any new extraction, which drops the
 # router's patches
 write_db $build/5_3_clock.odb
-puts "clock balance on extracted wires: $trims delay buffers"
-if {$trims > 0} {
+puts "clock balance on extracted wires: $trims delay buffers added, [llength $removals] taken out"
+if {$trims > 0 || [llength $removals]} {
+  define_process_corner -ext_model_index 0 X
   extract_and_read $build/5_3_clock.spef
   lassign [clock_figures $tap_pins $lanes] taps pins
   puts [clock_summary {balanced clock} $taps $pins]

@@ -14,9 +14,8 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
 file mkdir $build/reports
-extract_and_read $build/5_3_routed.spef
+read_extracted $build/5_3_routed.spef
 write_timing_report $build/reports/5_3_before.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 

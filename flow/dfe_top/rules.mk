@@ -137,23 +137,36 @@ dfe_top-route: dfe_top-grt
 
 # The clock is evened once more on the extracted wires, then the last setup,
 # hold and transition misses are repaired there, each in a session of its
-# own, and only the nets that each touches are routed again.
+# own, and only the nets that each touches are routed again. Each reads the
+# wires that a session before it extracted.
 dfe_top-fix: dfe_top-route
+	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --outputs $(TOP_BUILD)/5_3_routed.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_3_split) \
 	  --inputs flow/dfe_top/fix_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
 	  --outputs $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/reports/5_3_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix_split.tcl
 	grep -E "^(before|clock load|slow clock|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_split.log
+	$(call top_stage,5_3_split_extract) ROUTED_ODB=$(TOP_BUILD)/5_3_split.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_split.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb \
+	  --outputs $(TOP_BUILD)/5_3_split.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_3_clock) \
 	  --inputs flow/dfe_top/fix_clock.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/5_3_split.spef \
 	  --outputs $(TOP_BUILD)/5_3_clock.odb \
 	  -- $(OPENROAD) flow/dfe_top/fix_clock.tcl
 	grep -E "^(before|extracted clock|balanced clock|clock balance|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_clock.log
+	$(call top_stage,5_4_extract) ROUTED_ODB=$(TOP_BUILD)/5_3_clock.odb ROUTED_SPEF=$(TOP_BUILD)/5_4_clocked.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb \
+	  --outputs $(TOP_BUILD)/5_4_clocked.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
 	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_4_clocked.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
 	grep -E "^(before|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_4_fix.log

@@ -1,9 +1,12 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
+source flow/dfe_top/clock.tcl
+source flow/dfe_top/clock_balance.tcl
 source flow/dfe_top/eco.tcl
 set build $::env(BUILD)
-open_design $build/5_3_clock.odb
+open_design $build/5_3_split.odb
 set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_func.sdc
@@ -12,15 +15,120 @@ set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
 file mkdir $build/reports
-read_extracted $build/5_4_clocked.spef
+read_extracted $build/5_3_split.spef
 write_timing_report $build/reports/5_4_before.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
+
+# CLOCK BALANCE ON THE EXTRACTED WIRES
+# The balance stage evens the taps and the lane pins on global-route
+# estimates, which read the trunks' double-width wires at single width. On
+# run 11's extracted route the row taps came out 321 to 405 ps at FF and the
+# south taps, almost all buffer delay, 471 to 483, while the lane pins were
+# at 172 to 220. Bringing every tap up to the latest would have put the top's
+# registers 95 ps after the lanes' own. So the goal is set by the lanes:
+# every lane pin is brought up to the latest lane pin, and every tap to that
+# pin plus the lane's insertion delay, by adding delay buffers one for each
+# 14 ps at FF, or by taking out the tap's own delay buffers where it is late.
+lassign [clock_branches] tap_pins lanes
+set lane_insertion [lane_insertion_ff]
+lassign [clock_figures $tap_pins $lanes] taps pins
+puts "[clock_summary {extracted clock} $taps $pins] against $lane_insertion ps"
+
+# The delay buffers that serve only the given clock buffer and the copies
+# of it that repair made, nearest first. Split and trunk buffers on the way
+# are passed over and kept.
+proc delay_chain {inst} {
+  set chain {}
+  set base [string map {\\ {}} [$inst getName]]
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![string match "*$base" [string map {\\ {}} [[$iterm getInst] getName]]]} {
+        incr others
+      }
+    }
+    if {$driver eq "" || $others || ![string match BUF* [[$driver getMaster] getName]]} break
+    set base [$driver getName]
+    if {[regexp {^(register_clock_tap_delay|clock_trim|clock_final_trim|lane_clock_delay)_\d+$} $base]} {
+      lappend chain $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Takes a delay buffer out: its loads move to its input net. Returns them.
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return [lmap iterm $loads { $iterm getInst }]
+}
+
+set lane_goal [tcl::mathfunc::max {*}[dict values $pins]]
+set tap_goal [expr {$lane_goal + $lane_insertion}]
+set inserts {}
+set removals {}
+dict for {tap time} $taps {
+  set excess [expr {$time - $tap_goal}]
+  set tap_inst [$block findInst register_clock_tap_$tap]
+  if {$excess < -7.0} {
+    lappend inserts register_clock_tap_$tap [expr {round(-$excess / 14.0)}]
+    puts [format "tap %-12s %.1f ps, %d delay buffers added" $tap $time [expr {round(-$excess / 14.0)}]]
+  } elseif {$excess > 7.0} {
+    set removed 0.0
+    set count 0
+    set below [get_pins [$tap_inst getName]/A]
+    foreach delay [delay_chain $tap_inst] {
+      set step [expr {[arrival $below FF] - [arrival [get_pins [$delay getName]/A] FF]}]
+      if {$removed + $step / 2.0 > $excess} break
+
+      # A step over 24 ps carries a long wire, which would then load the
+      # buffer ahead of it
+      if {$step > 24.0} break
+      set removed [expr {$removed + $step}]
+      lappend removals $delay
+      incr count
+      set below [get_pins [$delay getName]/A]
+    }
+    puts [format "tap %-12s %.1f ps, %d delay buffers taken out (%.1f ps)" $tap $time $count $removed]
+  }
+}
+dict for {lane time} $pins {
+  regexp {g_lane\\?\[(\d+)\\?\]} $lane -> index
+  set count [expr {round(($lane_goal - $time) / 14.0)}]
+  if {$count > 0} {
+    lappend inserts lane_clock_leaf_$index $count
+    puts [format "lane %d pin %.1f ps, %d delay buffers added" $index $time $count]
+  }
+}
+
+# CLOCK EDITS
+eco_start
+set reconnected {}
+foreach delay $removals {
+  lappend reconnected {*}[remove_delay $delay]
+}
+set trims [add_clock_inserts $inserts clock_final_trim]
+puts "clock balance on extracted wires: $trims delay buffers added, [llength $removals] taken out"
 
 # REPAIR
 # The last misses on the extracted wires. Transition is repaired to 97.5 ps
 # and hold to 8 ps past the A0 uncertainty, so that the B0 limits of 100 ps
 # and 10 ps leave that ECO little to do within its 4% of the cells.
-eco_start
 repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 
@@ -30,12 +138,20 @@ repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells
 
 eco_legalize
-set touched [eco_touched]
+set touched [lsort -unique [concat [eco_touched] $reconnected]]
 puts "cells added, resized or moved: [llength $touched]"
 
 # INCREMENTAL ROUTE
+# One route takes both the clock edits and the repair, since each ECO route
+# of the top sweeps the whole die in its first pass (about 30 minutes).
 set violations [eco_route $touched $build/reports/5_4_]
 write_db $build/5_4_fix.odb
 if {$violations > 0} {
   error "$violations routing violations left"
 }
+
+# The balanced clock, extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_and_read $build/5_4_fix.spef
+lassign [clock_figures $tap_pins $lanes] taps pins
+puts [clock_summary {balanced clock} $taps $pins]

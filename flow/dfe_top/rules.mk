@@ -135,10 +135,10 @@ dfe_top-route: dfe_top-grt
 	  -- $(OPENROAD) flow/dfe_top/route.tcl
 	grep -E "^Routing violations" $(TOP_BUILD)/logs/5_2_route.log
 
-# The clock is evened once more on the extracted wires, then the last setup,
-# hold and transition misses are repaired there, each in a session of its
-# own, and only the nets that each touches are routed again. Each reads the
-# wires that a session before it extracted.
+# Slow clock wires are split on the extracted wires first. The clock is then
+# evened once more on the new wires, and the last setup, hold and transition
+# misses are repaired with it. Only the nets that each session touches are
+# routed again, and each reads the wires that a session before it extracted.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -154,22 +154,12 @@ dfe_top-fix: dfe_top-route
 	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb \
 	  --outputs $(TOP_BUILD)/5_3_split.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
-	$(call top_stage,5_3_clock) \
-	  --inputs flow/dfe_top/fix_clock.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/5_3_split.spef \
-	  --outputs $(TOP_BUILD)/5_3_clock.odb \
-	  -- $(OPENROAD) flow/dfe_top/fix_clock.tcl
-	grep -E "^(before|extracted clock|balanced clock|clock balance|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_clock.log
-	$(call top_stage,5_4_extract) ROUTED_ODB=$(TOP_BUILD)/5_3_clock.odb ROUTED_SPEF=$(TOP_BUILD)/5_4_clocked.spef \
-	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb \
-	  --outputs $(TOP_BUILD)/5_4_clocked.spef \
-	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_clock.odb $(TOP_BUILD)/5_4_clocked.spef \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/5_3_split.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
-	grep -E "^(before|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_4_fix.log
+	grep -E "^(before|extracted clock|tap |lane |clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix

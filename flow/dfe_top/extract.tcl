@@ -1,5 +1,7 @@
 source flow/common/open.tcl
+source flow/dfe_top/net_names.tcl
 open_design $::env(ROUTED_ODB)
+puts "nets renamed apart from instances: [rename_nets_apart]"
 
 # Extraction rewrites the routed wires in memory and leaves zero-length
 # segments behind. A detailed route later in the same session read them as

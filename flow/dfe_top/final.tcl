@@ -1,4 +1,5 @@
 source flow/common/open.tcl
+source flow/dfe_top/net_names.tcl
 set build $::env(BUILD)
 open_design $build/5_4_fix.odb
 
@@ -6,19 +7,7 @@ global_connect
 check_placement -verbose
 
 # NET NAMES
-# The clock stage names each of its buffers after the net that the buffer
-# drives. A node of such a net in the SPEF (name:N) then reads as a pin of
-# the instance (STA-1652), so these nets take a suffix before extraction.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+puts "nets renamed apart from instances: [rename_nets_apart]"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

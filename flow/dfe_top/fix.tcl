@@ -2,10 +2,13 @@ source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/clock_balance.tcl
+source flow/dfe_top/clock_split.tcl
+source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 set build $::env(BUILD)
-open_design $build/5_3_split.odb
+open_design $build/5_2_route.odb
 set block [ord::get_db_block]
+puts "nets renamed apart from instances: [rename_nets_apart]"
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 set ::clock_tree_built 1
@@ -15,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
 file mkdir $build/reports
-read_extracted $build/5_3_split.spef
+read_extracted $build/5_3_routed.spef
 write_timing_report $build/reports/5_4_before.rpt
 puts "before: setup endpoints over [sta::endpoint_violation_count max], hold endpoints over [sta::endpoint_violation_count min]"
 
@@ -117,7 +120,20 @@ dict for {lane time} $pins {
 }
 
 # CLOCK EDITS
+# The balance above is measured before the split below, whose buffers trade
+# a slow wire for a buffer's delay, so each moves its branch by a few ps.
 eco_start
+
+# SLOW CLOCK WIRES
+# Clock buffers whose input is over 95 ps at any corner on the extracted
+# wires get a buffer at the elbow of that wire. The B0 constraints hold
+# every pin to 100 ps, and the B0 ECO may not touch the clock tree, so the
+# tree must meet that figure from A0 on. The check lowers the design's
+# limit, so the specification's A0 figure is set again after it.
+set splits [split_slow_clock_wires 95 $build/reports/5_4_clock_slew.rpt clock_split]
+set_max_transition 150 [current_design]
+puts "slow clock wires split: $splits"
+
 set reconnected {}
 foreach delay $removals {
   lappend reconnected {*}[remove_delay $delay]
@@ -151,6 +167,7 @@ if {$violations > 0} {
 }
 
 # The balanced clock, extracted once the database is written
+rename_nets_apart
 define_process_corner -ext_model_index 0 X
 extract_and_read $build/5_4_fix.spef
 lassign [clock_figures $tap_pins $lanes] taps pins

@@ -135,36 +135,26 @@ dfe_top-route: dfe_top-grt
 	  -- $(OPENROAD) flow/dfe_top/route.tcl
 	grep -E "^Routing violations" $(TOP_BUILD)/logs/5_2_route.log
 
-# Slow clock wires are split on the extracted wires first. The clock is then
-# evened once more on the new wires, and the last setup, hold and transition
-# misses are repaired with it. Only the nets that each session touches are
-# routed again, and each reads the wires that a session before it extracted.
+# On the extracted wires of the route, slow clock wires are split, the clock
+# is evened once more, and the last setup, hold and transition misses are
+# repaired. Only the nets that this touches are routed again. The wires are
+# extracted in a session of their own.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
-	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
 	  --outputs $(TOP_BUILD)/5_3_routed.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
-	$(call top_stage,5_3_split) \
-	  --inputs flow/dfe_top/fix_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
-	  --outputs $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/reports/5_3_before.rpt \
-	  -- $(OPENROAD) flow/dfe_top/fix_split.tcl
-	grep -E "^(before|clock load|slow clock|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_3_split.log
-	$(call top_stage,5_3_split_extract) ROUTED_ODB=$(TOP_BUILD)/5_3_split.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_split.spef \
-	  --inputs flow/dfe_top/extract.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb \
-	  --outputs $(TOP_BUILD)/5_3_split.spef \
-	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
-	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_3_split.odb $(TOP_BUILD)/5_3_split.spef \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
-	grep -E "^(before|extracted clock|tap |lane |clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
+	grep -E "^(before|extracted clock|tap |lane |clock load|slow clock|clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

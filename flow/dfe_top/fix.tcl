@@ -17,6 +17,13 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
+# Placement estimates come first, so that the nets which this session
+# changes are estimated again when they change; the extracted wires then
+# replace the estimates on every other net. Without it, repair timed the new
+# nets by the library's wire-load model and read -163.8 ps of setup after
+# the clock edits on a route that was +28.3 ps before them.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 file mkdir $build/reports
 read_extracted $build/5_3_routed.spef
 write_timing_report $build/reports/5_4_before.rpt

@@ -17,13 +17,6 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# Placement estimates come first, so that the nets which this session
-# changes are estimated again when they change; the extracted wires then
-# replace the estimates on every other net. Without it, repair timed the new
-# nets by the library's wire-load model and read -163.8 ps of setup after
-# the clock edits on a route that was +28.3 ps before them.
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 file mkdir $build/reports
 read_extracted $build/5_3_routed.spef
 write_timing_report $build/reports/5_4_before.rpt
@@ -149,9 +142,16 @@ set trims [add_clock_inserts $inserts clock_final_trim]
 puts "clock balance on extracted wires: $trims delay buffers added, [llength $removals] taken out"
 
 # REPAIR
-# The last misses on the extracted wires. Transition is repaired to 97.5 ps
-# and hold to 8 ps past the A0 uncertainty, so that the B0 limits of 100 ps
-# and 10 ps leave that ECO little to do within its 4% of the cells.
+# The last misses. Transition is repaired to 97.5 ps and hold to 8 ps past
+# the A0 uncertainty, so that the B0 limits of 100 ps and 10 ps leave that
+# ECO little to do within its 4% of the cells. Repair times every net on
+# placement estimates: on the extracted wires, with the changed nets left
+# unestimated, it read -163.8 ps of setup after the clock edits on a route
+# that stood at +28.3 ps before them, and placement estimates ahead of the
+# SPEF stop it with EST-0104. The final stage times the result on extracted
+# wires again.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 

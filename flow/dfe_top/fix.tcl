@@ -153,7 +153,10 @@ puts "clock balance on extracted wires: $trims delay buffers added, [llength $re
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+
+# Buffer removal merges nets under the incremental global route, which
+# stopped it at once with GRT-0703 on this routed top
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells

@@ -74,7 +74,9 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
        08) fails at -38.7 ps setup at SS, on the lanes' read data to the row
        stages, with the clock trunks off balance on the routed layout.
        Run 11's global route, with the clock evened on its wires, meets
-       setup at +2.2 ps at SS; its routed timing is not yet measured.
+       setup at +2.2 ps at SS. Run 12's routed top fails at -45.2 ps at SS,
+       on a write from the register block to row 3's stage, with the south
+       taps 173 ps late at SS against taps evened at FF.
    * - 8
      - The top's 2.0% IR share failed with one source point per bump (2.7% at
        1.6 W/mm2).
@@ -86,8 +88,10 @@ shows the fix holds. Bench runs are named by their ``+test`` plusarg, and the ge
        28.5% on VDD, along the channel between rows 1 and 2 and the west
        strip, so the fix does not hold yet: the top's grid does not feed its
        strips and channels. Run 10's grid adds M6 under every lane row's
-       M8 strap and a strap of each net in every channel; its IR drop is
-       not yet measured on a routed top.
+       M8 strap and a strap of each net in every channel. On run 12's route
+       the top's own cells drop at most 1.8% on VDD and 0.8% on VSS, but
+       the check reads 4.40% and 2.76% at the lanes' nodes, where it draws
+       each lane's current through one column of vias.
    * - 9
      - The registered-port rule covered ``core_clk`` and ``scan_en``, which
        would put scan enable a cycle late and into its own chain.

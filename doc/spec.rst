@@ -103,9 +103,11 @@ E7     top, east    result register, drives res_*    same
 =====  ===========  ===============================  ==========================
 
 The receiver samples the result at E8, so accept to result is 8 cycles for
-every lane and every descriptor. One cycle of the 9-cycle bound stays in
-reserve, for a retiming stage that placed timing may call for before RTL
-freeze, and the latency then stays one fixed figure.
+every lane and every descriptor. One cycle of the 9-cycle bound was kept in
+reserve for a retiming stage that placed timing might call for. No run did,
+and the RTL was frozen at commit bdc04c7 with the latency at 8 cycles.
+After freeze an RTL change needs a reason from a report, a review finding
+or a failing test, given in its commit.
 
 - The dependent lookup goes through the E3 register: the EVI entry's instance
   addresses the group/DF read at E4, so no SRAM output drives an SRAM address

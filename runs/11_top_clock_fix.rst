@@ -127,7 +127,10 @@ func mode before any change::
     setup endpoints over 198, hold endpoints over 227
 
 So the extracted layout is far from the global route's +2.2 ps, as in
-run 08, and the clock is the first suspect. The same session then split 11
+run 08, and the clock is the first suspect. These figures turned out to be
+wrong: the session read a SPEF in which the project's own clock nets had
+lost their parasitics (STA-1652), and with those nets renamed the same
+route reads +28.3 ps of setup and -30.3 ps of hold (run 12). The same session then split 11
 clock wires over 95 ps, seven of them the west-side wires to the taps and
 lane leaves, for example::
 

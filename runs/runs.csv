@@ -43,4 +43,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 11e,dfe_top,grt,2.2,0.0,2.0,0,,3600.8,,clock balanced once on global-route wires (29 delay buffers; later rounds had measured routes left missing); 2064 hold buffers (5.79%)
 11f,dfe_top,route-trial,,,,0,231,,,detailed route stalled at 231 violations after 10 passes (about 100 min): 219 on M6 at the lanes' edges against the grid's M6 bars; stopped
 11g,dfe_top,route,,,,0,0,,,M6 bars cut back to 1.5 um from the lanes' edges before routing: clean after 83 min at 8 threads (first pass 4249); 0 antenna violations
-11h,dfe_top,extracted,-120.8,-9304.2,-81.2,,0,3600.8,,clean route extracted before the fix stage (func; hold SS -129.6 ps); 11 clock wires over 95 ps split; balance and repair not reached
+11h,dfe_top,extracted,-120.8,-9304.2,-81.2,,0,3600.8,,clean route extracted before the fix stage (func; hold SS -129.6 ps); wrong: 131 clock nets read without parasitics (STA-1652); see 12a
+12a,dfe_top,extracted,28.3,0.0,-30.3,,0,3600.8,,run 11's clean route with the clock nets renamed before extraction (func; hold SS -21.1 ps); taps 512.1 to 583.1 ps and lane pins 373.6 to 429.2 ps at FF
+12b,dfe_top,fix-trial,,,,,,,,extraction and ECO route in one session: 1574097 violations after the first pass; failed
+12c,dfe_top,fix-trial,,,,,0,,,split of 11 slow clock wires routed clean on a SPEF from its own session (79 min); failed on STA-1652 in its log
+12d,dfe_top,ir-trial,,,,,,,,signoff power and ir on the clean route (nets renamed): 482.2 mW; VDD 4.40% and VSS 2.76% at the lanes' nodes (at most 2%); top cells at most 1.8% and 0.8%
+12e,dfe_top,fix,,,,,0,,,one session on the renamed SPEF: 17 clock wires split; 53 delay buffers; repair on placement estimates (543 transition buffers; 713 hold buffers); 3010 nets rerouted clean; taps 559.2 to 597.6 and lane pins 383.2 to 414.8 ps at FF
+12f,dfe_top,final,-45.2,-653.0,-26.4,,0,3740.1,,func extracted (hold SS -1.9 ps); shift setup -25.1 ps SS and hold -34.0 ps FF; worst setup is the reset port under set_max_delay with a tree-referred input delay; 2634 hold buffers (6.97%); flat: func -45.2 ps SS and -39.2 ps FF
+12g,dfe_top-b0,eco-trial,,,-31.4,,,,,B0 ECO on 12f: 1020 pins over 100 ps and 198 hold endpoints; 612 transition and 241 hold buffers disturb 4.18% of the top's cells (at most 4%); stopped

@@ -145,11 +145,11 @@ puts "clock balance on extracted wires: $trims delay buffers added, [llength $re
 # The last misses. Transition is repaired to 97.5 ps and hold to 8 ps past
 # the A0 uncertainty, so that the B0 limits of 100 ps and 10 ps leave that
 # ECO little to do within its 4% of the cells. Repair times every net on
-# placement estimates: on the extracted wires, with the changed nets left
-# unestimated, it read -163.8 ps of setup after the clock edits on a route
-# that stood at +28.3 ps before them, and placement estimates ahead of the
-# SPEF stop it with EST-0104. The final stage times the result on extracted
-# wires again.
+# placement estimates. On the extracted wires, with the changed nets left
+# unestimated, it read -163.8 ps of setup after the clock edits and the
+# transition repair, on a route that stood at +28.3 ps before them, and
+# placement estimates ahead of the SPEF stop it with EST-0104. The final
+# stage times the result on extracted wires again.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 10

@@ -12,16 +12,15 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 08).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 12).*
 
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO; both were rebuilt from an empty build
-folder in run 11 and came out as in runs 06 and 09. The engine top was last
-routed to GDS in run 08, where it missed setup and hold on the extracted
-layout. Run 11 rebuilt it to global route without overflow at +2.2 ps of
-setup at SS, and to a detailed route without violations once the grid's M6
-bars were cut back from the lanes' edges; the fix stage on the extracted
-wires, the final database and the sign-off run are the next results.
+folder in run 11 and came out as in runs 06 and 09. The engine top was
+routed to GDS again in run 12, with no routing violation, but it misses
+setup by 45.2 ps at SS and hold by 26.4 ps at FF on the extracted layout.
+Its clock taps are evened at FF but not at SS, and the reset ports carry a
+constraint fault. The top's B0 ECO has not run.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -32,9 +31,9 @@ What is open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | -30.9 ps routed, SS, func (open); run 11: +2.2 ps at global route, -120.8 ps extracted before the fix stage (open) | 08, 3063344; 11, 1c4b409 and 184e197 |
-| Top hold slack | >= 0 with 5 ps uncertainty | -51.2 ps routed, FF, func (open); run 11: +2.0 ps at global route, -81.2 ps extracted before the fix stage (open) | 08, 3063344; 11, 1c4b409 and 184e197 |
-| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | 113 to 138 ps at FF, routed (open) | 08, 3063344 |
+| Top setup slack | >= 0 | -45.2 ps routed, SS, func; -25.1 ps shift (open; worst path is the reset port, see run 12) | 12, 83b8856 |
+| Top hold slack | >= 0 with 5 ps uncertainty | -26.4 ps routed, FF, func; -34.0 ps shift (open) | 12, 83b8856 |
+| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | taps 559.2 to 597.6 ps, lane pins 383.2 to 414.8 ps, lead 182.8 ps at FF, routed (open) | 12 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
@@ -47,10 +46,10 @@ What is open is listed below and in `signoff/pending`.
 | Max data transition | 150 ps (A0) | lane electrical check passes | 06 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
 | Top static IR drop | 2.0% per rail | VDD 28.5%, VSS 30.3% (open); lane plus top 29.2% and 31.0% | 08, 3063344 |
-| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 5.13% (A0, routed, 1,822 cells) | 06, 08 |
+| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 6.97% (A0, routed, 2,634 cells) | 06, 12 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
-| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations (run 08); run 11: global route 0 overflow; detailed route stopped at 231 violations on the grid's M6 bars, then 0 violations with the bars cut back | 08, 3063344; 11, 184e197 |
+| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations, fix stage route 0 violations, 0 antenna violations | 11, 184e197; 12 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, transition, clocks, IR, one crossing bound (open) | 08, 3063344 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
 
@@ -60,6 +59,11 @@ Closed:
 
 - Specification, interface document, design review table, Python reference
   model and the generated lookup cases.
+- RTL freeze at commit bdc04c7. The whole sign-off runs of both levels
+  called for no RTL change, and coverage stands at 99.1% of lines and
+  98.65% of branches in the lane and 98.3% and 98.1% in the top. From freeze
+  on, an RTL change needs a reason from a report, a review finding or a
+  failing test, given in its commit.
 - RTL of both levels at full size, and the self-checking testbench with
   eleven runs, which pass on RTL and on the netlists.
 - The lane from synthesis to GDS and its views for the top. Its whole
@@ -75,37 +79,32 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses timing: setup -30.9 ps at SS and hold -51.2 ps at
-  FF in functional mode, hold -62.9 ps at FF in shift mode, and nine pins
-  over the 150 ps transition limit (run 08). Flat timing across both levels
-  agrees (-38.7 ps setup, -55.9 ps hold). The clock stage balanced its taps
-  and the lanes' lead on wire estimates, and on the extracted layout the
-  top's registers spread over 71 ps at FF while the lane pins lead them by
-  113 to 138 ps, against the lane's 168 ps of insertion. The clock stage
-  must balance on routed parasitics next.
-- The top's whole sign-off run (run 08) ends SIGNOFF FAIL. Slack,
-  transition, clock arrival at the port registers, IR drop and one crossing
-  bound fail. VDD drops 28.5% and VSS 30.3% at worst, along the channel
-  between rows 1 and 2 and along the west strip, so the top's grid does not
-  feed its strips and channels. That run's func SDC delayed the reg_clk
-  chain's ports against core_clk, which left the path into that chain
-  unbounded; the SDC now delays them against reg_clk, and the early run on
-  the synthesized top passes its constraint checks with it.
-  Its bench, coverage, mutants, gate simulation, equivalence, RTL match,
-  structure, placement, grid, routing, antennas, DRC (385 of 1,925 windows),
-  LVS, power, macros and the lane's own run pass.
-- Run 10 rebuilt the top with a grid that lands M8 in every strip and
-  channel. Run 11 takes it on with repeaters kept off the lanes, the reg_clk
-  chain's ports on reg_clk, the clock balanced once on global-route wires
-  and a fix stage that splits slow clock wires, evens the clock and repairs
-  on the extracted wires. It reached global route without overflow at
-  +2.2 ps of setup at SS and +2.0 ps of hold at FF. Its first detailed route
-  stopped at 231 violations, 219 of them on M6 where the grid's M6 bars came
-  within 200 nm of the lanes' pins; with the bars cut back to 1.5 um from
-  the lanes' edges in the route stage, the second ended with no violation
-  and no antenna violation. The fix stage on that route, the extracted
-  timing, the IR drop with the new grid and the top's sign-off are the next
-  results.
+- The routed top misses timing on its extracted layout (run 12): setup
+  -45.2 ps at SS and hold -26.4 ps at FF in functional mode, setup -25.1 ps
+  and hold -34.0 ps in shift mode. Flat timing across both levels gives
+  -45.2 ps and -39.2 ps. The worst setup path is a table write from the
+  register block in the south strip to row 3's stage, launched 173 ps
+  after its capture at SS: the taps are evened at FF, and the south taps'
+  chains of delay buffers grow more than the row taps' wires at SS. The
+  second is the core reset port into its synchronizer, whose input delay
+  refers to a register's clock pin, so that the 896 ps of latency stays in
+  the arrival while the `set_max_delay -ignore_clock_latency` bound leaves
+  it out. The fix is in the SDC, so the top must be built again from its
+  floorplan. The hold misses are port paths into the lanes' west edge
+  registers.
+- The fix stage repairs on placement estimates after its clock edits,
+  because the resizer either timed its new nets without wire on the SPEF
+  or stopped (EST-0104) with estimates ahead of it. Its repair did not hold
+  on the extracted wires: the clean route stood at +28.3 ps of setup and
+  -30.3 ps of hold before it.
+- Static IR drop of the top: signoff's check on the run 12 route reads
+  VDD 4.40% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
+  The check draws each lane's 57.65 mW at one node tied to the middle of
+  its 21 M6 supply stripes, so the current enters the top's grid through
+  one column of vias out of about 75; the top's own cells drop at most
+  1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
+  for a hardened block, and no check of the project's own stands in for it
+  yet.
 - The top's B0 ECO has its stage, constraints and configuration
   (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) but has not been run,
   since it starts from the routed top. The lane's (`make dfe_lane-b0`) touches
@@ -114,7 +113,6 @@ Open (each with its figure in `signoff/pending`):
 - Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.
   Each was run against all eleven bench runs with the same activity at the
   ports as the unchanged RTL, and the bars pass.
-- RTL freeze is not declared, since the top does not yet pass its whole run.
 
 Figures for the SRAM paths and the SRAM power rest on the macros'
 typical-only views with a 10% derate and on the specification's power per

@@ -242,11 +242,42 @@ What follows from this run
   which costs another incremental route (about an hour), or a split that
   the clock stage makes before routing.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/dfe_top.toml -j 10`` on the final database took
+about 85 minutes::
+
+    SIGNOFF FAIL dfe_top (not signed off): 24 passed; failed: crossings;
+      open: ir, slack, clocks, electrical, record
+    fail setup/func/SS: -0.048871 ns, core_rst_n to u_core_reset/u_sync/stage1$_DFF_P_/D;
+      51 of 8135 endpoints miss, by 0.6571 ns in all
+    fail hold/func/FF: -0.024993 ns, desc_data[145] to g_lane[1].u_west/lane_desc_data[33]$_DFF_P_/D;
+      135 of 8120 endpoints miss, by 1.185 ns in all
+    fail port_skew/func/SS/core_clk: 0.078295 ns (at most 0.04445), 3 of 1744 port registers over
+    fail slew/func/SS: 1 pins over; worst g_row[3].u_row_stage/_389_/A2 0.1555 ns
+    fail drop/VDD: 4.3947 % (at most 2), 30.8 mV at g_lane[4].u_lane (96.525, 344.205)
+    fail drop/VSS: 2.7626 % (at most 2), 19.3 mV at g_lane[2].u_lane (96.525, 219.609)
+    PASS  drc          3 of 3 items passed    (385 of 1925 windows)
+    PASS  lvs          7 of 7 items passed
+
+The crossings check failed only because the pending row for the reg_clk
+chain's ports no longer covered a failure; the row is removed. The record
+check waits for a first run with ``--record``. Against run 08's whole run,
+the slack misses are of the same size, transition went from 9 pins to 1,
+IR drop from 28.5% to 4.39%, and port skew from 139 registers over the
+window to 3.
+
+The project's targets script on the same database passes utilization,
+outline, channels, reserved M7 tracks, SLVT shares (top 20.9%) and
+hold-buffer shares (top 7.87% of cell area, 2,965 cells), and fails lane
+plus top IR drop (5.09% and 3.47%, on the top figures above) and the lane
+clock pins at SS (lane 2's registers 64.2 ps from the top's, 36.5 ps at
+FF).
+
 Unchecked
 ---------
 
-The top's whole sign-off run on this database was started at the end of
-this run; its result is in the table of runs. The B0 ECO stopped on its
-disturbance limit, so the B0 top has no database. The SDC fix for the reset
-ports was checked only in a copy read on this database; the flow has not
-been run with it.
+The B0 ECO stopped on its disturbance limit, so the B0 top has no
+database. The SDC fix for the reset ports was checked only in a copy read
+on this database; the flow has not been run with it.

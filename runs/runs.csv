@@ -51,3 +51,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 12e,dfe_top,fix,,,,,0,,,one session on the renamed SPEF: 17 clock wires split; 53 delay buffers; repair on placement estimates (543 transition buffers; 713 hold buffers); 3010 nets rerouted clean; taps 559.2 to 597.6 and lane pins 383.2 to 414.8 ps at FF
 12f,dfe_top,final,-45.2,-653.0,-26.4,,0,3740.1,,func extracted (hold SS -1.9 ps); shift setup -25.1 ps SS and hold -34.0 ps FF; worst setup is the reset port under set_max_delay with a tree-referred input delay; 2634 hold buffers (6.97%); flat: func -45.2 ps SS and -39.2 ps FF
 12g,dfe_top-b0,eco-trial,,,-31.4,,,,,B0 ECO on 12f: 1020 pins over 100 ps and 198 hold endpoints; 612 transition and 241 hold buffers disturb 4.18% of the top's cells (at most 4%); stopped
+12h,dfe_top,signoff,-48.9,-657.1,-25.0,0,0,3740.1,,whole run on 12f: SIGNOFF FAIL; 24 passed incl. DRC and LVS; open slack (reset port first), clocks (port skew 78.3 ps on 3 registers), transition (1 pin 155.5 ps), IR 4.39% and 2.76% at the lanes' nodes; crossings failed on a stale pending row (removed)

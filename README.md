@@ -17,10 +17,11 @@ top (`dfe_top`).
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO; both were rebuilt from an empty build
 folder in run 11 and came out as in runs 06 and 09. The engine top was
-routed to GDS again in run 12, with no routing violation, but it misses
-setup by 45.2 ps at SS and hold by 26.4 ps at FF on the extracted layout.
-Its clock taps are evened at FF but not at SS, and the reset ports carry a
-constraint fault. The top's B0 ECO has not run.
+routed to GDS again in run 12, with no routing violation, and its whole
+sign-off run passes 24 checks, DRC and LVS among them, but misses setup by
+48.9 ps at SS and hold by 25.0 ps at FF. The reset ports carry a
+constraint fault, and the clock taps are evened at FF but not at SS. The
+top's B0 ECO stopped at 4.18% of its cells, over the 4% it may disturb.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -31,9 +32,9 @@ What is open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | -45.2 ps routed, SS, func; -25.1 ps shift (open; worst path is the reset port, see run 12) | 12, 83b8856 |
-| Top hold slack | >= 0 with 5 ps uncertainty | -26.4 ps routed, FF, func; -34.0 ps shift (open) | 12, 83b8856 |
-| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | taps 559.2 to 597.6 ps, lane pins 383.2 to 414.8 ps, lead 182.8 ps at FF, routed (open) | 12 |
+| Top setup slack | >= 0 | -48.9 ps routed, SS, func and shift (open; worst path is the reset port, see run 12) | 12, 83b8856 |
+| Top hold slack | >= 0 with 5 ps uncertainty | -25.0 ps routed, FF, func and shift (open) | 12, 83b8856 |
+| Lane clock pins ahead of top registers | lane insertion, 168 ps at FF | taps 559.2 to 597.6 ps, lane pins 383.2 to 414.8 ps, lead 182.8 ps at FF; port skew 78.3 ps at SS against 44.45 (open) | 12, 83b8856 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
@@ -45,13 +46,13 @@ What is open is listed below and in `signoff/pending`.
 | SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
 | Max data transition | 150 ps (A0) | lane electrical check passes | 06 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | VDD 28.5%, VSS 30.3% (open); lane plus top 29.2% and 31.0% | 08, 3063344 |
+| Top static IR drop | 2.0% per rail | VDD 4.39%, VSS 2.76% at the lanes' nodes, top cells 1.8% and 0.8% (open; the check draws each lane at one node, see run 12) | 12, 83b8856 |
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 6.97% (A0, routed, 2,634 cells) | 06, 12 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations, fix stage route 0 violations, 0 antenna violations | 11, 184e197; 12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, transition, clocks, IR, one crossing bound (open) | 08, 3063344 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top not started | 09 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, DRC and LVS among them; slack, clocks, transition, IR, record open; crossings fails on a stale pending row (removed) | 12, 83b8856 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO stopped at 4.18% of cells (open) | 09; 12 |
 
 ## What is closed and what is open
 
@@ -70,7 +71,10 @@ Closed:
   sign-off run on `signoff/dfe_lane.toml` ends SIGNOFF PASS (run 06).
 - The engine top from synthesis to GDS: placement in its strips, its four
   scan chains, its clock trees, global routing without overflow and detailed
-  routing without violations (run 08).
+  routing without violations (runs 08 and 12). Its whole run 12 passes
+  bench, coverage, mutants, gate simulation, equivalence, structure,
+  placement, grid, macros, routing, parasitics, power, constraints, DRC
+  (385 of 1,925 windows) and LVS.
 - The scan shift simulation passes on all 68 chains of the routed top, and
   on the lane's eight.
 - The project's own checks, each seen to fail on a bad input: the scan
@@ -79,35 +83,39 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses timing on its extracted layout (run 12): setup
-  -45.2 ps at SS and hold -26.4 ps at FF in functional mode, setup -25.1 ps
-  and hold -34.0 ps in shift mode. Flat timing across both levels gives
-  -45.2 ps and -39.2 ps. The worst setup path is a table write from the
-  register block in the south strip to row 3's stage, launched 173 ps
-  after its capture at SS: the taps are evened at FF, and the south taps'
-  chains of delay buffers grow more than the row taps' wires at SS. The
-  second is the core reset port into its synchronizer, whose input delay
-  refers to a register's clock pin, so that the 896 ps of latency stays in
-  the arrival while the `set_max_delay -ignore_clock_latency` bound leaves
-  it out. The fix is in the SDC, so the top must be built again from its
-  floorplan. The hold misses are port paths into the lanes' west edge
-  registers.
+- The routed top misses timing in its whole sign-off run (run 12): setup
+  -48.9 ps at SS (51 endpoints) and hold -25.0 ps at FF (135 endpoints) in
+  functional mode, the same setup and hold in shift mode, port skew 78.3 ps
+  at SS against 44.45 ps on 3 of 1,744 port registers, and one pin at
+  155.5 ps of transition. Flat timing across both levels gives -45.2 ps of
+  setup and -39.2 ps of hold. The worst setup path is the core reset port
+  into its synchronizer: the port's input delay refers to a register's
+  clock pin, whose latency stays in the arrival while the
+  `set_max_delay -ignore_clock_latency` bound leaves it out. The fix is in
+  the SDC, so the top must be built again from its floorplan. Next come
+  table writes from the register block in the south strip to row 3's
+  stage, launched 173 ps after their capture at SS: the taps are evened at
+  FF, and the south taps' chains of delay buffers grow more than the row
+  taps' wires at SS. The hold misses are port paths into the lanes' west
+  edge registers. The crossings check fails only on a pending row that no
+  longer covers a failure; the row is removed.
 - The fix stage repairs on placement estimates after its clock edits,
   because the resizer either timed its new nets without wire on the SPEF
   or stopped (EST-0104) with estimates ahead of it. Its repair did not hold
   on the extracted wires: the clean route stood at +28.3 ps of setup and
   -30.3 ps of hold before it.
-- Static IR drop of the top: signoff's check on the run 12 route reads
-  VDD 4.40% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
+- Static IR drop of the top: signoff's check in the whole run 12 reads
+  VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
   its 21 M6 supply stripes, so the current enters the top's grid through
   one column of vias out of about 75; the top's own cells drop at most
   1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
-  for a hardened block, and no check of the project's own stands in for it
-  yet.
-- The top's B0 ECO has its stage, constraints and configuration
-  (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) but has not been run,
-  since it starts from the routed top. The lane's (`make dfe_lane-b0`) touches
+  for a hardened block (a `tool:` row), and no check of the project's own
+  stands in for it yet.
+- The top's B0 ECO (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) was
+  tried on run 12's database: it found 1,020 pins over 100 ps and 198 hold
+  endpoints short, and its repair came to 4.18% of the top's cells, over
+  the 4% limit, so it stopped. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (run 09).
 - Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.

@@ -11,15 +11,6 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_b0_func.sdc
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $start/6_final.spef
-}
-
-file mkdir $build/reports
-write_timing_report $build/reports/b0_before.rpt
-report_check_types -max_slew -violators > $build/reports/b0_before_slew.rpt
-set slew_pins [regexp -all {\(VIOLATED\)} [exec cat $build/reports/b0_before_slew.rpt]]
-puts "before: hold endpoints over [sta::endpoint_violation_count min], slew pins over $slew_pins"
 
 # START STATE
 set start_shapes [frozen_shapes]
@@ -30,12 +21,26 @@ foreach inst [$block getInsts] {
 }
 eco_start
 
+# PARASITICS
+# Extracted wires for every net, and a placement estimate for each net that
+# the ECO makes or changes, as in the last repair stages of the flow
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $start/6_final.spef
+}
+
+file mkdir $build/reports
+write_timing_report $build/reports/b0_before.rpt
+report_check_types -max_slew -violators > $build/reports/b0_before_slew.rpt
+set slew_pins [regexp -all {\(VIOLATED\)} [exec cat $build/reports/b0_before_slew.rpt]]
+puts "before: hold endpoints over [sta::endpoint_violation_count min], slew pins over $slew_pins"
+
 # scan_en stays free, as in the flow, so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 
 # TRANSITION REPAIR
-# Only the nets over the limit are repaired, 10% inside it to cover the new
-# wires, whose parasitics are estimated here. Every other net is held.
+# Only the nets over the limit are repaired, 10% inside it to cover the
+# estimates of the new wires. Every other net is held.
 set leftover {}
 foreach line [split [exec cat $build/reports/b0_before_slew.rpt] \n] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue

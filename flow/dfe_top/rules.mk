@@ -14,6 +14,10 @@ top_stage = $(STAGE) $(1) --build $(TOP_BUILD) $(STAGE_FAILS) --env $(TOP_ENV)
 
 dfe_top: dfe_top-place
 
+# The top's runs from run 15 on use twelve threads, since detailed routing
+# is most of its time and a run repeats exactly only at one thread count
+dfe_top-% dfe_top: override THREADS = 12
+
 # SYNTHESIS
 # The lane enters as its abstract and its SS Liberty view. The platform sets
 # DONT_USE_CELLS itself, so the top's list goes on the command line.
@@ -139,7 +143,7 @@ dfe_top-route: dfe_top-grt
 # is evened once more, and the last setup, hold and transition misses are
 # repaired. Only the nets that this touches are routed again. The wires are
 # extracted in a session of their own, and the fixed route is repaired once
-# more on its own extracted wires.
+# more on its own extracted wires, and a last time on the repaired route's.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -157,11 +161,22 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/reports/5_5_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/extracted_repair.tcl
 	grep -E "^(before|nets over|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_5_repair.log
+	$(call top_stage,5_6_extract) ROUTED_ODB=$(TOP_BUILD)/5_5_repair.odb ROUTED_SPEF=$(TOP_BUILD)/5_6_repaired.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb \
+	  --outputs $(TOP_BUILD)/5_6_repaired.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_7_last_repair) REPAIR_STAGE=5_7 REPAIR_START=$(TOP_BUILD)/5_5_repair.odb \
+	    REPAIR_SPEF=$(TOP_BUILD)/5_6_repaired.spef REPAIR_OUT=$(TOP_BUILD)/5_7_last_repair.odb \
+	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/eco.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/5_6_repaired.spef \
+	  --outputs $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/reports/5_7_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/last_repair.tcl
+	grep -E "^(before|after|nets over|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_7_last_repair.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

@@ -60,3 +60,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 13f,dfe_top,repair-trial,,,,,,,,extracted repair on run 12's fixed route: 1337 transition and 260 hold buffers; detailed route stopped on DRT-1231 (scan flop SI pin without access point)
 13g,dfe_top,repair,,,,,0,,,extracted repair with one site of padding: 1184 nets over 90 ps (1283 buffers), 54 cells sized for setup, 366 hold buffers; 3823 nets rerouted; 2 M2 spacing violations from the sixth pass, clean at the end (88 min)
 13h,dfe_top,final,-28.4,-48.5,-0.1,,0,3909.8,,func extracted (hold SS +18.8 ps); shift setup +687.1 ps SS and hold -7.2 ps FF; 44 pins over 150 ps (worst 218.6 ps at wire4874/A) on nets that the repair stage buffered without wire; 3231 hold buffers (8.06%)
+13i,dfe_top,signoff,-28.4,-48.5,-0.15,0,0,3909.8,,whole run on 13h: SIGNOFF OPEN with 25 passed incl. DRC and LVS; open slack (hold -0.15 ps FF in both modes), clocks (port skew 46.8 ps on 2 registers), electrical (44 pins over 150 ps at SS), IR (tool row) and record
+14a,dfe_top,repair,5.7,,,,0,,,last repair on run 13's repaired route with its own extracted wires and estimates for changed nets: 307 nets over 100 ps (390 buffers); 23 resized for setup; 9 hold buffers; 927 nets rerouted clean in 77 min; stage's own figures; machine replaced before the final stage
+15a,dfe_lane,final,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder on a new machine at four threads: same figures as 06

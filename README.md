@@ -15,18 +15,18 @@ top (`dfe_top`).
 *The routed engine top, 347 x 544 um, with its eight lanes (run 13).*
 
 The design is **not signed off**. The lane partition passes its whole
-sign-off run, and so does its B0 ECO; both were rebuilt from an empty build
-folder in run 11 and came out as in runs 06 and 09. The engine top's last
-whole sign-off run (run 12) passes 24 checks, DRC and LVS among them, but
-misses setup by 48.9 ps at SS and hold by 25.0 ps at FF. Run 13 rebuilt
-the top with the reset constraint corrected, the clock evened at SS and FF
-together, and a last repair on the extracted wires of the fixed route. Its
-final database misses setup by 28.4 ps at SS (TNS -48.5 ps, against -653
-in run 12) and shift hold by 7.2 ps at FF, and has 44 pins over the
-150 ps transition limit; its whole sign-off run had not finished at this
-writing. The top's
-B0 ECO stopped on run 12 at 4.18% of its cells, over the 4% it may disturb.
-What is open is listed below and in `signoff/pending`.
+sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same
+figures in run 11; the lane was rebuilt again in run 15 with the same
+figures). The engine top's last whole sign-off run (run 13) gives SIGNOFF
+OPEN with 25 checks passed, DRC and LVS among them. It misses setup by
+28.4 ps at SS on 5 endpoints, hold by 0.15 ps at FF, the port-register skew
+by 2.4 ps on 2 registers, and has 44 pins over the 150 ps transition limit.
+A last repair stage on the extracted wires of the repaired route (run 14)
+read +5.7 ps of setup and no hold miss on its own view, but its database did
+not reach the final stage before the machine was replaced. Run 15 rebuilds
+the top with it. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
+over the 4% it may disturb. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -36,9 +36,9 @@ What is open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | run 13 final, flow's extracted timing: -28.4 ps SS func (TNS -48.5 ps), shift +687.1 ps; whole run 12: -48.9 ps (open) | 13, 4f29878; 12, 83b8856 |
-| Top hold slack | >= 0 with 5 ps uncertainty | run 13 final, flow's extracted timing: -0.1 ps FF func, -7.2 ps FF shift; whole run 12: -25.0 ps FF (open) | 13, 4f29878; 12, 83b8856 |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 13 after the fix stage: taps 830.2 to 906.7 ps and lane pins 572.3 to 619.1 ps, lead 287.5 ps at SS; taps 544.2 to 581.4 ps and lane pins 360.1 to 408.2 ps, lead 173.2 ps at FF; run 12 port skew 78.3 ps at SS against 44.45 (open) | 12, 83b8856; 13, 4f29878 |
+| Top setup slack | >= 0 | whole run 13: -28.4 ps SS func (TNS -48.5 ps, 5 endpoints); run 14 last repair stage, own view: +5.7 ps (open) | 13, aacb76b; 14, 101aea2 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 13: -0.15 ps FF in func and shift (open) | 13, aacb76b |
+| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 13 after the fix stage: taps 830.2 to 906.7 ps and lane pins 572.3 to 619.1 ps, lead 287.5 ps at SS; taps 544.2 to 581.4 ps and lane pins 360.1 to 408.2 ps, lead 173.2 ps at FF; whole run 13 port skew 46.8 ps at SS against 44.45 (open) | 13, aacb76b |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
@@ -48,14 +48,14 @@ What is open is listed below and in `signoff/pending`.
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
 | SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
-| Max data transition | 150 ps (A0) | lane electrical check passes; top run 13 final: 44 pins over, worst 218.6 ps (open) | 06; 13 |
+| Max data transition | 150 ps (A0) | lane electrical check passes; top whole run 13: 44 pins over at SS, worst 218.6 ps (open) | 06; 13 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
 | Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.78% at the top's cells, VSS 1.19% and 1.45%; signoff's check reads VDD 4.39% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 12, 13 |
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 8.06% (A0, run 13 final, 3,231 cells) | 06, 13 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations, fix stage route 0 violations, 0 antenna violations | 11, 184e197; 12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, DRC and LVS among them; slack, clocks, transition, IR, record open; crossings fails on a stale pending row (removed) | 12, 83b8856 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC and LVS among them; slack, clocks, electrical, IR (tool row) and record open | 13, aacb76b |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO stopped at 4.18% of cells (open) | 09; 12 |
 
 ## What is closed and what is open
@@ -87,22 +87,17 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses timing in its whole sign-off run (run 12): setup
-  -48.9 ps at SS (51 endpoints) and hold -25.0 ps at FF (135 endpoints) in
-  functional mode, the same setup and hold in shift mode, port skew 78.3 ps
-  at SS against 44.45 ps on 3 of 1,744 port registers, and one pin at
-  155.5 ps of transition. Flat timing across both levels gave -45.2 ps of
-  setup and -39.2 ps of hold. Run 13 corrected the two causes found there:
-  the reset ports' input delays now refer to the ideal clocks, and every
-  clock balance is made at SS and FF together. On its fixed route's own
-  SPEF the top read -27.0 ps of setup at SS and -25.1 ps of hold at FF
-  before the new repair stage on those wires. Its final database (flow's
-  extracted timing) reads -28.4 ps of setup at SS on four writes from the
-  south strip to row 3's stage (TNS -48.5 ps), -0.1 ps of hold at FF, and
-  -7.2 ps of shift hold at FF. The repair stage's transition repair made
-  44 pins over 150 ps (worst 218.6 ps): with only the SPEF read, the nets
-  that it creates carry no wire. The whole sign-off run on run 13 had not
-  finished at this writing.
+- The routed top misses timing in its whole sign-off run (run 13): setup
+  -28.4 ps at SS on 5 writes from the south strip to row 3's stage (TNS
+  -48.5 ps), hold -0.15 ps at FF in both modes, port skew 46.8 ps at SS
+  against 44.45 ps on 2 of 1,744 port registers, and 44 pins over the
+  150 ps transition limit (worst 218.6 ps) on nets that the repair stage
+  buffered while it timed them without wire. The last repair stage
+  (run 14) repairs on the repaired route's extracted wires with an estimate
+  for each net it changes. On run 13's route it read +5.7 ps of setup and
+  no hold miss on that view. Its route has not been extracted or signed off,
+  and the port skew is not addressed yet. Flat timing across both levels
+  was last run on run 12 (-45.2 ps of setup, -39.2 ps of hold).
 - The fix stage repairs on placement estimates after its clock edits,
   because the resizer either timed its new nets without wire on the SPEF
   or stopped (EST-0104) with estimates ahead of it. Its repair did not hold
@@ -172,8 +167,9 @@ checkout with 4 threads it took 16 minutes.
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`), each with its failing
 case. It stops at the first level that fails. It has not been run whole,
-because the top does not yet pass its own run. The top takes about 2.5
-hours from placement to GDS at 8 threads, 87 minutes of it in detailed
-routing (run 08). `make dfe_lane-signoff` builds and signs
+because the top does not yet pass its own run. The top's flow now routes
+four times (the route, the fix stage and two repair stages on extracted
+wires), each about 80 minutes at 8 threads (runs 13 and 14), so from run 15
+on it runs at 12 threads. `make dfe_lane-signoff` builds and signs
 off the lane alone: about 40 minutes of flow and 20 minutes of sign-off at
 4 to 8 threads (run 06).

@@ -2,6 +2,7 @@ source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/port_skew.tcl
 set build $::env(BUILD)
 set stage $::env(REPAIR_STAGE)
 open_design $::env(REPAIR_START)
@@ -33,6 +34,17 @@ file mkdir $build/reports
 write_timing_report $build/reports/${stage}_before.rpt
 puts [format "before: setup %.1f ps, setup endpoints over %d, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+
+# PORT REGISTERS
+# Run 13 had two of lane 1's descriptor registers 46.8 ps after the mean at
+# SS, against 44.45. Registers that come within 5 ps of the bound get their
+# clock driver one size up, ahead of the data repairs.
+set port_pins [port_register_pins]
+set late [late_port_registers $port_pins 5.0]
+if {[llength $late] > 0} {
+  puts "clock drivers upsized: [upsize_clock_drivers $late]"
+  late_port_registers $port_pins 5.0
+}
 
 # TRANSITION
 # Nets with a pin over 100 ps are repaired to 90, so that the B0 ECO keeps

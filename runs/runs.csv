@@ -63,3 +63,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 13i,dfe_top,signoff,-28.4,-48.5,-0.15,0,0,3909.8,,whole run on 13h: SIGNOFF OPEN with 25 passed incl. DRC and LVS; open slack (hold -0.15 ps FF in both modes), clocks (port skew 46.8 ps on 2 registers), electrical (44 pins over 150 ps at SS), IR (tool row) and record
 14a,dfe_top,repair,5.7,,,,0,,,last repair on run 13's repaired route with its own extracted wires and estimates for changed nets: 307 nets over 100 ps (390 buffers); 23 resized for setup; 9 hold buffers; 927 nets rerouted clean in 77 min; stage's own figures; machine replaced before the final stage
 15a,dfe_lane,final,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder on a new machine at four threads: same figures as 06
+15b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole run on the rebuilt lane: SIGNOFF PASS (28 checks)
+15c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,B0 ECO on the rebuilt lane: same figures as 09; SIGNOFF PASS (29 checks)
+15d,dfe_top,cts,0.1,0.0,2.1,,,3482.7,,rebuilt from an empty build folder: same figures as 13a through global route (13b: 34 delay buffers; hold FF -6.5 ps)
+15e,dfe_top,route,,,,0,0,,,detailed route at 12 threads: clean in 20 min
+15f,dfe_top,fix,,,,,0,,,same clock figures as 13e (17 clock wires split; 45 delay buffers added and 1 taken out); 3428 nets rerouted clean in 22 min

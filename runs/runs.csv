@@ -68,3 +68,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 15d,dfe_top,cts,0.1,0.0,2.1,,,3482.7,,rebuilt from an empty build folder: same figures as 13a through global route (13b: 34 delay buffers; hold FF -6.5 ps)
 15e,dfe_top,route,,,,0,0,,,detailed route at 12 threads: clean in 20 min
 15f,dfe_top,fix,,,,,0,,,same clock figures as 13e (17 clock wires split; 45 delay buffers added and 1 taken out); 3428 nets rerouted clean in 22 min
+15g,dfe_top,repair,,,,,0,,,same as 13g (1184 nets over 90 ps; 3823 nets rerouted clean) in 19 min
+15h,dfe_top,repair-trial,-28.4,,,,,,,last repair with a port skew step: flow's view found 1745 core_clk port registers and lane 1's at +54.6 ps at SS; one size up on two leaf buffers gave +46.0 ps; transition repair then stopped on EST-0104

@@ -37,19 +37,16 @@ puts [format "before: setup %.1f ps, setup endpoints over %d, hold endpoints ove
 
 # PORT REGISTERS
 # Run 13 had two of lane 1's descriptor registers 46.8 ps after the mean at
-# SS, against 44.45. Registers that come within 5 ps of the bound get their
-# clock driver one size up, for up to three rounds, ahead of the data
-# repairs. A resized cell leaves the estimates inconsistent (EST-0104 at the
-# next repair), so the parasitics are read again after it.
+# SS, against 44.45. They sit on the south-west tap, which is 50 ps behind
+# the mean. Registers that come within 5 ps of the bound get their leaf
+# driver one size up, once: in run 15 this took them from +54.6 to +46.0 ps
+# on this stage's view, and a second and third step made them later again
+# (+48.2 and +52.8 ps), as the larger input loads the net above. A resized
+# cell leaves the estimates inconsistent (EST-0104 at the next repair), so
+# the parasitics are read again after it.
 set port_pins [port_register_pins]
-set upsized 0
-for {set round 0} {$round < 3} {incr round} {
-  set late [late_port_registers $port_pins 5.0]
-  if {[llength $late] == 0} break
-  set resized [upsize_clock_drivers $late]
-  if {$resized == 0} break
-  incr upsized $resized
-}
+set late [late_port_registers $port_pins 5.0]
+set upsized [expr {[llength $late] > 0 ? [upsize_clock_drivers $late] : 0}]
 puts "clock drivers upsized: $upsized"
 if {$upsized > 0} {
   late_port_registers $port_pins 5.0

@@ -70,3 +70,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 15f,dfe_top,fix,,,,,0,,,same clock figures as 13e (17 clock wires split; 45 delay buffers added and 1 taken out); 3428 nets rerouted clean in 22 min
 15g,dfe_top,repair,,,,,0,,,same as 13g (1184 nets over 90 ps; 3823 nets rerouted clean) in 19 min
 15h,dfe_top,repair-trial,-28.4,,,,,,,last repair with a port skew step: flow's view found 1745 core_clk port registers and lane 1's at +54.6 ps at SS; one size up on two leaf buffers gave +46.0 ps; transition repair then stopped on EST-0104
+15i,dfe_top,repair,4.4,,,,0,,,last repair with one step of leaf driver upsizing (2 drivers; port skew +54.6 to +46.0 ps on the stage's view); 307 nets over 100 ps repaired; 933 nets rerouted clean; stage's own figures

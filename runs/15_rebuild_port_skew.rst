@@ -73,3 +73,31 @@ With one step of upsizing, the stage's log on run 15 read::
     cells added, resized or moved: 607
     nets rerouted: 933
     Routing violations: 0
+
+Final database
+--------------
+
+The final stage's extracted timing (``reports/6_final_timing_*.rpt``)::
+
+    func: wns SS -7.6 ps, tns SS -12.7 ps, hold SS 18.9 ps, hold FF 4.3 ps
+    func: hold buffers 3239, 315.8 um2, 7.99% of 3955.2 um2 of cells
+    shift: wns SS 687.1 ps, hold FF -8.0 ps
+
+Three endpoints miss setup (-7.6, -4.1 and -1.1 ps), all from the register
+block in the south strip to row 3's stage, the same kind of path as in run
+13: ``u_table_command/slot[2]`` launches at 911.5 ps and
+``g_row[3].u_row_stage/lane_sel[1]`` captures at 1,644.6 ps (one period
+later). The stage had read +4.4 ps on extracted wires and estimates. The
+report lists no pin over the transition limit at SS or FF. The shift hold
+figure is the flow's view only (run 14's record).
+
+==========================  ================  ================
+Figure (flow's view)        Run 13 final      Run 15 final
+==========================  ================  ================
+Setup, func SS              -28.4 ps          -7.6 ps
+TNS, func SS                -48.5 ps          -12.7 ps
+Hold, func FF               -0.1 ps           +4.3 ps
+Pins over 150 ps            44                0
+Hold buffers                8.06%             7.99%
+Cell area                   3,909.8 um2       3,955.2 um2
+==========================  ================  ================

@@ -12,7 +12,7 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 13).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 15).*
 
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same

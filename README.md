@@ -21,10 +21,11 @@ figures). The engine top's last whole sign-off run (run 13) gives SIGNOFF
 OPEN with 25 checks passed, DRC and LVS among them. It misses setup by
 28.4 ps at SS on 5 endpoints, hold by 0.15 ps at FF, the port-register skew
 by 2.4 ps on 2 registers, and has 44 pins over the 150 ps transition limit.
-A last repair stage on the extracted wires of the repaired route (run 14)
-read +5.7 ps of setup and no hold miss on its own view, but its database did
-not reach the final stage before the machine was replaced. Run 15 rebuilds
-the top with it. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
+Run 15 rebuilt both levels on a new machine and added a last repair stage on
+the repaired route's own extracted wires. Its final database reads -7.6 ps
+of setup at SS on 3 endpoints (TNS -12.7 ps), +4.3 ps of hold at FF and no
+pin over 150 ps in the flow's extracted timing; its whole sign-off run had
+not finished at this writing. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
 over the 4% it may disturb. What is open is listed below and in
 `signoff/pending`.
 
@@ -36,8 +37,8 @@ over the 4% it may disturb. What is open is listed below and in
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 13: -28.4 ps SS func (TNS -48.5 ps, 5 endpoints); run 14 last repair stage, own view: +5.7 ps (open) | 13, aacb76b; 14, 101aea2 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 13: -0.15 ps FF in func and shift (open) | 13, aacb76b |
+| Top setup slack | >= 0 | whole run 13: -28.4 ps SS func (TNS -48.5 ps, 5 endpoints); run 15 final, flow's extracted timing: -7.6 ps SS (TNS -12.7 ps, 3 endpoints) (open) | 13, aacb76b; 15 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 13: -0.15 ps FF in func and shift; run 15 final, flow's extracted timing: +4.3 ps FF func (open) | 13, aacb76b; 15 |
 | Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 13 after the fix stage: taps 830.2 to 906.7 ps and lane pins 572.3 to 619.1 ps, lead 287.5 ps at SS; taps 544.2 to 581.4 ps and lane pins 360.1 to 408.2 ps, lead 173.2 ps at FF; whole run 13 port skew 46.8 ps at SS against 44.45 (open) | 13, aacb76b |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
@@ -48,7 +49,7 @@ over the 4% it may disturb. What is open is listed below and in
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
 | SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
-| Max data transition | 150 ps (A0) | lane electrical check passes; top whole run 13: 44 pins over at SS, worst 218.6 ps (open) | 06; 13 |
+| Max data transition | 150 ps (A0) | lane electrical check passes; top whole run 13: 44 pins over at SS, worst 218.6 ps; run 15 final, flow's report: none over (open until signed off) | 06; 13; 15 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
 | Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.78% at the top's cells, VSS 1.19% and 1.45%; signoff's check reads VDD 4.39% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 12, 13 |
 | Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 8.06% (A0, run 13 final, 3,231 cells) | 06, 13 |

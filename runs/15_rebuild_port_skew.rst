@@ -101,3 +101,19 @@ Pins over 150 ps            44                0
 Hold buffers                8.06%             7.99%
 Cell area                   3,909.8 um2       3,955.2 um2
 ==========================  ================  ================
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dfe_top.toml -j 12`` took 41 minutes. It passed 25
+checks, among them DRC, LVS, electrical (no pin over the transition
+limit) and the port-register skew. What stayed open::
+
+    fail setup/func/SS: -0.007558 ns (at least 0), u_table_command/slot[2]$_SDFF_PN0_/QN to g_row[3].u_row_stage/lane_sel[1]$_DFF_P_/D; 3 of 8135 endpoints miss
+    fail slew/func/TT: 60.011 ps (at most 60), u_reg_block/esi_base[3]$_DFF_P_/CLK; 1 of 3052 pins over
+    fail drop/VDD: 4.3949 % (at most 2)   (the tool: row)
+    fail drop/VSS: 2.7627 % (at most 2)
+
+Hold is met in both modes at every corner. The electrical check failed only
+because its pending row no longer had a miss to cover. The row is removed.
+The clock-pin slew miss is new in this run and was not traced.

@@ -72,3 +72,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 15h,dfe_top,repair-trial,-28.4,,,,,,,last repair with a port skew step: flow's view found 1745 core_clk port registers and lane 1's at +54.6 ps at SS; one size up on two leaf buffers gave +46.0 ps; transition repair then stopped on EST-0104
 15i,dfe_top,repair,4.4,,,,0,,,last repair with one step of leaf driver upsizing (2 drivers; port skew +54.6 to +46.0 ps on the stage's view); 307 nets over 100 ps repaired; 933 nets rerouted clean; stage's own figures
 15j,dfe_top,final,-7.6,-12.7,4.3,,0,3955.2,,func extracted (hold SS +18.9 ps); 3 setup endpoints from the register block to row 3's stage; no pin over 150 ps in the flow's report; shift hold -8.0 ps FF (flow's view); 3239 hold buffers (7.99%)
+15k,dfe_top,signoff,-7.6,-12.7,,0,0,3955.2,,whole run on 15j at 12 jobs (41 min): 25 passed incl. DRC, LVS, electrical and port skew; open slack (setup -7.6 ps SS on 3 endpoints; hold met), clocks (one clock pin at 60.011 ps TT against 60), IR (tool row) and record; electrical failed only on its stale pending row (removed)

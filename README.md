@@ -24,8 +24,10 @@ by 2.4 ps on 2 registers, and has 44 pins over the 150 ps transition limit.
 Run 15 rebuilt both levels on a new machine and added a last repair stage on
 the repaired route's own extracted wires. Its final database reads -7.6 ps
 of setup at SS on 3 endpoints (TNS -12.7 ps), +4.3 ps of hold at FF and no
-pin over 150 ps in the flow's extracted timing; its whole sign-off run had
-not finished at this writing. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
+pin over 150 ps in the flow's extracted timing. Its whole sign-off run
+passes 25 checks, electrical and the port-register skew among them, and
+leaves setup at -7.6 ps, one clock pin at 60.011 ps of slew at TT (against
+60), IR (a `tool:` row) and the record open. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
 over the 4% it may disturb. What is open is listed below and in
 `signoff/pending`.
 
@@ -56,7 +58,7 @@ over the 4% it may disturb. What is open is listed below and in
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
 | Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations, fix stage route 0 violations, 0 antenna violations | 11, 184e197; 12 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC and LVS among them; slack, clocks, electrical, IR (tool row) and record open | 13, aacb76b |
+| Top sign-off | SIGNOFF PASS | 25 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -7.6 ps), clocks (one pin at 60.011 ps TT), IR (tool row) and record open | 15 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO stopped at 4.18% of cells (open) | 09; 12 |
 
 ## What is closed and what is open
@@ -88,6 +90,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
+- Functional fault found by a sweep outside the bench, not yet fixed: a
+  core reset that falls in the cycle before `desc_ready` drops for the slot
+  of a segment, group/DF or alias write zeroes the row of the last table
+  read in every lane, since the lanes' reset is three registers behind the
+  top's and the root clears the slot and the staging row first. The
+  interface keeps table contents through a core reset. The bench's core
+  reset during a write tests only an EVI write, one cycle later. The same
+  sweep is why mutants 17 (top) and 97 and 103 survive: they change
+  nothing at the engine's ports apart from this case.
 - The routed top misses timing in its whole sign-off run (run 13): setup
   -28.4 ps at SS on 5 writes from the south strip to row 3's stage (TNS
   -48.5 ps), hold -0.15 ps at FF in both modes, port skew 46.8 ps at SS

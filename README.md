@@ -96,9 +96,10 @@ Open (each with its figure in `signoff/pending`):
   read in every lane, since the lanes' reset is three registers behind the
   top's and the root clears the slot and the staging row first. The
   interface keeps table contents through a core reset. The bench's core
-  reset during a write tests only an EVI write, one cycle later. The same
-  sweep is why mutants 17 (top) and 97 and 103 survive: they change
-  nothing at the engine's ports apart from this case.
+  reset during a write tests only an EVI write, one cycle later. Mutant 17
+  (the reset value of the command slot) shows only in this case. Mutants
+  97 and 103 (lane table port) change nothing that the engine's ports can
+  see, and 103 would need a bench of the lane alone.
 - The routed top misses timing in its whole sign-off run (run 13): setup
   -28.4 ps at SS on 5 writes from the south strip to row 3's stage (TNS
   -48.5 ps), hold -0.15 ps at FF in both modes, port skew 46.8 ps at SS

@@ -384,6 +384,9 @@ Core reset:
   cleared, and ``reset_seen`` is set. Table contents are kept, including the
   segment enable bits, which are a copy of the segment rows.
 - A waiting table read is dropped.
+- A table write that the reset cuts is performed in every lane or in none,
+  at its own row and with its own data. No other row of any table changes,
+  whatever the position of the reset against the write's slot.
 - No new acknowledge is given while the core domain is in reset. An
   acknowledge that was already in the ``reg_clk`` synchronizer when the reset
   took hold still completes its access, which was performed. A request that

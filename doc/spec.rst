@@ -202,6 +202,13 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   ``desc_ready`` then stays low until software has rewritten the label bases
   and credit counts and set ``enable``. Without this, a lookup could read
   tables written for other bases.
+- The lanes leave the core domain's reset three cycles later than the root
+  and run on for those cycles, so a write they have started still reaches
+  its E4 edge. The root keeps its own copy of the write's table, row and
+  data, taken when the write starts, and its write slot is cleared by the
+  registered lane reset rather than by the core reset. A write cut by a
+  core reset is therefore performed in every lane or in none, and never
+  lands on another row.
 - The credit counters load at the first ``enable`` after a core reset and
   ignore credit pulses before it. Clearing and setting ``enable`` later never
   reloads them, because the receiver may still hold every credit.

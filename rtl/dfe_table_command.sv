@@ -38,7 +38,9 @@ module dfe_table_command #(
 
   logic [6:0]       slot;
   logic             window;
-  logic             config_select;
+  logic [3:0]       write_table;
+  logic [8:0]       write_row;
+  logic [127:0]     write_data;
   logic [3:0]       read_table;
   logic [8:0]       read_row;
   logic [LANES-1:0] lane_select;
@@ -58,23 +60,39 @@ module dfe_table_command #(
   // cycles later. tbl_wr leaves the root at slot[2], so it meets the empty
   // slot at the lane input. The write row stays on the bus for five cycles,
   // past the lane's E4 write, and the acknowledge follows it.
+  // The slot is cleared by the lane reset root, one cycle after the rest of
+  // the core domain, and the write keeps its own copy of table, row and data.
+  // A lane still out of reset then commits an E4 write it has started at the
+  // right row, because a core reset clears the command and staging registers
+  // while the lanes run on for three cycles.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!root_rst_n) begin
       slot <= '0;
     end else begin
       slot <= {slot[5:0], write_start};
     end
   end
 
+  // The window is registered ahead of slot[6:2], because its bus select
+  // reaches row 3's registers at the far end of the west strip.
+  always_ff @(posedge core_clk) begin
+    if (!root_rst_n) begin
+      window <= 1'b0;
+    end else begin
+      window <= |slot[5:1];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (write_start) begin
-      config_select <= write_config;
+      write_table <= write_config ? TABLE_CONFIG : command_table;
+      write_row   <= command_row;
+      write_data  <= write_config ? {76'b0, esi_base, 12'b0, evi_base} : stage_row;
     end
   end
 
   assign root_hold  = slot[0];
   assign root_wr    = slot[2];
-  assign window     = |slot[6:2];
   assign write_done = slot[6];
 
   // READ COMMAND
@@ -105,9 +123,9 @@ module dfe_table_command #(
   // BROADCAST ROOT
   // A write may come while a read waits in its lane. The bus carries the
   // write only during its window and then returns to the waiting read.
-  assign root_sel   = window ? (config_select ? TABLE_CONFIG : command_table) : read_table;
-  assign root_addr  = window ? command_row : read_row;
-  assign root_wdata = config_select ? {76'b0, esi_base, 12'b0, evi_base} : stage_row;
+  assign root_sel   = window ? write_table : read_table;
+  assign root_addr  = window ? write_row : read_row;
+  assign root_wdata = write_data;
 
   // READ-BACK ROOT
   always_comb begin

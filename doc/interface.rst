@@ -470,10 +470,11 @@ Port              Dir   Width  Description
 ``scan_out``      out   8      scan chain outputs
 ================  ====  =====  ==============================================
 
-The top keeps ``tbl_sel``, ``tbl_addr``, ``tbl_word`` and ``tbl_wdata`` stable
-from the cycle of a ``tbl_wr`` or ``tbl_rd`` pulse until the command is
-complete: 4 cycles after a write, and until ``tbl_rvalid`` for a read. A
-``tbl_wr`` comes with ``desc_valid`` low at the lane. The lane writes tables
+The top keeps ``tbl_sel``, ``tbl_addr`` and ``tbl_wdata`` stable from the
+cycle of a ``tbl_wr`` pulse for the 4 cycles after it. The lane takes a
+read's ``tbl_sel``, ``tbl_addr`` and ``tbl_word`` with the ``tbl_rd`` pulse
+and keeps them until the read is served, so a write may use the bus while a
+read waits. A ``tbl_wr`` comes with ``desc_valid`` low at the lane. The lane writes tables
 with code 0, 1 and 4 at E2 and tables 2, 3 and 5 at E4 of that slot, and
 loads the config at E1. The top issues a ``tbl_rd`` to one lane at a time.
 While ``rst_n`` is low the lane drives ``res_valid`` and ``tbl_rvalid`` low,

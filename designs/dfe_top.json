@@ -48,7 +48,8 @@
       "+test=reads +seed=8",
       "+test=core_reset +seed=9",
       "+test=reg_reset +seed=10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=write_reset +seed=12"
     ],
     "data": ["tests/cases"],
     "seconds": 40

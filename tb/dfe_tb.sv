@@ -66,6 +66,33 @@ package dfe_tb_pkg;
     endcase
   endfunction
 
+  function automatic int table_words(input int code);
+    /*verilator no_inline_task*/
+    return table_width(code) > 32 ? 4 : 1;
+  endfunction
+
+  // Edge of the slot at which the lane writes the table
+  function automatic int write_edge(input int code);
+    /*verilator no_inline_task*/
+    case (code)
+      TABLE_SEGMENT, TABLE_GROUP, TABLE_ALIAS: return 4;
+      default:                                 return 2;
+    endcase
+  endfunction
+
+  function automatic string table_name(input int code);
+    /*verilator no_inline_task*/
+    case (code)
+      TABLE_EVI:     return "EVI";
+      TABLE_ESI:     return "ESI";
+      TABLE_SEGMENT: return "segment";
+      TABLE_GROUP:   return "group/DF";
+      TABLE_MAC:     return "MAC";
+      TABLE_ALIAS:   return "alias";
+      default:       return "config";
+    endcase
+  endfunction
+
   function automatic logic [127:0] width_mask(input int code);
     /*verilator no_inline_task*/
     int width = table_width(code);
@@ -252,6 +279,7 @@ module dfe_tb;
   localparam int WINDOW_CONFIG   = 1;   // EVI_BASE or ESI_BASE write, exactly one slot
   localparam int WINDOW_MAYBE    = 2;   // table write cut by a register reset, at most one slot
   localparam int WINDOW_OPTIONAL = 3;   // rejected command, slot allowed but nothing changes
+  localparam int WINDOW_CUT      = 4;   // table write cut by a core reset, stored once read back
 
   // DUT PORTS
   logic                  core_clk;
@@ -306,6 +334,7 @@ module dfe_tb;
   real   reg_phase_ns;
   real   watchdog_ns;
   longint cycle;
+  real   core_edge_ns;
 
   // CHECK REPORTING
   function automatic void fail(input string message);
@@ -544,6 +573,7 @@ module dfe_tb;
   bit           window_open;
   int           window_kind;
   bit           window_slot_seen;
+  longint       window_slot_cycle;
   int           pending_code;
   int           pending_row;
   logic [127:0] pending_data;
@@ -962,6 +992,7 @@ module dfe_tb;
     bit               next_credit;
 
     cycle++;
+    core_edge_ns = $realtime;
     if (!core_rst_n)
       core_fall_edges++;
     in_reset = !core_rst_n && core_fall_edges >= 4;
@@ -978,6 +1009,7 @@ module dfe_tb;
     if (window_open && !window_slot_seen && core_rst_n && desc_ready == '0) begin
       slot_now = 1'b1;
       window_slot_seen = 1'b1;
+      window_slot_cycle = cycle;
       slot_total++;
       apply_pending();
     end
@@ -1012,7 +1044,9 @@ module dfe_tb;
     if (reg_ack && !reg_ack_seen) begin
       if (!reg_req && !reg_reset_grace)
         fail("reg_ack rose without a request");
-      if (core_reset_reg_edges >= 3)
+      // An acknowledge that the core raised just before its reset took hold is still crossing, and it can
+      // reach reg_ack at the third reg_clk edge counted here.
+      if (core_reset_reg_edges >= 4)
         fail("reg_ack given while the core domain is in reset");
     end
     reg_ack_seen = reg_ack;
@@ -1150,12 +1184,12 @@ module dfe_tb;
   // The row address may carry bits above the table's size, which the engine ignores. The lane and
   // word fields name nothing for a write, so they carry any value.
   task automatic table_write_fields(input int code, input int row, input logic [127:0] data, input int lane,
-                                    input int word);
-    write_stage(data, table_width(code) > 32 ? 4 : 1);
+                                    input int word, input int kind = WINDOW_TABLE);
+    write_stage(data, table_words(code));
     pending_code = code;
     pending_row = row;
     pending_data = data & width_mask(code);
-    open_window(WINDOW_TABLE);
+    open_window(kind);
     reg_write(ADDR_COMMAND, command_word(1'b0, lane, word, row, code));
     close_window();
   endtask
@@ -2348,6 +2382,260 @@ module dfe_tb;
     table_read_check(TABLE_EVI, evi_pool[1], 0, pick(LANES), "EVI row written after the fourth core reset");
   endtask
 
+  // TABLE WRITE CUT BY A CORE RESET
+  localparam int SWEEP_BEFORE = 2;   // positions ahead of the reg_req rise
+  localparam int SWEEP_AFTER  = 5;   // positions after the write's slot
+
+  // Outcomes of a cut write
+  localparam int CUT_NOT_PERFORMED = 0;
+  localparam int CUT_PERFORMED     = 1;
+  localparam int CUT_DAMAGED       = 2;
+
+  longint anchor_cycle;
+  longint request_cycle;
+  longint cut_cycle;
+  bit     slot_before_cut;
+  longint slot_cycle_before_cut;
+  int     sweep_rows [$];
+
+  function automatic bit row_written(input int code, input int row);
+    case (code)
+      TABLE_EVI:     return evi_written[row % 512];
+      TABLE_ESI:     return esi_written[row % 64];
+      TABLE_SEGMENT: return segment_written[row % 64];
+      TABLE_GROUP:   return group_written[row % 512];
+      TABLE_MAC:     return mac_written[row % 512];
+      TABLE_ALIAS:   return alias_written[row % 256];
+      default:       return 1'b0;
+    endcase
+  endfunction
+
+  // Nonzero in every word and unlike both other rows there, so a cleared or misplaced row shows in any word
+  function automatic bit row_distinct(input int code, input logic [127:0] row, input logic [127:0] first,
+                                      input logic [127:0] second);
+    /*verilator unroll_disable*/
+    for (int word = 0; word < table_words(code); word++) begin
+      logic [31:0] value = row_word(code, row, word);
+      if (value == '0 || value == row_word(code, first, word) || value == row_word(code, second, word))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [127:0] sweep_data(input int code);
+    case (code)
+      TABLE_EVI:     return 128'(random_evi_entry(1'b1));
+      TABLE_SEGMENT: return random_segment_row(pick(100) < 85);
+      TABLE_GROUP:   return random_group_row();
+      default:       return random_alias_row(1 + pick(8));
+    endcase
+  endfunction
+
+  task automatic collect_sweep_rows(input int code);
+    sweep_rows.delete();
+    /*verilator unroll_disable*/
+    for (int row = 0; row < table_rows(code); row++)
+      if (row_written(code, row) && row_distinct(code, shadow_row(code, row), '0, '0))
+        sweep_rows.push_back(row);
+  endtask
+
+  // The sweep counts core edges from a reg_clk edge that lies 0.45 to 0.68 of a core cycle after a core
+  // edge. Within that window the request reaches the core a fixed number of edges after reg_req rises,
+  // whichever of the next two reg_clk edges raises it, so no position is skipped or taken twice.
+  task automatic wait_anchor_edge();
+    real phase;
+    do begin
+      @(posedge reg_clk);
+      phase = ($realtime - core_edge_ns) / period_ns;
+    end while (phase < 0.45 || phase > 0.68);
+    anchor_cycle = cycle;
+  endtask
+
+  task automatic launch_write(input int code, input int row, input logic [127:0] data, input int kind);
+    write_stage(data, table_words(code));
+    wait_anchor_edge();
+    side_access_done = 1'b0;
+    fork
+      begin
+        table_write_fields(code, row, data, pick(LANES), pick(4), kind);
+        side_access_done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        request_cycle = cycle;
+      end
+    join_none
+  endtask
+
+  // Uncut write of a row with its own contents
+  task automatic measure_slot(input int code, output longint request_offset, output longint slot_offset);
+    int row = sweep_rows[pick(sweep_rows.size())];
+    launch_write(code, row, shadow_row(code, row), WINDOW_TABLE);
+    wait (side_access_done);
+    request_offset = request_cycle - anchor_cycle;
+    slot_offset = window_slot_cycle - request_cycle;
+  endtask
+
+  // Position counts core cycles from the one in which reg_req rises to the one in which core_rst_n falls
+  task automatic cut_write(input int code, input int position, input longint request_offset,
+                           input longint slot_offset, input int middle_lane, output int outcome);
+    int               read_row = sweep_rows[pick(sweep_rows.size())];
+    int               write_row = read_row;
+    int               lanes [3] = '{0, middle_lane, LANES - 1};
+    int               attempts = 0;
+    bit               same_bank;
+    int               word;
+    logic [127:0]     read_old;
+    logic [127:0]     write_old;
+    logic [127:0]     data;
+    logic [31:0]      value;
+    logic [LANES-1:0] written_lanes = '0;
+    logic [LANES-1:0] kept_lanes = '0;
+    bit               write_row_damaged = 1'b0;
+    bit               read_row_damaged = 1'b0;
+    string            what;
+
+    // Two rows of one bank, new data unlike both
+    do begin
+      write_row = sweep_rows[pick(sweep_rows.size())];
+      same_bank = table_rows(code) < 512 || (write_row ^ read_row) % 512 < 256;
+      attempts++;
+    end while ((write_row == read_row || !same_bank) && attempts < 100);
+    read_old = shadow_row(code, read_row);
+    write_old = shadow_row(code, write_row);
+    do begin
+      data = sweep_data(code) & width_mask(code);
+      attempts++;
+    end while (!row_distinct(code, data, write_old, read_old) && attempts < 200);
+    if (write_row == read_row || !same_bank || !row_distinct(code, data, write_old, read_old)) begin
+      fail($sformatf("%s table has no row pair for a write at position %0d", table_name(code), position));
+      outcome = CUT_DAMAGED;
+      return;
+    end
+
+    // Last read, then the write and the reset
+    what = $sformatf("%s row %0d read before a write at position %0d", table_name(code), read_row, position);
+    table_read_check(code, read_row, pick(table_words(code)), middle_lane, what);
+    launch_write(code, write_row, data, WINDOW_CUT);
+    core_cycles(int'(request_offset) + position - 1);
+    assert_core_reset();
+    cut_cycle = cycle;
+    slot_before_cut = window_slot_seen;
+    slot_cycle_before_cut = window_slot_cycle;
+
+    // The reset is held until the request has reached the core domain, so a request raised during it is still
+    // high when it ends. After a shorter reset the core would take that request as a new write, of the staging
+    // row that the reset cleared.
+    core_cycles(14 + pick(6));
+    #(core_high_ns * 0.5);
+    start_traffic(PROFILE_MIXED, 0);
+    release_core_reset();
+    start_traffic(PROFILE_IDLE, 0);
+    wait (side_access_done);
+    sw_command = '0;
+    if (cut_cycle - request_cycle != position)
+      fail($sformatf("%s write meant for position %0d was cut at position %0d", table_name(code), position,
+                     cut_cycle - request_cycle));
+    if (slot_before_cut != (position >= slot_offset)
+        || (slot_before_cut && slot_cycle_before_cut - request_cycle != slot_offset))
+      fail($sformatf("%s write cut at position %0d: slot %0s, expected at %0d", table_name(code), position,
+                     slot_before_cut ? $sformatf("at %0d", slot_cycle_before_cut - request_cycle) : "not seen",
+                     slot_offset));
+    wait_senders_empty();
+    configure_and_enable(gen_evi_base[0], gen_esi_base[0]);
+
+    // Row W old or new alike in every lane, row R as it was
+    foreach (lanes[index]) begin
+      int lane = lanes[index];
+      what = $sformatf("%s write to row %0d cut by core reset at position %0d, lane %0d", table_name(code),
+                       write_row, position, lane);
+      word = pick(table_words(code));
+      issue_read(code, write_row, word, lane);
+      wait_read(value, READ_POLLS, what);
+      if (value === row_word(code, data, word)) begin
+        written_lanes[lane] = 1'b1;
+      end else if (value === row_word(code, write_old, word)) begin
+        kept_lanes[lane] = 1'b1;
+      end else begin
+        fail($sformatf("%s: row %0d word %0d reads %h, neither the new %h nor the old %h", what, write_row, word,
+                       value, row_word(code, data, word), row_word(code, write_old, word)));
+        write_row_damaged = 1'b1;
+      end
+
+      word = pick(table_words(code));
+      issue_read(code, read_row, word, lane);
+      wait_read(value, READ_POLLS, what);
+      check_read_data(code, read_row, word, value, what);
+      if (value !== row_word(code, read_old, word))
+        read_row_damaged = 1'b1;
+    end
+
+    // A request raised during the reset is never performed, and a write is complete at its slot's write edge
+    what = $sformatf("%s write to row %0d cut by core reset at position %0d", table_name(code), write_row, position);
+    if (written_lanes != '0 && kept_lanes != '0) begin
+      fail($sformatf("%s: performed in lanes %b and not in lanes %b", what, written_lanes, kept_lanes));
+      write_row_damaged = 1'b1;
+    end
+    if (position <= 0 && written_lanes != '0)
+      fail($sformatf("%s: performed although reg_req rose during the reset", what));
+    if (position >= slot_offset + write_edge(code) && kept_lanes != '0)
+      fail($sformatf("%s: not performed although the reset fell after the write edge", what));
+
+    // Shadow follows the lanes, and damaged rows are written again
+    if (write_row_damaged) begin
+      outcome = CUT_DAMAGED;
+      table_write(code, write_row, data);
+    end else if (written_lanes != '0) begin
+      outcome = CUT_PERFORMED;
+      shadow_store(code, write_row, data);
+    end else begin
+      outcome = CUT_NOT_PERFORMED;
+    end
+    if (read_row_damaged)
+      table_write(code, read_row, read_old);
+  endtask
+
+  task automatic run_write_reset();
+    int     tables [4] = '{TABLE_EVI, TABLE_SEGMENT, TABLE_GROUP, TABLE_ALIAS};
+    int     counts [3];
+    int     outcome;
+    longint request_offset;
+    longint slot_offset;
+
+    standard_setup(1'b1, -1);
+    set_receivers(2, 2);
+    core_percent = 50;
+
+    /*verilator unroll_disable*/
+    foreach (tables[index]) begin
+      int code = tables[index];
+      collect_sweep_rows(code);
+      measure_slot(code, request_offset, slot_offset);
+      if (request_offset <= SWEEP_BEFORE || slot_offset <= 0) begin
+        fail($sformatf("%s write: reg_req rose %0d cycles after the anchor and the slot came %0d after it",
+                       table_name(code), request_offset, slot_offset));
+        continue;
+      end
+
+      counts = '{0, 0, 0};
+      /*verilator unroll_disable*/
+      for (int position = -SWEEP_BEFORE; position <= slot_offset + SWEEP_AFTER; position++) begin
+        cut_write(code, position, request_offset, slot_offset, 1 + (position + SWEEP_BEFORE) % (LANES - 2), outcome);
+        counts[outcome]++;
+      end
+      $display("%s: reset at %0d to %0d, slot at %0d: write performed at %0d, not performed at %0d, damaged at %0d",
+               table_name(code), -SWEEP_BEFORE, slot_offset + SWEEP_AFTER, slot_offset, counts[CUT_PERFORMED],
+               counts[CUT_NOT_PERFORMED], counts[CUT_DAMAGED]);
+
+      // Lookups against the rows as read back
+      start_traffic(PROFILE_MIXED, 5);
+      core_cycles(200);
+      start_traffic(PROFILE_IDLE, 0);
+      wait_senders_empty();
+      core_cycles(LATENCY + 2);
+    end
+  endtask
+
   // REGISTER RESET IN EACH HANDSHAKE PHASE
   task automatic run_reg_reset();
     string        phase_names [4] = '{"request up", "core performing", "acknowledge up", "request down"};
@@ -2523,6 +2811,8 @@ module dfe_tb;
     window_open = 1'b0;
     window_kind = WINDOW_TABLE;
     window_slot_seen = 1'b0;
+    window_slot_cycle = 0;
+    core_edge_ns = 0.0;
     slot_total = 0;
     accepted_count = 0;
     window_accepts = 0;
@@ -2639,15 +2929,16 @@ module dfe_tb;
     power_up();
 
     case (test_name)
-      "case":       run_case();
-      "segments":   run_segments();
-      "credits":    run_credits();
-      "writes":     run_writes();
-      "reads":      run_reads();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "workload":   run_workload();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "case":        run_case();
+      "segments":    run_segments();
+      "credits":     run_credits();
+      "writes":      run_writes();
+      "reads":       run_reads();
+      "core_reset":  run_core_reset();
+      "reg_reset":   run_reg_reset();
+      "write_reset": run_write_reset();
+      "workload":    run_workload();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Drain

@@ -390,9 +390,12 @@ Core reset:
 - No new acknowledge is given while the core domain is in reset. An
   acknowledge that was already in the ``reg_clk`` synchronizer when the reset
   took hold still completes its access, which was performed. A request that
-  was raised before or during the core reset and is still high after it is
-  acknowledged without being performed, and a read returns 0. An access that
-  was performed before the reset is not performed again.
+  was raised before the core reset, or during it but at least one
+  ``reg_clk`` period before ``core_rst_n`` rises, and is still high after it
+  is acknowledged without being performed, and a read returns 0. A request
+  raised later than that can reach the core domain after its reset has
+  ended, and is then performed as a new access on the cleared registers. An
+  access that was performed before the reset is not performed again.
 
 Register reset:
 

@@ -1,6 +1,7 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 set start $::env(START)
 open_design $start/6_final.odb
@@ -89,7 +90,7 @@ if {$share > 4.0} {
 }
 
 # INCREMENTAL ROUTE
-set violations [eco_route $touched $build/reports/b0_]
+set violations [eco_reroute $touched $build/reports/b0_]
 if {$violations > 0} {
   write_db $build/b0_failed.odb
   error "$violations routing violations left"

@@ -2,6 +2,7 @@ source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_4_fix.odb
 set block [ord::get_db_block]
@@ -98,7 +99,7 @@ puts "cells added, resized or moved: [llength $touched]"
 
 # INCREMENTAL ROUTE
 if {[llength $touched] > 0} {
-  set violations [eco_route $touched $build/reports/5_5_]
+  set violations [eco_reroute $touched $build/reports/5_5_]
 } else {
   eco_fill
   set violations 0

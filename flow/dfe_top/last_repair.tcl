@@ -2,6 +2,7 @@ source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/port_skew.tcl
 set build $::env(BUILD)
 set stage $::env(REPAIR_STAGE)
@@ -125,7 +126,7 @@ puts "cells added, resized or moved: [llength $touched]"
 
 # INCREMENTAL ROUTE
 if {[llength $touched] > 0} {
-  set violations [eco_route $touched $build/reports/${stage}_]
+  set violations [eco_reroute $touched $build/reports/${stage}_]
 } else {
   eco_fill
   set violations 0

@@ -156,7 +156,7 @@ dfe_top-fix: dfe_top-route
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
 	grep -E "^(before|extracted clock|tap |lane |clock load|slow clock|clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
 	$(call top_stage,5_5_repair) \
-	  --inputs flow/dfe_top/extracted_repair.tcl flow/dfe_top/eco.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/extracted_repair.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef \
 	  --outputs $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/reports/5_5_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/extracted_repair.tcl
@@ -167,7 +167,7 @@ dfe_top-fix: dfe_top-route
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_7_last_repair) REPAIR_STAGE=5_7 REPAIR_START=$(TOP_BUILD)/5_5_repair.odb \
 	    REPAIR_SPEF=$(TOP_BUILD)/5_6_repaired.spef REPAIR_OUT=$(TOP_BUILD)/5_7_last_repair.odb \
-	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/5_6_repaired.spef \
 	  --outputs $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/reports/5_7_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_repair.tcl

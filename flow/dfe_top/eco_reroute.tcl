@@ -1,0 +1,59 @@
+# INCREMENTAL ROUTE WITH A SECOND TRY
+# As eco_route, for the repair stages and the B0 ECO. The router can stop on
+# a pin without an access point (DRT-1231) on a net that it rips up in a later
+# iteration, after the cells around it changed: run 16's repair stage stopped
+# so in its third iteration, on a descriptor register that the stage had not
+# touched. The wires of that cell's nets are then taken out as well and the
+# routing runs again, at most twice more.
+proc eco_reroute {touched prefix} {
+  set block [ord::get_db_block]
+  eco_fill
+
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rerouted: [dict size $nets]"
+  global_route -end_incremental -congestion_report_file ${prefix}congestion.rpt
+
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc ${prefix}route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message on a pin of no known cell: $pin"
+    }
+
+    global_route -start_incremental
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    global_route -end_incremental
+    puts "routing attempt $attempt stopped at $pin: $count more nets of its cell rerouted"
+  }
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "Routing violations: $violations"
+  check_antennas -report_file ${prefix}antennas.rpt
+  return $violations
+}

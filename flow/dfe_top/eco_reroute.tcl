@@ -18,6 +18,18 @@ proc eco_reroute {touched prefix} {
       }
     }
   }
+  # Run 16's repair stage rerouted 4,341 nets incrementally and stopped at
+  # 408 violations in the west and south strips, where its new buffers sit
+  # between wires that the router would not move. Above 2,000 nets every
+  # signal wire is taken out and routed again from the global route, as the
+  # first detailed route was. Clock wires stay.
+  if {[dict size $nets] > 2000} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -73,3 +73,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 15i,dfe_top,repair,4.4,,,,0,,,last repair with one step of leaf driver upsizing (2 drivers; port skew +54.6 to +46.0 ps on the stage's view); 307 nets over 100 ps repaired; 933 nets rerouted clean; stage's own figures
 15j,dfe_top,final,-7.6,-12.7,4.3,,0,3955.2,,func extracted (hold SS +18.9 ps); 3 setup endpoints from the register block to row 3's stage; no pin over 150 ps in the flow's report; shift hold -8.0 ps FF (flow's view); 3239 hold buffers (7.99%)
 15k,dfe_top,signoff,-7.6,-12.7,,0,0,3955.2,,whole run on 15j at 12 jobs (41 min): 25 passed incl. DRC, LVS, electrical and port skew; open slack (setup -7.6 ps SS on 3 endpoints; hold met), clocks (one clock pin at 60.011 ps TT against 60), IR (tool row) and record; electrical failed only on its stale pending row (removed)
+16a,dfe_lane,final,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder on a new machine: same figures as 06
+16b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole run: SIGNOFF PASS (28 checks); repeated after the bench gained its write_reset run with the same result
+16c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,B0 ECO on the rebuilt lane: SIGNOFF PASS (29 checks)
+16d,dfe_top,place,27.9,0.0,,,,,21374,table command keeps its own copy of a write and a registered window; 8537 synthesized cells of its own
+16e,dfe_top,grt,7.8,0.0,-0.5,0,,3748.7,,2187 hold buffers (5.90%)
+16f,dfe_top,route,,,,0,0,,,detailed route clean in 22 min
+16g,dfe_top,fix,,,,,0,,,20 clock wires split; 72 delay buffers; lead 273.5 ps SS (insertion 255.0) and 142.5 ps FF (insertion 167.6); 3076 nets rerouted clean
+16h,dfe_top,repair-trial,-41.6,,,,408,,,2209 cells changed; incremental route of 4341 nets stopped on DRT-1231 at a register the stage had not touched; second try ended at 408 violations in the west and south strips
+16i,dfe_top,repair,,,,,0,,,same repair; every signal wire routed again from the global route (30587 nets) clean in 25 min
+16j,dfe_top,repair,3.7,,,,0,,,last repair: before -108.7 ps on the new wires; 3 leaf drivers upsized; 379 nets over 100 ps; 787 cells changed; 1227 nets rerouted clean
+16k,dfe_top,final,-49.4,-66.1,1.7,,0,4127.6,,func extracted: u_reg_block/credit_init to row 3's credit_init (launch leaf at 70.2 ps clock-pin slew SS); hold SS +17.0; shift setup +722.0 and hold FF +1.7; 3573 hold buffers (8.47%) in the flow's count
+16l,dfe_top,signoff,-49.4,-97.5,1.7,0,0,4127.6,,whole run at 12 jobs (43 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (9 endpoints), clocks (12 clock pins over 60 ps at TT, worst 81.8 ps), IR (tool row), record
+16m,dfe_top,targets,,,,,,,,make targets: hold buffers 10.33% of top cell area by holdN names (4347 cells) over 10%; IR sum 1.58% and 2.20%; utilization, outline, channels, M7 tracks, SLVT and clock figures pass; flat timing func setup -49.4 ps SS and hold -6.6 ps FF
+16n,dfe_top,repair-trial,-43.2,-70.1,0.2,,0,4130.2,,scratch trial on 16k (not part of the flow): the far sinks of 3 leaf clock nets with pins over 62 ps at SS moved to a copy of the leaf driver; setup and hold repair; 56 nets rerouted clean; setup still -43.2 ps on credit_init; clock-pin slew at TT not judged (the scratch TT report did not list the gated pins that sign-off reported)

@@ -12,54 +12,51 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 15).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 16).*
 
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same
-figures in run 11; the lane was rebuilt again in run 15 with the same
-figures). The engine top's last whole sign-off run (run 13) gives SIGNOFF
-OPEN with 25 checks passed, DRC and LVS among them. It misses setup by
-28.4 ps at SS on 5 endpoints, hold by 0.15 ps at FF, the port-register skew
-by 2.4 ps on 2 registers, and has 44 pins over the 150 ps transition limit.
-Run 15 rebuilt both levels on a new machine and added a last repair stage on
-the repaired route's own extracted wires. Its final database reads -7.6 ps
-of setup at SS on 3 endpoints (TNS -12.7 ps), +4.3 ps of hold at FF and no
-pin over 150 ps in the flow's extracted timing. Its whole sign-off run
-passes 25 checks, electrical and the port-register skew among them, and
-leaves setup at -7.6 ps, one clock pin at 60.011 ps of slew at TT (against
-60), IR (a `tool:` row) and the record open. The top's B0 ECO stopped on run 12 at 4.18% of its cells,
-over the 4% it may disturb. What is open is listed below and in
+figures in runs 11, 15 and 16). Run 16 rebuilt both levels on a new
+machine, with the top's table command changed so that a table write cut by
+a core reset lands at its own row or not at all. The top's whole sign-off
+run on run 16 gives SIGNOFF OPEN with 26 checks passed, DRC, LVS,
+electrical and the port-register skew among them, and hold met at every
+corner. It misses setup by 49.4 ps at SS on 9 endpoints (the credit
+registers' path from the south strip to row 3), has 12 clock pins over the
+60 ps clock-pin slew at TT (worst 81.8 ps), and leaves IR (a `tool:` row)
+and the record open. The top's B0 ECO on run 16 disturbs 0.21% of its
+cells, against the 4% it may. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt, same figures, 11 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt, same figures, 11, 15 and 16 |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 13: -28.4 ps SS func (TNS -48.5 ps, 5 endpoints); run 15 final, flow's extracted timing: -7.6 ps SS (TNS -12.7 ps, 3 endpoints) (open) | 13, aacb76b; 15 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 13: -0.15 ps FF in func and shift; run 15 final, flow's extracted timing: +4.3 ps FF func (open) | 13, aacb76b; 15 |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 13 after the fix stage: taps 830.2 to 906.7 ps and lane pins 572.3 to 619.1 ps, lead 287.5 ps at SS; taps 544.2 to 581.4 ps and lane pins 360.1 to 408.2 ps, lead 173.2 ps at FF; whole run 13 port skew 46.8 ps at SS against 44.45 (open) | 13, aacb76b |
+| Top setup slack | >= 0 | whole run 16: -49.4 ps SS func (9 endpoints, 97.5 ps in all), from `u_reg_block/credit_init` to row 3's stage (open) | 16, 43c8a00 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 16: met at every corner in func and shift, +1.7 ps at FF | 16, 43c8a00 |
+| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 16 after the fix stage: lead 273.5 ps at SS and 142.5 ps at FF; `make targets` puts every lane's registers within 44.5 ps of the top's (worst -42.2 ps at SS, +29.3 ps at FF); whole run 16 port skew passes | 16, 43c8a00 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 7,943 synthesized, 21,028 placed | 08 |
+| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 21,374 placed | 16, 43c8a00 |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8% routed, top 22.9% placed | 06, 08 |
-| Max data transition | 150 ps (A0) | lane electrical check passes; top whole run 13: 44 pins over at SS, worst 218.6 ps; run 15 final, flow's report: none over (open until signed off) | 06; 13; 15 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 21.1%, engine 18.2% routed (`make targets`) | 16, 43c8a00 |
+| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 16) | 16, 43c8a00 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.78% at the top's cells, VSS 1.19% and 1.45%; signoff's check reads VDD 4.39% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 12, 13 |
-| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 8.06% (A0, run 13 final, 3,231 cells) | 06, 13 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | 61738ce |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | 61738ce |
-| Top routing | no overflow, no violations | global route 0 overflow, detailed route 0 violations, fix stage route 0 violations, 0 antenna violations | 11, 184e197; 12 |
-| Top sign-off | SIGNOFF PASS | 25 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -7.6 ps), clocks (one pin at 60.011 ps TT), IR (tool row) and record open | 15 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO stopped at 4.18% of cells (open) | 09; 12 |
+| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.89% at the top's cells, VSS 1.19% and 1.50%; lane plus top 1.58% and 2.20%; signoff's check reads VDD 4.395% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 16, 43c8a00 |
+| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 10.33% by `holdN` cells in `make targets` (4,347 cells; the flow's report counts 3,573, 8.47%) (open) | 06; 16, 43c8a00 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20 (run 16's lane sign-off); top 30 of 30 and 19 of 20 | lane 16; top 1c833fe |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | lane 16; top 1c833fe |
+| Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations; 0 antenna violations | 16, 43c8a00 |
+| Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -49.4 ps), clocks (12 pins over 60 ps at TT, worst 81.8 ps), IR (tool row) and record open | 16, 43c8a00 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 16 touches 0.21% of its cells, not yet signed off (open) | 09; 16, 43c8a00 |
 
 ## What is closed and what is open
 
@@ -67,8 +64,10 @@ Closed:
 
 - Specification, interface document, design review table, Python reference
   model and the generated lookup cases.
-- RTL freeze at commit bdc04c7. The whole sign-off runs of both levels
-  called for no RTL change, and coverage stands at 99.1% of lines and
+- RTL freeze at commit bdc04c7. One change followed it, at commit
+  e87d638, for a failing test (the core reset during a table write, below)
+  and run 15's setup report. Otherwise the whole sign-off runs called for no
+  RTL change, and coverage stands at 99.1% of lines and
   98.65% of branches in the lane and 98.3% and 98.1% in the top. From freeze
   on, an RTL change needs a reason from a report, a review finding or a
   failing test, given in its commit.
@@ -84,61 +83,73 @@ Closed:
   (385 of 1,925 windows) and LVS.
 - The scan shift simulation passes on all 68 chains of the routed top, and
   on the lane's eight.
+- A core reset that fell in the cycle before `desc_ready` dropped for a
+  segment, group/DF or alias write zeroed the last-read row in every lane,
+  because the root cleared the write slot, command and staging registers
+  three cycles before the lanes' reset arrived. The root now keeps its own
+  copy of a write's table, row and data and clears the slot with the lane
+  reset (run 16). The bench's `write_reset` run sweeps the reset over 21
+  positions against writes of the EVI and every E4 table. On the old RTL it
+  failed at one position for all three E4 tables, and it passes on the new
+  one. The changed RTL moved the top's mutant draw, and the old survivor
+  17 (the slot's reset value) is no longer drawn.
 - The project's own checks, each seen to fail on a bad input: the scan
   shift simulation, the four-state reset check, flat timing across both
   levels and the targets that signoff does not measure.
 
 Open (each with its figure in `signoff/pending`):
 
-- Functional fault found by a sweep outside the bench, not yet fixed: a
-  core reset that falls in the cycle before `desc_ready` drops for the slot
-  of a segment, group/DF or alias write zeroes the row of the last table
-  read in every lane, since the lanes' reset is three registers behind the
-  top's and the root clears the slot and the staging row first. The
-  interface keeps table contents through a core reset. The bench's core
-  reset during a write tests only an EVI write, one cycle later. Mutant 17
-  (the reset value of the command slot) shows only in this case. Mutants
-  97 and 103 (lane table port) change nothing that the engine's ports can
-  see, and 103 would need a bench of the lane alone.
-- The routed top misses timing in its whole sign-off run (run 13): setup
-  -28.4 ps at SS on 5 writes from the south strip to row 3's stage (TNS
-  -48.5 ps), hold -0.15 ps at FF in both modes, port skew 46.8 ps at SS
-  against 44.45 ps on 2 of 1,744 port registers, and 44 pins over the
-  150 ps transition limit (worst 218.6 ps) on nets that the repair stage
-  buffered while it timed them without wire. The last repair stage
-  (run 14) repairs on the repaired route's extracted wires with an estimate
-  for each net it changes. On run 13's route it read +5.7 ps of setup and
-  no hold miss on that view. Its route has not been extracted or signed off,
-  and the port skew is not addressed yet. Flat timing across both levels
-  was last run on run 12 (-45.2 ps of setup, -39.2 ps of hold).
-- The fix stage repairs on placement estimates after its clock edits,
-  because the resizer either timed its new nets without wire on the SPEF
-  or stopped (EST-0104) with estimates ahead of it. Its repair did not hold
-  on the extracted wires in run 12 or in run 13, which is why the repair
-  stage on the fixed route's own wires follows it.
+- The routed top misses timing in its whole sign-off run (run 16): setup
+  -49.4 ps at SS on 9 endpoints (97.5 ps in all), all on the credit
+  registers' path from `u_reg_block/credit_init` in the south strip to the
+  row stages, about 450 um through 25 wire buffers, launched from a leaf
+  whose clock pins see 70.2 ps at SS. Flat timing (`make flat-timing`)
+  reads the same setup miss and hold -6.6 ps at FF, and the lanes' input
+  paths about 20 ps worse than in the top's view. A scratch trial that split
+  slow leaf clock nets and repaired again left the path at -43.2 ps (run
+  16's record). The credit registers are read only when the counters
+  load, well after their write, so a two-cycle multicycle path with a
+  formal proof of that spacing is the next step, not yet written.
+- 12 register clock pins exceed the 60 ps clock-pin slew at TT (worst
+  81.8 ps at `u_reg_block/access_data[14]`). The flow splits slow clock
+  wires only at the tree's own buffers, at 95 ps at SS, and holds no
+  register clock pin to the TT figure.
+- The top's hold buffers come to 10.33% of its cell area by `make targets`
+  (4,347 `holdN` cells), over the 10% that B0 may reach. The repair stage
+  now routes every signal wire again from the global route when it changes
+  more than 2,000 nets, because its incremental route of 4,341 nets ended
+  at 408 violations in run 16, and the last repair stage then added hold
+  buffers against the new wires.
+- The fix stage keeps `eco_route`, and the repair stages and the B0 ECO use
+  `eco_reroute`, which adds the second try after DRT-1231 and the full
+  route. The two are to be made one when the fix stage is next rebuilt.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
   its 21 M6 supply stripes, so the current enters the top's grid through
   one column of vias out of about 75; the top's own cells drop at most
   1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
-  for a hardened block (a `tool:` row), and signoff 1.6d reads the same. The
+  for a hardened block (a `tool:` row), and signoff 1.6d reads the same,
+  also on run 16 (VDD 4.395%, VSS 2.76%). The
   project's own solver run stands in for it (`scripts/lane_feed_ir.py`,
   part of `make targets`): it puts a sink on each of the 760 to 847
   landings of the top's grid on a lane's stripes, each drawing an even
   share of the lane's 57.65 mW, and feeds the grid at the bump points. On
-  run 12's top it reads VDD 0.88% at the lanes and 0.78% at the top's
-  cells, and VSS 1.19% and 1.45%, within the top's 2% share. Its top cells
+  run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
+  cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
-- The top's B0 ECO (`make dfe_top-b0`, `signoff/dfe_top-b0.toml`) was
-  tried on run 12's database: it found 1,020 pins over 100 ps and 198 hold
-  endpoints short, and its repair came to 4.18% of the top's cells, over
-  the 4% limit, so it stopped. The lane's (`make dfe_lane-b0`) touches
+- The top's B0 ECO (`make dfe_top-b0-eco`) on run 16's database found 44
+  pins over 100 ps and 4 hold endpoints short and changed 62 of its 29,520
+  cells (0.21%, against 4%). Its route, timing and sign-off run on
+  `signoff/dfe_top-b0.toml` are not yet recorded. On run 12's database it
+  had come to 4.18% and stopped. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
-  ends SIGNOFF PASS (run 09).
-- Mutant 103 of the lane's draw and 17 and 97 of the top's draw survive.
-  Each was run against all eleven bench runs with the same activity at the
-  ports as the unchanged RTL, and the bars pass.
+  ends SIGNOFF PASS (runs 09 and 16).
+- Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are
+  in the lane table port (103 holds `other_read` at 0, 97 loads a read's
+  fields on every cycle). They were studied on the draw before run 16,
+  where neither changed the activity at the engine's ports in the bench's
+  runs, and 103 would need a bench of the lane alone.
 
 Figures for the SRAM paths and the SRAM power rest on the macros'
 typical-only views with a 10% derate and on the specification's power per
@@ -182,7 +193,8 @@ sign-off command on each, then the project's own checks (`make scan-shift`,
 case. It stops at the first level that fails. It has not been run whole,
 because the top does not yet pass its own run. The top's flow now routes
 four times (the route, the fix stage and two repair stages on extracted
-wires), each about 80 minutes at 8 threads (runs 13 and 14), so from run 15
-on it runs at 12 threads. `make dfe_lane-signoff` builds and signs
-off the lane alone: about 40 minutes of flow and 20 minutes of sign-off at
-4 to 8 threads (run 06).
+wires), so it runs at 12 threads. In run 16 the top took about 3 hours
+from synthesis to GDS (22 to 28 minutes for each of the four routes, and a
+first repair-stage route that failed), and its whole sign-off run about 45
+minutes. `make dfe_lane-signoff` builds and signs off the lane alone: 32
+minutes of flow and 10 minutes of sign-off at 4 threads (run 16).

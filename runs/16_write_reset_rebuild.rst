@@ -180,8 +180,32 @@ configuration register read only when the counters load, well after its
 write, which could carry a two-cycle multicycle path once a formal proof of
 that spacing stands beside it.
 
+B0 ECO of the top
+-----------------
+
+``make dfe_top-b0-eco`` on run 16's final database, with the lanes' B0
+views::
+
+    before: hold endpoints over 4, slew pins over 44
+    nets over the transition limit: 41
+    disturbed 62 of 29520 top cells without taps, 0.21% (at most 4%)
+    nets rerouted: 110, Routing violations: 0
+
+On run 12's database the same script had come to 4.18% and stopped. The
+last repair stage now repairs nets over 100 ps to 90 ps in A0, which leaves
+the ECO little to do. The whole run on ``signoff/dfe_top-b0.toml`` gave
+SIGNOFF FAIL with 26 checks passed, hold met at +3.0 ps with the B0 10 ps
+uncertainty::
+
+    fail slew/func/SS: 10 pins over; worst wire18022/A 0.1279 ns (at most 0.1), wire18880/A 0.1158 ns (at most 0.1)
+    fail setup/func/SS: -0.049578 ns (at least 0), u_reg_block/credit_init[38]$_SDFFE_PN0P_/QN to g_row[3].u_row_stage/credit_init[2]$_DFF_P_/D; 10 of 8417 endpoints miss
+    fail slew/func/TT: 81.83 ps (at most 60), u_reg_block/access_data[14]$_DFF_P_/CLK; 12 of 3193 pins over
+
+The setup and clock-pin misses are A0's. The ten transition misses are on
+nets that the ECO timed on placement estimates. The electrical item has a
+pending row of its own for the B0 variant.
+
 Not run
 -------
 
-* The top's B0 sign-off run on run 16's B0 ECO.
 * A lane-alone bench for the lane's mutant 103.

@@ -87,3 +87,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 16l,dfe_top,signoff,-49.4,-97.5,1.7,0,0,4127.6,,whole run at 12 jobs (43 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (9 endpoints), clocks (12 clock pins over 60 ps at TT, worst 81.8 ps), IR (tool row), record
 16m,dfe_top,targets,,,,,,,,make targets: hold buffers 10.33% of top cell area by holdN names (4347 cells) over 10%; IR sum 1.58% and 2.20%; utilization, outline, channels, M7 tracks, SLVT and clock figures pass; flat timing func setup -49.4 ps SS and hold -6.6 ps FF
 16n,dfe_top,repair-trial,-43.2,-70.1,0.2,,0,4130.2,,scratch trial on 16k (not part of the flow): the far sinks of 3 leaf clock nets with pins over 62 ps at SS moved to a copy of the leaf driver; setup and hold repair; 56 nets rerouted clean; setup still -43.2 ps on credit_init; clock-pin slew at TT not judged (the scratch TT report did not list the gated pins that sign-off reported)
+16o,dfe_top-b0,signoff,-49.6,-96.2,3.0,,0,4133.8,,B0 ECO on 16k: 62 of 29520 cells (0.21%); 110 nets rerouted clean; whole run SIGNOFF FAIL with 26 passed: hold met; open slack (A0's), clocks (A0's), electrical (10 pins over 100 ps at SS, worst 127.9 ps), ir (tool row), record

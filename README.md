@@ -25,7 +25,8 @@ corner. It misses setup by 49.4 ps at SS on 9 endpoints (the credit
 registers' path from the south strip to row 3), has 12 clock pins over the
 60 ps clock-pin slew at TT (worst 81.8 ps), and leaves IR (a `tool:` row)
 and the record open. The top's B0 ECO on run 16 disturbs 0.21% of its
-cells, against the 4% it may. What is open is listed below and in
+cells, against the 4% it may, and its whole run fails on the same misses
+and on 10 pins over the 100 ps B0 transition limit. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -56,7 +57,7 @@ cells, against the 4% it may. What is open is listed below and in
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | lane 16; top 1c833fe |
 | Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations; 0 antenna violations | 16, 43c8a00 |
 | Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -49.4 ps), clocks (12 pins over 60 ps at TT, worst 81.8 ps), IR (tool row) and record open | 16, 43c8a00 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 16 touches 0.21% of its cells, not yet signed off (open) | 09; 16, 43c8a00 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 16 touches 0.21% of its cells; its whole run: hold met (+3.0 ps), 10 pins over 100 ps (worst 127.9 ps) and A0's setup and clock-pin misses (open) | 09; 16, 43c8a00 |
 
 ## What is closed and what is open
 
@@ -140,9 +141,11 @@ Open (each with its figure in `signoff/pending`):
   run at the solver's default activity, not the workload's.
 - The top's B0 ECO (`make dfe_top-b0-eco`) on run 16's database found 44
   pins over 100 ps and 4 hold endpoints short and changed 62 of its 29,520
-  cells (0.21%, against 4%). Its route, timing and sign-off run on
-  `signoff/dfe_top-b0.toml` are not yet recorded. On run 12's database it
-  had come to 4.18% and stopped. The lane's (`make dfe_lane-b0`) touches
+  cells (0.21%, against 4%) and routed clean. Its whole run on
+  `signoff/dfe_top-b0.toml` gives SIGNOFF FAIL with 26 checks passed and
+  hold met at +3.0 ps. It leaves 10 pins over the 100 ps B0 transition
+  limit at SS (worst 127.9 ps) besides A0's setup and clock-pin misses. On
+  run 12's database it had come to 4.18% and stopped. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (runs 09 and 16).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are

@@ -46,10 +46,16 @@ include flow/dfe_lane/b0.mk
 -include flow/dfe_top/b0.mk
 
 # OWN CHECKS
-.PHONY: xcheck model-check
+.PHONY: xcheck model-check formal
 xcheck:
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --fault tests/xcheck/faults/lost_read_reset.patch
+
+# Proofs behind the timing exceptions, then the same proof on an RTL copy
+# that breaks it, which must fail
+formal:
+	scripts/formal.sh
+	scripts/formal.sh --fault tests/formal/credit_with_control.patch
 
 model-check:
 	python3 model/test_model.py
@@ -64,7 +70,7 @@ signoff: dfe_lane-signoff dfe_top-signoff own-checks
 dfe_top-signoff: dfe_top-gds dfe_lane-signoff
 	signoff run signoff/dfe_top.toml -j $(THREADS) --out $(TOP_BUILD)/signoff_full
 
-own-checks: xcheck scan-shift flat-timing targets
+own-checks: xcheck formal scan-shift flat-timing targets
 
 # Shift through every chain of both levels, then a lane netlist with one
 # chain broken, which the check must fail on that chain alone
@@ -122,7 +128,7 @@ targets:
 # and each level's constraints are held to the limits by the early run.
 CI_BUILD := build/ci
 .PHONY: test function floorplan-fault dfe_top-early-synth
-test: model-check xcheck function dfe_lane-place dfe_lane-check floorplan-fault dfe_lane-early dfe_top-early-synth
+test: model-check xcheck formal function dfe_lane-place dfe_lane-check floorplan-fault dfe_lane-early dfe_top-early-synth
 
 function:
 	signoff run signoff/dfe_top.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/dfe_top_function

@@ -182,6 +182,14 @@ reg_clk      reg_clk      5.0 ns     register port request capture and response
 - Clock gates are ICG cells behind a wrapper, with their test enable on
   ``scan_en``, on register groups that share an enable (staging row,
   configuration, read data).
+- The credit counts from the register block to the row registers are a
+  two-cycle multicycle path in ``func``. A counter takes the row's copy only
+  on the row's load, which a write of the control register raises. That
+  write is an access of its own, so the counts never change on the edge that
+  raises the load. The credit load proof (``make formal``) shows this at
+  every row from any register traffic and reset, and fails on an RTL copy in
+  which the control write also sets the counts. Hold keeps its
+  single-cycle check.
 
 Resets
 ------

@@ -107,3 +107,75 @@ proc split_slow_clock_wires {limit report prefix} {
   }
   return $added
 }
+
+# A leaf whose register clock pins read over the given transition at any
+# corner gets a second driver beside its own, on the same input, and the
+# half of its registers on the far side of the leaf's longer extent moves to
+# it. Both drivers stay at one depth, so the registers keep their arrival
+# within a few ps. Run 16's sign-off read 81.8 ps at TT on the register
+# port's capture leaf, and 62 to 71 ps on two leaves of 21 and 22 registers
+# that spread along the west strip, against 60 ps; the tree builder sizes
+# leaves on placement estimates. Returns the original drivers, whose nets
+# lose registers and must be routed again.
+proc split_slow_leaves {limit report prefix} {
+  set block [ord::get_db_block]
+  set clock_nets [clock_network_nets]
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set leaves [dict create]
+  foreach line [split [exec cat $report] \n] {
+    if {![regexp {^(\S+/CLK)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {![dict exists $clock_nets [$net getName]]} continue
+    dict set leaves [$net getName] $net
+  }
+
+  set drivers {}
+  set added 0
+  dict for {name net} $leaves {
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+      puts "clock leaf $name left as it is: no buffer drives it"
+      continue
+    }
+
+    # Split at the median of the longer extent
+    set xs [lmap iterm $sinks { lindex [centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $sinks { lindex [centre [$iterm getInst]] 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
+    set half [expr {[llength $sinks] / 2}]
+    set low [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $sinks $index }]
+    set high [lmap index [lrange $order $half end] { lindex $sinks $index }]
+
+    # The half nearer the driver stays on it
+    set driver_at [lindex [centre $driver] $axis]
+    set low_at [expr {[tcl::mathop::+ {*}[lmap iterm $low { lindex [centre [$iterm getInst]] $axis }]] / [llength $low]}]
+    set high_at [expr {[tcl::mathop::+ {*}[lmap iterm $high { lindex [centre [$iterm getInst]] $axis }]] / [llength $high]}]
+    set moved [expr {abs($low_at - $driver_at) > abs($high_at - $driver_at) ? $low : $high}]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 0 }]] / [llength $moved]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 1 }]] / [llength $moved]}]
+
+    incr added
+    set leaf_net [clock_net ${prefix}_$added]
+    clock_buffer ${prefix}_$added [$driver getMaster] $x $y [[$driver findITerm A] getNet] $leaf_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend drivers $driver
+    puts [format "clock leaf %s: %d of %d registers moved to %s_%d at %.1f, %.1f um" \
+      $name [llength $moved] [llength $sinks] $prefix $added [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  return $drivers
+}

@@ -62,6 +62,22 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # The same holds for the chain outputs.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# CREDIT COUNTS
+# The row registers copy the credit counts every cycle, and a lane's counter
+# takes its copy only on the row's load. The load comes from a write of the
+# control register, a register access of its own, so no count changes on the
+# edge that raises the load, and the copy that the counter takes was launched
+# two edges before the row registered it. The credit load proof (sby, under
+# formal/) shows this at every row from any register traffic and reset. The
+# path runs about 450 um from the south strip to row 3, whose clock reached
+# the row 155 ps ahead of the south strip's at SS with the derates (run 16),
+# so it gets two periods for setup. Hold stays at the launch edge.
+set credit_roots [get_pins {u_reg_block/credit_init*/CLK}]
+set credit_rows [get_pins {g_row*.u_row_stage/credit_init*/D}]
+set_multicycle_path 2 -setup -from $credit_roots -to $credit_rows
+# Hold keeps its single-cycle check.
+set_multicycle_path 1 -hold -from $credit_roots -to $credit_rows
+
 # REGISTER PORT
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]

@@ -61,33 +61,6 @@ proc eco_fill {} {
   global_connect
 }
 
-proc eco_route {touched prefix} {
-  eco_fill
-
-  set nets {}
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets rerouted: [dict size $nets]"
-  global_route -end_incremental -congestion_report_file ${prefix}congestion.rpt
-
-  detailed_route -output_drc ${prefix}route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  puts "Routing violations: $violations"
-  check_antennas -report_file ${prefix}antennas.rpt
-  return $violations
-}
-
 # The power grid and the lanes' places, which an ECO must leave as they are
 proc frozen_shapes {} {
   set shapes {}

@@ -1,5 +1,6 @@
-# INCREMENTAL ROUTE WITH A SECOND TRY
-# As eco_route, for the repair stages and the B0 ECO. The router can stop on
+# INCREMENTAL ROUTE
+# The wires of every net on a touched cell are taken out and routed again
+# from the incremental global route. The router can stop on
 # a pin without an access point (DRT-1231) on a net that it rips up in a later
 # iteration, after the cells around it changed: run 16's repair stage stopped
 # so in its third iteration, on a descriptor register that the stage had not

@@ -5,6 +5,7 @@ source flow/dfe_top/clock_balance.tcl
 source flow/dfe_top/clock_split.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_2_route.odb
 set block [ord::get_db_block]
@@ -132,10 +133,17 @@ eco_start
 # tree must meet that figure from A0 on. The check lowers the design's
 # limit, so the specification's A0 figure is set again after it.
 set splits [split_slow_clock_wires 95 $build/reports/5_4_clock_slew.rpt clock_split]
-set_max_transition 150 [current_design]
 puts "slow clock wires split: $splits"
 
-set reconnected {}
+# SLOW CLOCK LEAVES
+# Sign-off holds register clock pins to 60 ps at TT, a corner that the flow
+# does not load. Run 16's pins read 0.89 times their SS figure at TT, so
+# 55 ps at SS leaves about 11 ps.
+set leaf_drivers [split_slow_leaves 55 $build/reports/5_4_leaf_slew.rpt clock_leaf_split]
+set_max_transition 150 [current_design]
+puts "slow clock leaves split: [llength $leaf_drivers]"
+
+set reconnected $leaf_drivers
 foreach delay $removals {
   lappend reconnected {*}[remove_delay $delay]
 }
@@ -174,7 +182,7 @@ puts "cells added, resized or moved: [llength $touched]"
 # INCREMENTAL ROUTE
 # One route takes both the clock edits and the repair, since each ECO route
 # of the top sweeps the whole die in its first pass (about 30 minutes).
-set violations [eco_route $touched $build/reports/5_4_]
+set violations [eco_reroute $touched $build/reports/5_4_]
 write_db $build/5_4_fix.odb
 if {$violations > 0} {
   error "$violations routing violations left"

@@ -150,11 +150,11 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_3_routed.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
-	grep -E "^(before|extracted clock|tap |lane |clock load|slow clock|clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
+	grep -E "^(before|extracted clock|tap |lane |clock load|clock leaf|slow clock|clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
 	$(call top_stage,5_5_repair) \
 	  --inputs flow/dfe_top/extracted_repair.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef \

@@ -172,12 +172,13 @@ macro, so they are estimates.
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks and the layout picture |
+| `formal/` | the proof behind the top's multicycle path |
 
 ## Tools
 
 The flow needs the tools of the machine image: OpenROAD and OpenROAD-flow-scripts
 with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3. Sign-off is the installed `signoff`
+Icarus Verilog, SymbiYosys with Yices, KLayout and Python 3. Sign-off is the installed `signoff`
 command, which the project needs and does not contain.
 
 ## Tests
@@ -187,12 +188,14 @@ self-test and the check of the generated cases, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the lane's flow through
 global placement with its floorplan check (and that check failing, as it
 must, on a copy with a turned macro), the four-state reset check in Icarus
-(and its planted fault), and `signoff run --early` on both levels. On a clean
+(and its planted fault), the credit load proof behind the top's multicycle
+path (`make formal`, and the proof failing on a broken RTL copy), and
+`signoff run --early` on both levels. On a clean
 checkout with 4 threads it took 16 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,
-`make flat-timing`, `make targets`, `make xcheck`), each with its failing
+`make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with its failing
 case. It stops at the first level that fails. It has not been run whole,
 because the top does not yet pass its own run. The top's flow now routes
 four times (the route, the fix stage and two repair stages on extracted

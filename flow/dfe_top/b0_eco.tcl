@@ -1,5 +1,7 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
+source flow/dfe_top/clock.tcl
+source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
@@ -40,8 +42,9 @@ puts "before: hold endpoints over [sta::endpoint_violation_count min], slew pins
 unset_case_analysis [get_ports scan_en]
 
 # TRANSITION REPAIR
-# Only the nets over the limit are repaired, 10% inside it to cover the
-# estimates of the new wires. Every other net is held.
+# Slow wires are split first. Then only the nets over the limit are
+# repaired, 10% inside it to cover the estimates of the new wires. Every
+# other net is held.
 set leftover {}
 foreach line [split [exec cat $build/reports/b0_before_slew.rpt] \n] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue
@@ -49,6 +52,7 @@ foreach line [split [exec cat $build/reports/b0_before_slew.rpt] \n] {
   dict set leftover [get_full_name [get_nets -of_objects $pin]] 1
 }
 puts "nets over the transition limit: [dict size $leftover]"
+puts "slow nets split: [split_slow_nets $build/reports/b0_before_slew.rpt b0_split]"
 if {[dict size $leftover] > 0} {
   set held {}
   foreach net [$block getNets] {

@@ -25,10 +25,8 @@ proc clock_network_nets {} {
 }
 
 # A clock load over the given transition at any corner gets a buffer of its
-# own at the elbow of its wire, the corner of the driver's row and the
-# load's column (or the other corner where that one lies on a lane), or in
-# its middle where the wire runs mostly one way, which halves the wire that
-# one driver sees. The tree builder's and the repair's
+# own at the wire's split point, which halves the wire that one driver
+# sees. The tree builder's and the repair's
 # wire buffers drive up to 130 um of trunk to the west strip and the west
 # lanes' leaves, which on global-route wires read up to 190 ps at SS; a
 # 16-drive buffer in their place still read 175 ps, so the wire, not the
@@ -40,10 +38,6 @@ proc split_slow_clock_wires {limit report prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set clock_nets [clock_network_nets]
-  set lanes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend lanes [$inst getBBox] }
-  }
   # Inputs of the tree's own buffers, by the name that the report prints
   set buffer_inputs [dict create]
   dict for {name net} $clock_nets {
@@ -75,28 +69,7 @@ proc split_slow_clock_wires {limit report prefix} {
       puts "clock load $name left as it is: no driver found"
       continue
     }
-    lassign $driver driver_x driver_y
-    lassign [centre [$load getInst]] load_x load_y
-    # A wire that runs mostly one way is split in its middle, and any other
-    # at its elbow
-    set dx [expr {abs($load_x - $driver_x)}]
-    set dy [expr {abs($load_y - $driver_y)}]
-    set middle [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
-    if {min($dx, $dy) < 0.25 * max($dx, $dy)} {
-      set candidates [list $middle]
-    } else {
-      set candidates [list [list $load_x $driver_y] [list $driver_x $load_y] $middle]
-    }
-    set place ""
-    foreach corner $candidates {
-      lassign $corner x y
-      set free 1
-      foreach box $lanes {
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set free 0 }
-      }
-      if {$free} { set place $corner; break }
-    }
-    if {$place eq ""} { set place [list $load_x $load_y] }
+    set place [split_point $driver [centre [$load getInst]]]
     incr added
     set split_net [clock_net ${prefix}_$added]
     clock_buffer ${prefix}_$added $master {*}$place $net $split_net

@@ -1,5 +1,7 @@
 source flow/common/open_corners.tcl
 source flow/dfe_lane/report.tcl
+source flow/dfe_top/clock.tcl
+source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
@@ -61,6 +63,7 @@ if {$upsized > 0} {
 set_max_transition 100 [current_design]
 report_check_types -max_slew -violators > $build/reports/${stage}_slew.rpt
 set_max_transition 90 [current_design]
+puts "slow nets split: [split_slow_nets $build/reports/${stage}_slew.rpt slew_split_${stage}]"
 set slow_nets {}
 foreach line [split [exec cat $build/reports/${stage}_slew.rpt] \n] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue

@@ -150,7 +150,7 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_3_routed.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
@@ -167,11 +167,11 @@ dfe_top-fix: dfe_top-route
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_7_last_repair) REPAIR_STAGE=5_7 REPAIR_START=$(TOP_BUILD)/5_5_repair.odb \
 	    REPAIR_SPEF=$(TOP_BUILD)/5_6_repaired.spef REPAIR_OUT=$(TOP_BUILD)/5_7_last_repair.odb \
-	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/5_6_repaired.spef \
 	  --outputs $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/reports/5_7_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_repair.tcl
-	grep -E "^(before|after|port skew|clock drivers|nets over|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_7_last_repair.log
+	grep -E "^(before|after|port skew|clock drivers|nets over|slow nets|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_7_last_repair.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix

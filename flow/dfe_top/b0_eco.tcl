@@ -52,7 +52,17 @@ foreach line [split [exec cat $build/reports/b0_before_slew.rpt] \n] {
   dict set leftover [get_full_name [get_nets -of_objects $pin]] 1
 }
 puts "nets over the transition limit: [dict size $leftover]"
-puts "slow nets split: [split_slow_nets $build/reports/b0_before_slew.rpt b0_split]"
+set splits [split_slow_nets $build/reports/b0_before_slew.rpt b0_split]
+puts "slow nets split: $splits"
+
+# The new cells leave the estimates inconsistent (EST-0104 at repair), so the
+# parasitics are read again
+if {$splits > 0} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $start/6_final.spef
+  }
+}
 if {[dict size $leftover] > 0} {
   set held {}
   foreach net [$block getNets] {

@@ -63,7 +63,12 @@ if {$upsized > 0} {
 set_max_transition 100 [current_design]
 report_check_types -max_slew -violators > $build/reports/${stage}_slew.rpt
 set_max_transition 90 [current_design]
-puts "slow nets split: [split_slow_nets $build/reports/${stage}_slew.rpt slew_split_${stage}]"
+set splits [split_slow_nets $build/reports/${stage}_slew.rpt slew_split_${stage}]
+puts "slow nets split: $splits"
+if {$splits > 0} {
+  estimate_parasitics -placement
+  read_extracted $::env(REPAIR_SPEF)
+}
 set slow_nets {}
 foreach line [split [exec cat $build/reports/${stage}_slew.rpt] \n] {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+\S+ \(VIOLATED\)} $line -> name]} continue

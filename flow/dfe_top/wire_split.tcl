@@ -29,6 +29,18 @@ proc split_point {driver load} {
   return $load
 }
 
+# The middle of a pin's shapes, or of its cell where it has none. A lane's
+# pin lies on its edge, far from the lane's middle: run 17's last repair
+# placed the buffers for lane 6's descriptor pins at the lane's middle, which
+# legalization then moved away, and left pins at up to 393 ps.
+proc pin_centre {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [centre [$iterm getInst]]
+}
+
 # Data nets whose load pins read over the limit on their extracted wires get
 # a buffer at the split point between the driver and those pins, which move
 # to it. Repair sizes a net on its placement estimate, which misses the
@@ -55,13 +67,13 @@ proc split_slow_nets {report prefix} {
     set net [[lindex $loads 0] getNet]
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
-    set xs [lmap iterm $loads { lindex [centre [$iterm getInst]] 0 }]
-    set ys [lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]
+    set xs [lmap iterm $loads { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $loads { lindex [pin_centre $iterm] 1 }]
     set load [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set place [split_point [centre $driver] $load]
+    set place [split_point [pin_centre $driver] $load]
 
     incr added
     set split_net [odb::dbNet_create $block ${prefix}_$added]

@@ -26,7 +26,7 @@ $(LANE_B0_VIEW_FILES) &:
 # ECO
 dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef $(LANE_B0_VIEW_FILES)
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
 	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
 	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \

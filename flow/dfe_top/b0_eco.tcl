@@ -3,6 +3,7 @@ source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 set start $::env(START)
@@ -119,7 +120,9 @@ if {[frozen_shapes] ne $start_shapes} {
 }
 
 # DATABASE, DEF AND NETLIST
-# All three are written before extraction, which drops the router's patches
+# All three are written before extraction, which drops the router's patches.
+# The split buffers share their nets' names, which the SPEF would mix up.
+puts "nets renamed apart from instances: [rename_nets_apart]"
 write_db $build/6_final.odb
 write_def $build/6_final.def
 set physical [lsort -unique [lmap inst [$block getInsts] {

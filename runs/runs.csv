@@ -88,3 +88,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 16m,dfe_top,targets,,,,,,,,make targets: hold buffers 10.33% of top cell area by holdN names (4347 cells) over 10%; IR sum 1.58% and 2.20%; utilization, outline, channels, M7 tracks, SLVT and clock figures pass; flat timing func setup -49.4 ps SS and hold -6.6 ps FF
 16n,dfe_top,repair-trial,-43.2,-70.1,0.2,,0,4130.2,,scratch trial on 16k (not part of the flow): the far sinks of 3 leaf clock nets with pins over 62 ps at SS moved to a copy of the leaf driver; setup and hold repair; 56 nets rerouted clean; setup still -43.2 ps on credit_init; clock-pin slew at TT not judged (the scratch TT report did not list the gated pins that sign-off reported)
 16o,dfe_top-b0,signoff,-49.6,-96.2,3.0,,0,4133.8,,B0 ECO on 16k: 62 of 29520 cells (0.21%); 110 nets rerouted clean; whole run SIGNOFF FAIL with 26 passed: hold met; open slack (A0's), clocks (A0's), electrical (10 pins over 100 ps at SS, worst 127.9 ps), ir (tool row), record
+17a,dfe_top,grt,2.4,0.0,0.3,0,,3722.9,,credit counts a two-cycle multicycle path with a formal proof; rerun from the placement repair; 2150 hold buffers (5.83%)
+17b,dfe_top,route,,,,0,0,,,detailed route clean
+17c,dfe_top,fix,28.8,0.0,-47.5,,0,,,before figures on the extracted route; 19 clock wires and 4 clock leaves split; 66 delay buffers; lead 284.4 ps SS and 171.3 ps FF (insertion 255.0 and 167.6); 1576 cells; every signal wire rerouted (28337 nets) clean
+17d,dfe_top,repair,-41.3,,,,0,,,before figures; 1231 nets over 90 ps; 2003 cells; 29958 nets rerouted clean
+17e,dfe_top,repair-trial,6.0,,,,0,,,first last repair: 383 slow nets split with a lane's pins taken at the lane's middle; whole run stopped after timing: setup -2.3 ps and hold -1.5 ps on one endpoint each; electrical 20 pins over 150 ps (worst 393 ps); 2 clock pins over 60 ps at TT
+17f,dfe_top,repair,6.0,,,,0,,,last repair with pins at their shapes: before -44.1 ps; 4 leaf drivers upsized for port skew; 383 slow nets split; 618 nets over 100 ps; 803 cells; 1290 nets rerouted clean
+17g,dfe_top,final,1.6,0.0,1.7,,0,4075.6,28948,func extracted; shift hold FF -0.5 ps (flow's view); flat timing func setup -9.8 ps SS and hold -2.6 ps FF; scan shift passes
+17h,dfe_top,signoff,-0.1,-0.1,3.4,0,0,4075.6,28948,whole run at 8 jobs (55 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (1 endpoint at -0.108 ps), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row), record
+17i,dfe_top,targets,,,,,,,,make targets: every target passes; top hold buffers 8.92% (3722 holdN cells); IR sum 1.58% and 2.15%; SLVT top 21.0%
+17j,dfe_top,grt-trial,10.2,0.0,1.5,0,,3706.1,,scratch trial (not in the flow): repeater side chosen without scan inputs; 2365 hold buffers; fix stage before +59.6 ps (17c: +28.8); stopped after the fix stage
+17k,dfe_top-b0,eco,0.7,0.0,0.7,,0,4091.7,29086,B0 ECO on 17g: 54 pins over 100 ps; 46 slow nets split; 148 cells (0.51%); 268 nets rerouted clean; hold buffers 9.07% of top cell area by the targets script

@@ -12,22 +12,20 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 16).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 17).*
 
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same
-figures in runs 11, 15 and 16). Run 16 rebuilt both levels on a new
-machine, with the top's table command changed so that a table write cut by
-a core reset lands at its own row or not at all. The top's whole sign-off
-run on run 16 gives SIGNOFF OPEN with 26 checks passed, DRC, LVS,
-electrical and the port-register skew among them, and hold met at every
-corner. It misses setup by 49.4 ps at SS on 9 endpoints (the credit
-registers' path from the south strip to row 3), has 12 clock pins over the
-60 ps clock-pin slew at TT (worst 81.8 ps), and leaves IR (a `tool:` row)
-and the record open. The top's B0 ECO on run 16 disturbs 0.21% of its
-cells, against the 4% it may, and its whole run fails on the same misses
-and on 10 pins over the 100 ps B0 transition limit. What is open is listed below and in
-`signoff/pending`.
+figures in runs 11, 15 and 16). Run 17 rebuilt the top from its placement
+repair on, with the credit counts' path made a two-cycle multicycle path
+behind a formal proof, slow clock leaves split and slow wires split before
+the last repair. The top's whole sign-off run on run 17 gives SIGNOFF OPEN
+with 26 checks passed, DRC, LVS, electrical and the port-register skew
+among them, and hold met at every corner (+3.4 ps at FF). It misses setup
+by 0.108 ps at SS on one endpoint (a descriptor input behind four hold
+buffers), has 2 clock pins over the 60 ps clock-pin slew at TT (worst
+60.405 ps), and leaves IR (a `tool:` row) and the record open. What is
+open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,27 +35,27 @@ and on 10 pins over the 100 ps B0 transition limit. What is open is listed below
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 16: -49.4 ps SS func (9 endpoints, 97.5 ps in all), from `u_reg_block/credit_init` to row 3's stage (open) | 16, 43c8a00 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 16: met at every corner in func and shift, +1.7 ps at FF | 16, 43c8a00 |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 16 after the fix stage: lead 273.5 ps at SS and 142.5 ps at FF; `make targets` puts every lane's registers within 44.5 ps of the top's (worst -42.2 ps at SS, +29.3 ps at FF); whole run 16 port skew passes | 16, 43c8a00 |
+| Top setup slack | >= 0 | whole run 17: -0.108 ps SS func on 1 endpoint, `desc_data[2]` to lane 0's descriptor register through four hold buffers (open); the credit path is a proved two-cycle path | 17, 665f9dd |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 17: met at every corner in func and shift, +3.4 ps at FF | 17, 665f9dd |
+| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 17 after the fix stage: lead 284.4 ps at SS and 171.3 ps at FF; whole run 17 port skew passes | 17, 665f9dd |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 21,374 placed | 16, 43c8a00 |
+| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 21,374 placed, 28,948 routed with taps | 17, 665f9dd |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 21.1%, engine 18.2% routed (`make targets`) | 16, 43c8a00 |
-| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 16) | 16, 43c8a00 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 21.0%, engine 18.1% routed (`make targets`); B0: top 20.9%, engine 17.9% | 17, 665f9dd |
+| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 16 and 17) | 17, 665f9dd |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.89% at the top's cells, VSS 1.19% and 1.50%; lane plus top 1.58% and 2.20%; signoff's check reads VDD 4.395% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 16, 43c8a00 |
-| Hold buffers | at most 10% of cell area after B0 | lane 1.68% (A0); top 10.33% by `holdN` cells in `make targets` (4,347 cells; the flow's report counts 3,573, 8.47%) (open) | 06; 16, 43c8a00 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20 (run 16's lane sign-off); top 30 of 30 and 19 of 20 | lane 16; top 1c833fe |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% | lane 16; top 1c833fe |
-| Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations; 0 antenna violations | 16, 43c8a00 |
-| Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -49.4 ps), clocks (12 pins over 60 ps at TT, worst 81.8 ps), IR (tool row) and record open | 16, 43c8a00 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 16 touches 0.21% of its cells; its whole run: hold met (+3.0 ps), 10 pins over 100 ps (worst 127.9 ps) and A0's setup and clock-pin misses (open) | 09; 16, 43c8a00 |
+| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.89% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.395% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 17, 665f9dd |
+| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 8.92% (3,722 `holdN` cells); the same script on the B0 databases, run by hand: lane 4.09%, top 9.07% (3,796 cells) | 17, b153c27 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20 (run 16's lane sign-off); top 30 of 30 and 19 of 20 (whole run 17) | lane 16; top 17 |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole run 17) | lane 16; top 17 |
+| Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations | 17, 665f9dd |
+| Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -0.108 ps on 1 endpoint), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row) and record open | 17, 665f9dd |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 17 touches 0.51% of its cells, splits 46 slow nets and routes clean; its whole run is open | 09; 17, b153c27 |
 
 ## What is closed and what is open
 
@@ -96,34 +94,33 @@ Closed:
   17 (the slot's reset value) is no longer drawn.
 - The project's own checks, each seen to fail on a bad input: the scan
   shift simulation, the four-state reset check, flat timing across both
-  levels and the targets that signoff does not measure.
+  levels, the targets that signoff does not measure, and the credit load
+  proof behind the top's only multicycle path. On run 17 the scan shift
+  passes on all 68 top chains and the lane's eight, and every target
+  passes, the hold buffers at 8.92% of the top's cell area (run 16:
+  10.33%).
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses timing in its whole sign-off run (run 16): setup
-  -49.4 ps at SS on 9 endpoints (97.5 ps in all), all on the credit
-  registers' path from `u_reg_block/credit_init` in the south strip to the
-  row stages, about 450 um through 25 wire buffers, launched from a leaf
-  whose clock pins see 70.2 ps at SS. Flat timing (`make flat-timing`)
-  reads the same setup miss and hold -6.6 ps at FF, and the lanes' input
-  paths about 20 ps worse than in the top's view. A scratch trial that split
-  slow leaf clock nets and repaired again left the path at -43.2 ps (run
-  16's record). The credit registers are read only when the counters
-  load, well after their write, so a two-cycle multicycle path with a
-  formal proof of that spacing is the next step, not yet written.
-- 12 register clock pins exceed the 60 ps clock-pin slew at TT (worst
-  81.8 ps at `u_reg_block/access_data[14]`). The flow splits slow clock
-  wires only at the tree's own buffers, at 95 ps at SS, and holds no
-  register clock pin to the TT figure.
-- The top's hold buffers come to 10.33% of its cell area by `make targets`
-  (4,347 `holdN` cells), over the 10% that B0 may reach. The repair stage
-  now routes every signal wire again from the global route when it changes
-  more than 2,000 nets, because its incremental route of 4,341 nets ended
-  at 408 violations in run 16, and the last repair stage then added hold
-  buffers against the new wires.
-- The fix stage keeps `eco_route`, and the repair stages and the B0 ECO use
-  `eco_reroute`, which adds the second try after DRT-1231 and the full
-  route. The two are to be made one when the fix stage is next rebuilt.
+- The routed top misses setup by 0.108 ps at SS on one endpoint in its
+  whole sign-off run (run 17): `desc_data[2]` to lane 0's descriptor
+  register, an input at its 400 ps budget through four hold buffers (320 ps
+  at SS). Those buffers serve the input's 0 ps minimum delay at FF against
+  about 580 ps of clock latency with 5% derates on both sides. Flat timing
+  (`make flat-timing`) reads setup -9.8 ps at SS on a broadcast path from
+  row 1's stage to lane 3, and hold -2.6 ps at FF. That path's repeaters
+  zigzag between the channels north and south of row 1, because the
+  placement repair moves a repeater off a lane to the side nearer the mean
+  height of its tree's pins, and the stitched scan chain moves that mean
+  across the 35 um band between stages. A scratch trial that leaves scan
+  inputs out of the mean read +59.6 ps against +28.8 ps on the first
+  route's extracted wires, with a shorter clock (27 delay buffers against
+  66), and is the next run's change (run 17's record).
+- 2 register clock pins exceed the 60 ps clock-pin slew at TT (worst
+  60.405 ps at `g_lane[3].u_west/lane_desc_data[87]`; 12 of 3,193 in
+  run 16). The fix stage splits clock leaves whose register pins read over
+  55 ps at SS, which took run 16's 81.8 ps down. The bound is to be set
+  lower.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
@@ -131,7 +128,7 @@ Open (each with its figure in `signoff/pending`):
   one column of vias out of about 75; the top's own cells drop at most
   1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
   for a hardened block (a `tool:` row), and signoff 1.6d reads the same,
-  also on run 16 (VDD 4.395%, VSS 2.76%). The
+  also on runs 16 and 17 (VDD 4.395%, VSS 2.76%). The
   project's own solver run stands in for it (`scripts/lane_feed_ir.py`,
   part of `make targets`): it puts a sink on each of the 760 to 847
   landings of the top's grid on a lane's stripes, each drawing an even
@@ -139,13 +136,13 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
-- The top's B0 ECO (`make dfe_top-b0-eco`) on run 16's database found 44
-  pins over 100 ps and 4 hold endpoints short and changed 62 of its 29,520
-  cells (0.21%, against 4%) and routed clean. Its whole run on
-  `signoff/dfe_top-b0.toml` gives SIGNOFF FAIL with 26 checks passed and
-  hold met at +3.0 ps. It leaves 10 pins over the 100 ps B0 transition
-  limit at SS (worst 127.9 ps) besides A0's setup and clock-pin misses. On
-  run 12's database it had come to 4.18% and stopped. The lane's (`make dfe_lane-b0`) touches
+- The top's B0 ECO (`make dfe_top-b0-eco`) on run 17's database found 54
+  pins over 100 ps and 12 hold endpoints short. It split 46 slow wires,
+  changed 148 of its 28,948 cells (0.51%, against 4%) and routed clean,
+  with hold at +0.7 ps at FF in the flow's view. Run 16's whole B0 run
+  failed on 10 pins over 100 ps, which the ECO's repair had sized on
+  placement estimates; the wire split before repair is its answer. The
+  whole B0 run on run 17 is open. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (runs 09 and 16).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are

@@ -188,7 +188,8 @@ must, on a copy with a turned macro), the four-state reset check in Icarus
 (and its planted fault), the credit load proof behind the top's multicycle
 path (`make formal`, and the proof failing on a broken RTL copy), and
 `signoff run --early` on both levels. On a clean
-checkout with 4 threads it took 16 minutes.
+checkout with 3 threads and an empty HOME it took 14 minutes (commit
+86ec1a0).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,

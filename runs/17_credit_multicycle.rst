@@ -165,5 +165,13 @@ its database. The targets script, run by hand on the B0 databases, puts
 the top's hold buffers at 9.07% of its cell area (3,796 cells) and the
 lane's at 4.09%.
 
-The B0 whole run on ``signoff/dfe_top-b0.toml`` was still running when
-this record was first written.
+The B0 whole run (``signoff run signoff/dfe_top-b0.toml -j 12``) passes
+hold with the 10 ps uncertainty, DRC, LVS, the frozen items and the
+bench. It carries A0's setup miss (-0.092 ps on the same endpoint) and
+clock-pin slew (60.405 ps at TT), and leaves 4 pins over 100 ps at SS
+(run 16: 10 pins)::
+
+    fail slew/func/SS: 4 pins over; worst g_lane[6].u_lane/desc_data[39] 0.1056 ns (at most 0.1), wire7641/A 0.101 ns (at most 0.1)
+    fail setup/func/SS: -9.2e-05 ns (at least 0), desc_data[2] to g_lane[0].u_west/lane_desc_data[2]$_DFF_P_/D; 1 of 8417 endpoints miss
+
+Its IR and record checks had not ended when this record was written.

@@ -55,7 +55,7 @@ open is listed below and in `signoff/pending`.
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole run 17) | lane 16; top 17 |
 | Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations | 17, 665f9dd |
 | Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -0.108 ps on 1 endpoint), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row) and record open | 17, 665f9dd |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 17 touches 0.51% of its cells, splits 46 slow nets and routes clean; its whole run is open | 09; 17, b153c27 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 17 touches 0.51% of its cells and routes clean; its whole run: hold met, 4 pins over 100 ps (worst 105.6 ps), A0's setup (-0.092 ps) and clock-pin misses (open) | 09; 17, b153c27 |
 
 ## What is closed and what is open
 
@@ -139,10 +139,11 @@ Open (each with its figure in `signoff/pending`):
 - The top's B0 ECO (`make dfe_top-b0-eco`) on run 17's database found 54
   pins over 100 ps and 12 hold endpoints short. It split 46 slow wires,
   changed 148 of its 28,948 cells (0.51%, against 4%) and routed clean,
-  with hold at +0.7 ps at FF in the flow's view. Run 16's whole B0 run
-  failed on 10 pins over 100 ps, which the ECO's repair had sized on
-  placement estimates; the wire split before repair is its answer. The
-  whole B0 run on run 17 is open. The lane's (`make dfe_lane-b0`) touches
+  with hold at +0.7 ps at FF in the flow's view. Its whole B0 run meets
+  hold with 10 ps of uncertainty and carries A0's setup miss (-0.092 ps)
+  and clock-pin slew, and 4 pins read over 100 ps at SS (worst 105.6 ps;
+  run 16: 10 pins, worst 127.9 ps, sized by the ECO's repair on placement
+  estimates, which the wire split before repair now avoids for most). The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (runs 09 and 16).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are

@@ -168,7 +168,7 @@ lane's at 4.09%.
 The B0 whole run (``signoff run signoff/dfe_top-b0.toml -j 12``) passes
 hold with the 10 ps uncertainty, DRC, LVS, the frozen items and the
 bench. It carries A0's setup miss (-0.092 ps on the same endpoint) and
-clock-pin slew (60.405 ps at TT), and leaves 4 pins over 100 ps at SS
+clock-pin slew (60.402 ps at TT), and leaves 4 pins over 100 ps at SS
 (run 16: 10 pins)::
 
     fail slew/func/SS: 4 pins over; worst g_lane[6].u_lane/desc_data[39] 0.1056 ns (at most 0.1), wire7641/A 0.101 ns (at most 0.1)

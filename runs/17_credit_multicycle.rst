@@ -174,4 +174,7 @@ clock-pin slew (60.402 ps at TT), and leaves 4 pins over 100 ps at SS
     fail slew/func/SS: 4 pins over; worst g_lane[6].u_lane/desc_data[39] 0.1056 ns (at most 0.1), wire7641/A 0.101 ns (at most 0.1)
     fail setup/func/SS: -9.2e-05 ns (at least 0), desc_data[2] to g_lane[0].u_west/lane_desc_data[2]$_DFF_P_/D; 1 of 8417 endpoints miss
 
-Its IR and record checks had not ended when this record was written.
+It ends SIGNOFF FAIL with 26 passed, failed ir (VDD 4.3981%, VSS 2.7646%,
+the check's single node per lane as in A0), slack, clocks and record, and
+electrical open. The pending rows for the B0 revision's slack, clocks, IR
+and record were written after it had started.

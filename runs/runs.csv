@@ -99,4 +99,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 17i,dfe_top,targets,,,,,,,,make targets: every target passes; top hold buffers 8.92% (3722 holdN cells); IR sum 1.58% and 2.15%; SLVT top 21.0%
 17j,dfe_top,grt-trial,10.2,0.0,1.5,0,,3706.1,,scratch trial (not in the flow): repeater side chosen without scan inputs; 2365 hold buffers; fix stage before +59.6 ps (17c: +28.8); stopped after the fix stage
 17k,dfe_top-b0,eco,0.7,0.0,0.7,,0,4091.7,29086,B0 ECO on 17g: 54 pins over 100 ps; 46 slow nets split; 148 cells (0.51%); 268 nets rerouted clean; hold buffers 9.07% of top cell area by the targets script
-17l,dfe_top-b0,signoff,-0.1,-0.1,,,0,4091.7,29086,whole B0 run at 12 jobs: hold met with 10 ps; DRC, LVS, frozen pass; open electrical (4 pins over 100 ps at SS, worst 105.6 ps), slack (A0's -0.092 ps), clocks (60.402 ps at TT, A0 60.405); IR and record not ended when recorded
+17l,dfe_top-b0,signoff,-0.1,-0.1,,,0,4091.7,29086,whole B0 run at 12 jobs: hold met with 10 ps; DRC, LVS, frozen pass; open electrical (4 pins over 100 ps at SS, worst 105.6 ps), slack (A0's -0.092 ps), clocks (60.402 ps at TT, A0 60.405); SIGNOFF FAIL with 26 passed: ir (tool, as A0), slack, clocks and record failed, having no B0 rows when it started; electrical open

@@ -143,7 +143,9 @@ Open (each with its figure in `signoff/pending`):
   hold with 10 ps of uncertainty and carries A0's setup miss (-0.092 ps)
   and clock-pin slew, and 4 pins read over 100 ps at SS (worst 105.6 ps;
   run 16: 10 pins, worst 127.9 ps, sized by the ECO's repair on placement
-  estimates, which the wire split before repair now avoids for most). The lane's (`make dfe_lane-b0`) touches
+  estimates, which the wire split before repair now avoids for most). It
+  ends SIGNOFF FAIL with 26 checks passed, since the B0 revision's rows in
+  `signoff/pending` were written after it started. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (runs 09 and 16).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are

@@ -62,10 +62,15 @@ model-check:
 	python3 model/gen_cases.py --check
 
 # SIGNOFF OVER EVERY LEVEL
-# Each level's whole run, then the checks that signoff does not make. A level
+# Each level's whole run in both revisions, then the checks that signoff
+# does not make. The lane is built first, and the levels can then run side
+# by side (make -j2 signoff) without two makes building one stage. A level
 # that fails stops the target, since its failures are the next work.
 .PHONY: signoff dfe_top-signoff own-checks scan-shift flat-timing targets
-signoff: dfe_lane-signoff dfe_top-signoff own-checks
+signoff:
+	$(MAKE) --no-print-directory dfe_lane-gds dfe_lane-views
+	$(MAKE) --no-print-directory dfe_lane-signoff dfe_top-signoff dfe_lane-b0-signoff dfe_top-b0-signoff
+	$(MAKE) --no-print-directory own-checks
 
 dfe_top-signoff: dfe_top-gds dfe_lane-signoff
 	signoff run signoff/dfe_top.toml -j $(THREADS) --out $(TOP_BUILD)/signoff_full
@@ -101,8 +106,9 @@ flat-timing:
 	  > $(TARGETS_BUILD)/stale_lane.log; then echo "FAIL: flat timing linked a stale lane"; exit 1; fi
 	grep "FLAT TIMING FAIL: 8 instances without a cell or module" $(TARGETS_BUILD)/stale_lane.log
 
-# The targets that signoff does not measure, then a top with one wire on a
-# reserved M7 track. The top's IR share comes from the project's own solver
+# The targets that signoff does not measure, on both revisions, since the
+# hold-buffer share is the specification's after B0, then a top with one
+# wire on a reserved M7 track. The top's IR share comes from the project's own solver
 # run, which then must fail with lanes drawing four times their power.
 targets:
 	mkdir -p $(TARGETS_BUILD)
@@ -116,6 +122,13 @@ targets:
 	  --lane $(LANE_BUILD)/6_final.odb --top $(TOP_BUILD)/6_final.odb \
 	  --lane-report $(LANE_BUILD)/signoff_full/report.json --top-report $(TOP_BUILD)/signoff_full/report.json \
 	  --top-ir $(TARGETS_BUILD)/ir/drops.json --work $(TARGETS_BUILD)
+	openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_B0_BUILD)/6_final.odb \
+	  --lane-report $(LANE_B0_BUILD)/signoff_full/report.json --work $(TARGETS_BUILD)/ir_b0 --threads $(THREADS)
+	openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
+	  --lane $(LANE_B0_BUILD)/6_final.odb --top $(TOP_B0_BUILD)/6_final.odb \
+	  --lane-views '$(LANE_B0_BUILD)/views/dfe_lane_{corner}.lib' \
+	  --lane-report $(LANE_B0_BUILD)/signoff_full/report.json --top-report $(TOP_B0_BUILD)/signoff_full/report.json \
+	  --top-ir $(TARGETS_BUILD)/ir_b0/drops.json --work $(TARGETS_BUILD)/b0
 	openroad -python -no_init -no_splash -exit tests/faults/reserved_track_wire.py $(TOP_BUILD)/6_final.odb \
 	  $(TARGETS_BUILD)/reserved_wire.odb reg_req
 	if openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \

@@ -7,13 +7,12 @@ LANE_B0_START := $(LANE_B0_BUILD)/a0
 dfe_lane-b0: dfe_lane-b0-gds dfe_lane-b0-timing
 
 # A0 START
-# The ECO reads copies of the signed-off A0 lane. A0 is built only where it is missing.
-$(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.spef:
-	$(MAKE) --no-print-directory dfe_lane-final
-
-$(LANE_B0_START)/%: $(LANE_BUILD)/%
+# The ECO reads copies of the signed-off A0 lane, taken after its final stage
+# in the same make, so that a rebuilt A0 is never missed. A copy whose
+# content is unchanged does not rerun the ECO.
+$(LANE_B0_START)/%: dfe_lane-final
 	mkdir -p $(dir $@)
-	cp $< $@
+	cp $(LANE_BUILD)/$* $@
 
 # ECO
 dfe_lane-b0-eco: $(LANE_B0_START)/6_final.odb $(LANE_B0_START)/6_final.spef

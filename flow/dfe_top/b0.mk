@@ -12,19 +12,14 @@ TOP_B0_ENV = DESIGN=dfe_top BUILD=$(TOP_B0_BUILD) \
 dfe_top-b0: dfe_top-b0-gds dfe_top-b0-timing
 
 # A0 START AND B0 LANES
-# The ECO reads copies of the A0 top and places the B0 lane in each slot
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef:
-	$(MAKE) --no-print-directory dfe_top-final
-
-$(TOP_B0_START)/%: $(TOP_BUILD)/%
+# The ECO reads copies of the A0 top, taken after its final stage, and
+# places the B0 lane in each slot
+$(TOP_B0_START)/%: dfe_top-final
 	mkdir -p $(dir $@)
-	cp $< $@
-
-$(LANE_B0_VIEW_FILES) &:
-	$(MAKE) --no-print-directory dfe_lane-b0-views
+	cp $(TOP_BUILD)/$* $@
 
 # ECO
-dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef $(LANE_B0_VIEW_FILES)
+dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lane-b0-views
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
 	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
@@ -51,12 +46,12 @@ dfe_top-b0-timing: dfe_top-b0-eco
 TOP_B0_LEFS = $(filter-out %/dfe_lane.lef,$(TOP_LEFS)) $(CURDIR)/$(LANE_B0_VIEWS)/dfe_lane.lef
 TOP_B0_GDS_INPUTS = $(filter-out %/6_final.gds,$(TOP_GDS_INPUTS)) $(LANE_B0_BUILD)/6_final.gds
 
-$(TOP_B0_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LANE_B0_VIEW_FILES)
+$(TOP_B0_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt dfe_lane-b0-views
 	mkdir -p $(TOP_B0_BUILD)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_B0_LEFS) --reference-dir $(TOP_B0_BUILD)
 
-dfe_top-b0-gds: dfe_top-b0-eco $(TOP_B0_BUILD)/klayout.lyt
+dfe_top-b0-gds: dfe_top-b0-eco dfe_lane-b0-gds $(TOP_B0_BUILD)/klayout.lyt
 	@$(STAGE) 6_gds --build $(TOP_B0_BUILD) --fail-on '^\[ERROR' \
 	  --inputs $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/klayout.lyt $(LANE_B0_BUILD)/6_final.gds \
 	  --outputs $(TOP_B0_BUILD)/6_final.gds --env 'GDS_ALLOW_EMPTY=fakeram.*' \

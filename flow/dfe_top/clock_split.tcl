@@ -82,16 +82,19 @@ proc split_slow_clock_wires {limit report prefix} {
 }
 
 # A leaf whose register clock pins read over the given transition at any
-# corner gets a second driver beside its own, on the same input, and the
-# half of its registers on the far side of the leaf's longer extent moves to
-# it. Both drivers stay at one depth, so the registers keep their arrival
-# within a few ps. Run 16's sign-off read 81.8 ps at TT on the register
-# port's capture leaf, and 62 to 71 ps on two leaves of 21 and 22 registers
-# that spread along the west strip, against 60 ps; the tree builder sizes
-# leaves on placement estimates. Returns the original drivers, whose nets
-# lose registers and must be routed again.
-proc split_slow_leaves {limit report prefix} {
+# corner gets more drivers beside its own, on the same input, at the same
+# depth, so the registers keep their arrival within a few ps. Registers over
+# the given reach from the driver move in groups along the leaf's longer
+# extent, each group no longer than the reach, to a driver at the group's
+# middle. A slow leaf with every register within reach gives the half on the
+# far side of its longer extent to one new driver. Run 17 halved two leaves
+# about their median, which kept a half that still spanned 87 um of the west
+# strip, or one 45 um away from its driver, and those pins read 60.4 ps at TT
+# against 60. Returns the original drivers, whose nets lose registers and
+# must be routed again.
+proc split_slow_leaves {limit reach_um report prefix} {
   set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set clock_nets [clock_network_nets]
   set_max_transition $limit [current_design]
   report_check_types -max_slew -violators > $report
@@ -120,35 +123,60 @@ proc split_slow_leaves {limit report prefix} {
       continue
     }
 
-    # Split at the median of the longer extent
-    set xs [lmap iterm $sinks { lindex [centre [$iterm getInst]] 0 }]
-    set ys [lmap iterm $sinks { lindex [centre [$iterm getInst]] 1 }]
+    # Registers out of reach of the driver
+    lassign [centre $driver] driver_x driver_y
+    set far {}
+    foreach iterm $sinks {
+      lassign [centre [$iterm getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $iterm }
+    }
+    set pool [expr {[llength $far] ? $far : $sinks}]
+    set xs [lmap iterm $pool { lindex [centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $pool { lindex [centre [$iterm getInst]] 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
-    set half [expr {[llength $sinks] / 2}]
-    set low [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $sinks $index }]
-    set high [lmap index [lrange $order $half end] { lindex $sinks $index }]
+    set sorted [lmap index $order { lindex $pool $index }]
 
-    # The half nearer the driver stays on it
-    set driver_at [lindex [centre $driver] $axis]
-    set low_at [expr {[tcl::mathop::+ {*}[lmap iterm $low { lindex [centre [$iterm getInst]] $axis }]] / [llength $low]}]
-    set high_at [expr {[tcl::mathop::+ {*}[lmap iterm $high { lindex [centre [$iterm getInst]] $axis }]] / [llength $high]}]
-    set moved [expr {abs($low_at - $driver_at) > abs($high_at - $driver_at) ? $low : $high}]
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 0 }]] / [llength $moved]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 1 }]] / [llength $moved]}]
+    if {[llength $far]} {
+      set groups {}
+      set group {}
+      foreach iterm $sorted {
+        set at [lindex [centre [$iterm getInst]] $axis]
+        if {[llength $group] && $at - $group_start > $reach} {
+          lappend groups $group
+          set group {}
+        }
+        if {![llength $group]} { set group_start $at }
+        lappend group $iterm
+      }
+      lappend groups $group
+    } else {
+      # Median split: the half nearer the driver stays on it
+      set half [expr {[llength $sorted] / 2}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+      set driver_at [lindex [centre $driver] $axis]
+      set low_at [expr {[tcl::mathop::+ {*}[lmap iterm $low { lindex [centre [$iterm getInst]] $axis }]] / [llength $low]}]
+      set high_at [expr {[tcl::mathop::+ {*}[lmap iterm $high { lindex [centre [$iterm getInst]] $axis }]] / [llength $high]}]
+      set groups [list [expr {abs($low_at - $driver_at) > abs($high_at - $driver_at) ? $low : $high}]]
+    }
 
-    incr added
-    set leaf_net [clock_net ${prefix}_$added]
-    clock_buffer ${prefix}_$added [$driver getMaster] $x $y [[$driver findITerm A] getNet] $leaf_net
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $leaf_net
+    foreach moved $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 0 }]] / [llength $moved]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [centre [$iterm getInst]] 1 }]] / [llength $moved]}]
+      incr added
+      set leaf_net [clock_net ${prefix}_$added]
+      clock_buffer ${prefix}_$added [$driver getMaster] $x $y [[$driver findITerm A] getNet] $leaf_net
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      puts [format "clock leaf %s: %d of %d registers moved to %s_%d at %.1f, %.1f um" \
+        $name [llength $moved] [llength $sinks] $prefix $added [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     }
     lappend drivers $driver
-    puts [format "clock leaf %s: %d of %d registers moved to %s_%d at %.1f, %.1f um" \
-      $name [llength $moved] [llength $sinks] $prefix $added [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
   return $drivers
 }

@@ -139,8 +139,9 @@ puts "slow clock wires split: $splits"
 # SLOW CLOCK LEAVES
 # Sign-off holds register clock pins to 60 ps at TT, a corner that the flow
 # does not load. Run 16's pins read 0.89 times their SS figure at TT, so
-# 55 ps at SS leaves about 11 ps.
-set leaf_drivers [split_slow_leaves 55 $build/reports/5_4_leaf_slew.rpt clock_leaf_split]
+# 50 ps at SS leaves about 15 ps. On run 17's two slow leaves the far
+# registers sat 45 to 60 um from their driver, so 30 um is the reach.
+set leaf_drivers [split_slow_leaves 50 30 $build/reports/5_4_leaf_slew.rpt clock_leaf_split]
 set_max_transition 150 [current_design]
 puts "slow clock leaves split: [llength $leaf_drivers]"
 

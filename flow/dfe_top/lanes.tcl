@@ -83,7 +83,10 @@ proc pin_location {iterm} {
 
 # The direction of a repeater tree, from the spread of its driver and of the
 # pins that it finally reaches, and the mean height of those pins. A cell that
-# is no repeater counts as a tree of its own nets.
+# is no repeater counts as a tree of its own nets. Scan inputs are left out:
+# the stitched chain adds the next register's SI pin to a data net, which can
+# move the mean height across the north band and send the repeaters of one
+# tree to both sides of a lane.
 proc tree_span {inst} {
   global tree_cache
   if {[is_repeater $inst]} {
@@ -116,6 +119,7 @@ proc tree_span {inst} {
         continue
       }
       if {[$iterm isOutputSignal] && [is_repeater $other]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} continue
       lassign [pin_location $iterm] x y
       lappend xs $x
       lappend ys $y

@@ -132,23 +132,16 @@ check_placement -verbose
 set touched [eco_touched]
 puts "cells added, resized or moved: [llength $touched]"
 
-# INCREMENTAL ROUTE
+# ROUTE
+# Every signal wire is routed again, as in the repair stage. Run 18's last
+# repair split 34 slow nets at points a few um apart in the south-west
+# corner, and an incremental route of its 1,399 nets stayed at 313
+# violations, most of them in the west strip, from its 15th iteration on.
 if {[llength $touched] > 0} {
-  set violations [eco_reroute $touched $build/reports/${stage}_]
+  set violations [eco_reroute [$block getInsts] $build/reports/${stage}_]
 } else {
   eco_fill
   set violations 0
-}
-
-# FULL ROUTE
-# An incremental route left with violations is followed by a route of every
-# signal wire. Run 18's last repair split 34 slow nets at points a few um
-# apart in the south-west corner, and its incremental route of 1,399 nets
-# stayed at 313 violations, most of them in the west strip, from its 15th
-# iteration on.
-if {$violations > 0} {
-  global_route -start_incremental
-  set violations [eco_reroute [$block getInsts] $build/reports/${stage}_full_]
 }
 write_db $::env(REPAIR_OUT)
 if {$violations > 0} {

@@ -148,11 +148,22 @@ Open (each with its figure in `signoff/pending`):
   `signoff/pending` were written after it started. The lane's (`make dfe_lane-b0`) touches
   3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
   ends SIGNOFF PASS (runs 09 and 16).
-- Mutant 103 of the lane's draw and 97 of the top's draw survive. Both are
-  in the lane table port (103 holds `other_read` at 0, 97 loads a read's
-  fields on every cycle). They were studied on the draw before run 16,
-  where neither changed the activity at the engine's ports in the bench's
-  runs, and 103 would need a bench of the lane alone.
+- Mutant 103 of the lane's draw and 97 of the top's draw survive, and no
+  test at the engine's ports can kill them. Both are in the lane table
+  port. Mutant 103 holds `other_read` at 0, which only a read naming the
+  control register or no table can raise. The register block refuses such a
+  read with `bad_command` before it reaches a lane, and a write's code
+  leaves the shared bus before the next read can start. Mutant 97 loads
+  `read_word` on every cycle, and the word on the lane's input changes only
+  when a read starts, which waits until the previous read's word is back at
+  the root. A scratch proof outside the repository (sby, abc pdr, the
+  register block, command root, row registers and all eight table ports,
+  with every bench input free) held both facts from cycle 15 after reset,
+  and failed, as it must, when applied to the table field, which a write
+  does move. It is not one of the project's checks. So `other_read` and the
+  load condition on `read_word` are logic that the engine never exercises.
+  They stay, since the RTL is frozen and the lane's own ports accept any
+  `tbl_sel`, and they are listed here as a weakness.
 
 Figures for the SRAM paths and the SRAM power rest on the macros'
 typical-only views with a 10% derate and on the specification's power per

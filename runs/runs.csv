@@ -100,3 +100,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 17j,dfe_top,grt-trial,10.2,0.0,1.5,0,,3706.1,,scratch trial (not in the flow): repeater side chosen without scan inputs; 2365 hold buffers; fix stage before +59.6 ps (17c: +28.8); stopped after the fix stage
 17k,dfe_top-b0,eco,0.7,0.0,0.7,,0,4091.7,29086,B0 ECO on 17g: 54 pins over 100 ps; 46 slow nets split; 148 cells (0.51%); 268 nets rerouted clean; hold buffers 9.07% of top cell area by the targets script
 17l,dfe_top-b0,signoff,-0.1,-0.1,,,0,4091.7,29086,whole B0 run at 12 jobs: hold met with 10 ps; DRC, LVS, frozen pass; open electrical (4 pins over 100 ps at SS, worst 105.6 ps), slack (A0's -0.092 ps), clocks (60.402 ps at TT, A0 60.405); SIGNOFF FAIL with 26 passed: ir (tool, as A0), slack, clocks and record failed, having no B0 rows when it started; electrical open
+18a,dfe_lane,signoff,,,,,0,,,make -j3 signoff at 952d0c8: lane unchanged from run 16 (its synthesis stage rerun after a stopped start, same netlist); SIGNOFF PASS 28; B0 SIGNOFF PASS 29
+18b,dfe_top,grt,10.2,0.0,1.5,0,,3706.1,,repeater sides chosen without scan inputs; rerun from the placement repair; 2365 hold buffers (6.39%)
+18c,dfe_top,route,,,,0,0,,,detailed route clean
+18d,dfe_top,fix,59.6,0.0,-45.2,,0,,,before figures on the extracted route; 17 clock wires and 5 clock leaves split into 7 groups by 30 um reach; 27 delay buffers added and 1 taken out; lead 269.2 ps SS and 141.7 ps FF; 2014 cells; 28526 nets rerouted clean
+18e,dfe_top,repair,-60.6,,,,0,,,before figures; 1150 nets over 90 ps; 1777 cells; 29960 nets rerouted clean
+18f,dfe_top,repair-trial,,,,,313,,,first last repair: before -10.2 ps; after repair +6.6 ps; incremental route of 1399 nets stuck at 313 violations from iteration 15; stopped
+18g,dfe_top,repair,6.6,,,,0,,,last repair routing every signal wire: before -10.2 ps; 903 cells; 30970 nets rerouted clean
+18h,dfe_top,final,5.4,0.0,-2.2,,0,4072.1,28983,flow's view func; shift setup +722.8 ps SS; hold -2.2 ps FF on lane 0's tbl_rdata[0] to row 0's stage
+18i,dfe_top,signoff,5.4,0.0,-2.3,0,0,4072.1,28983,whole run in make -j3 signoff (48 min): setup met at every corner; hold -2.25 ps FF on 1 endpoint; clocks pass (clock-pin slew 44.4 ps) but failed on the stale pending row; ir tool row; SIGNOFF FAIL 26 passed; make stopped there
+18j,dfe_top-b0,eco,,,,,0,,28983,B0 ECO on 18h: 59 pins over 100 ps; 48 slow nets split; 99 cells (0.34%); 179 nets rerouted clean; its whole run not made

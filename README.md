@@ -12,20 +12,19 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 17).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 18).*
 
 The design is **not signed off**. The lane partition passes its whole
 sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same
-figures in runs 11, 15 and 16). Run 17 rebuilt the top from its placement
-repair on, with the credit counts' path made a two-cycle multicycle path
-behind a formal proof, slow clock leaves split and slow wires split before
-the last repair. The top's whole sign-off run on run 17 gives SIGNOFF OPEN
-with 26 checks passed, DRC, LVS, electrical and the port-register skew
-among them, and hold met at every corner (+3.4 ps at FF). It misses setup
-by 0.108 ps at SS on one endpoint (a descriptor input behind four hold
-buffers), has 2 clock pins over the 60 ps clock-pin slew at TT (worst
-60.405 ps), and leaves IR (a `tool:` row) and the record open. What is
-open is listed below and in `signoff/pending`.
+figures in runs 11, 15, 16 and 18). Run 18 rebuilt the top from its
+placement repair on, through `make -j3 signoff`, with repeater sides chosen
+without scan inputs and slow clock leaves split by reach. The top's whole
+run meets setup at every corner (+5.4 ps at SS) and every clock-pin slew
+limit, and misses hold by 2.25 ps at FF on one endpoint. It ended SIGNOFF
+FAIL with 26 checks passed, because the pending row for the clock check
+no longer covered anything, and `make signoff` stopped there. IR (a
+`tool:` row), hold and the record stay open. What is open is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,9 +34,9 @@ open is listed below and in `signoff/pending`.
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 17: -0.108 ps SS func on 1 endpoint, `desc_data[2]` to lane 0's descriptor register through four hold buffers (open); the credit path is a proved two-cycle path | 17, 665f9dd |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 17: met at every corner in func and shift, +3.4 ps at FF | 17, 665f9dd |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 17 after the fix stage: lead 284.4 ps at SS and 171.3 ps at FF; whole run 17 port skew passes | 17, 665f9dd |
+| Top setup slack | >= 0 | whole run 18: met at every corner, +5.4 ps SS func, +678.8 ps SS shift | 18, 952d0c8 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 18: -2.25 ps at FF on 1 endpoint in func and shift (lane 0's `tbl_rdata[0]` to row 0's stage, open); +19.3 ps SS, +12.0 ps TT | 18, 952d0c8 |
+| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 18 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 18 port skew passes | 18, 952d0c8 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
@@ -53,8 +52,8 @@ open is listed below and in `signoff/pending`.
 | Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 8.92% (3,722 `holdN` cells); the same script on the B0 databases, run by hand: lane 4.09%, top 9.07% (3,796 cells) | 17, b153c27 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20 (run 16's lane sign-off); top 30 of 30 and 19 of 20 (whole run 17) | lane 16; top 17 |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole run 17) | lane 16; top 17 |
-| Top routing | no overflow, no violations | global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations | 17, 665f9dd |
-| Top sign-off | SIGNOFF PASS | 26 checks pass, DRC, LVS, electrical and port skew among them; slack (setup -0.108 ps on 1 endpoint), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row) and record open | 17, 665f9dd |
+| Top routing | no overflow, no violations | run 18: global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations (the last repair's first, incremental route stopped at 313) | 18, 952d0c8 |
+| Top sign-off | SIGNOFF PASS | whole run 18: SIGNOFF FAIL with 26 checks passed, DRC, LVS, electrical, clocks (every clock-pin slew within 60 ps) and port skew among them; failed on the clocks pending row that no longer covered anything (now removed); slack (hold -2.25 ps on 1 endpoint), IR (tool row) and record open | 18, 952d0c8 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 17 touches 0.51% of its cells and routes clean; its whole run: hold met, 4 pins over 100 ps (worst 105.6 ps), A0's setup (-0.092 ps) and clock-pin misses (open) | 09; 17, b153c27 |
 
 ## What is closed and what is open
@@ -102,25 +101,19 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses setup by 0.108 ps at SS on one endpoint in its
-  whole sign-off run (run 17): `desc_data[2]` to lane 0's descriptor
-  register, an input at its 400 ps budget through four hold buffers (320 ps
-  at SS). Those buffers serve the input's 0 ps minimum delay at FF against
-  about 580 ps of clock latency with 5% derates on both sides. Flat timing
-  (`make flat-timing`) reads setup -9.8 ps at SS on a broadcast path from
-  row 1's stage to lane 3, and hold -2.6 ps at FF. That path's repeaters
-  zigzag between the channels north and south of row 1, because the
-  placement repair moves a repeater off a lane to the side nearer the mean
-  height of its tree's pins, and the stitched scan chain moves that mean
-  across the 35 um band between stages. A scratch trial that leaves scan
-  inputs out of the mean read +59.6 ps against +28.8 ps on the first
-  route's extracted wires, with a shorter clock (27 delay buffers against
-  66), and is the next run's change (run 17's record).
-- 2 register clock pins exceed the 60 ps clock-pin slew at TT (worst
-  60.405 ps at `g_lane[3].u_west/lane_desc_data[87]`; 12 of 3,193 in
-  run 16). The fix stage splits clock leaves whose register pins read over
-  55 ps at SS, which took run 16's 81.8 ps down. The bound is to be set
-  lower.
+- The routed top misses hold by 2.25 ps at FF on one endpoint in its
+  whole sign-off run (run 18): lane 0's read-back bit `tbl_rdata[0]` to
+  row 0's stage register, in func and shift. The last repair met hold with
+  5 ps of margin on placement estimates, and the full reroute after it took
+  this path to -2.2 ps in the flow's final view. Setup is met at every
+  corner, and no clock pin is over 60 ps at TT. Run 17's setup miss and
+  clock-pin slew are gone with the shorter clock (repeater sides without
+  scan inputs) and the split of slow leaves by reach (run 18's record).
+- Flat timing (`make flat-timing`) has not been run on run 18's top. On
+  run 17 it read setup -9.8 ps at SS on a broadcast path from row 1's stage
+  to lane 3, whose repeaters zigzagged between the channels north and south
+  of row 1, which run 18's change of repeater sides addresses, and hold
+  -2.6 ps at FF.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
@@ -128,7 +121,7 @@ Open (each with its figure in `signoff/pending`):
   one column of vias out of about 75; the top's own cells drop at most
   1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
   for a hardened block (a `tool:` row), and signoff 1.6d reads the same,
-  also on runs 16 and 17 (VDD 4.395%, VSS 2.76%). The
+  also on runs 16, 17 and 18 (VDD 4.397%, VSS 2.763% on run 18). The
   project's own solver run stands in for it (`scripts/lane_feed_ir.py`,
   part of `make targets`): it puts a sink on each of the 760 to 847
   landings of the top's grid on a lane's stripes, each drawing an even
@@ -136,6 +129,10 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
+- The top's B0 ECO on run 18's database changed 99 of its 28,983 cells
+  (0.34%), split 48 slow nets and routed 179 nets clean. Its whole B0 run
+  has not been made on run 18, and the B0 rows in `signoff/pending` still
+  carry run 17's figures.
 - The top's B0 ECO (`make dfe_top-b0-eco`) on run 17's database found 54
   pins over 100 ps and 12 hold endpoints short. It split 46 slow wires,
   changed 148 of its 28,948 cells (0.51%, against 4%) and routed clean,
@@ -208,8 +205,12 @@ checkout with 3 threads and an empty HOME it took 14 minutes (commit
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with its failing
-case. It stops at the first level that fails. It has not been run whole,
-because the top does not yet pass its own run. The top's flow now routes
+case. It stops at the first level that fails. `make -j3 signoff` was run
+once in the kept build folder at commit 952d0c8 (run 18), not from a clean
+checkout: the lane's stages were unchanged and skipped, and the top was
+rebuilt from its placement repair on. The lane's two whole runs passed, the
+top's failed (above), and the command stopped there, so the top's B0 run
+and the project's own checks did not run in it. The top's flow now routes
 four times (the route, the fix stage and two repair stages on extracted
 wires), so it runs at 12 threads. In run 16 the top took about 3 hours
 from synthesis to GDS (22 to 28 minutes for each of the four routes, and a

@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/dfe_top/net_names.tcl
 set build $::env(BUILD)
-open_design $build/5_7_last_repair.odb
+open_design $build/5_9_hold.odb
 
 global_connect
 check_placement -verbose

@@ -144,6 +144,8 @@ dfe_top-route: dfe_top-grt
 # repaired. Only the nets that this touches are routed again. The wires are
 # extracted in a session of their own, and the fixed route is repaired once
 # more on its own extracted wires, and a last time on the repaired route's.
+# Hold is then checked on the final wires, and its misses repaired with new
+# cells whose nets alone are routed.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -172,11 +174,21 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/reports/5_7_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_repair.tcl
 	grep -E "^(before|after|port skew|clock drivers|nets over|slow nets|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_7_last_repair.log
+	$(call top_stage,5_8_extract) ROUTED_ODB=$(TOP_BUILD)/5_7_last_repair.odb ROUTED_SPEF=$(TOP_BUILD)/5_8_final_wires.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb \
+	  --outputs $(TOP_BUILD)/5_8_final_wires.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_9_hold) \
+	  --inputs flow/dfe_top/hold_eco.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/5_8_final_wires.spef \
+	  --outputs $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/reports/5_9_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/hold_eco.tcl
+	grep -E "^(before|after|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_9_hold.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

@@ -19,15 +19,24 @@ $(TOP_B0_START)/%: dfe_top-final
 	cp $(TOP_BUILD)/$* $@
 
 # ECO
+# A first pass on A0's extracted wires, then a last one on its own, since
+# its repair estimates the wires that it changes
 dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lane-b0-views
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
 	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
-	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
-	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \
+	  --outputs $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --env $(TOP_B0_ENV) START=$(TOP_B0_START) \
 	  -- $(OPENROAD) flow/dfe_top/b0_eco.tcl
 	@grep -E "^(before|nets over|slow nets|disturbed|nets rerouted|Routing violations)" $(TOP_B0_BUILD)/logs/b0_eco.log
+	@$(STAGE) b0_last --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
+	  --inputs flow/dfe_top/b0_last.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	    $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
+	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
+	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \
+	  --env $(TOP_B0_ENV) \
+	  -- $(OPENROAD) flow/dfe_top/b0_last.tcl
+	@grep -E "^(before|after|nets over|slow nets|disturbed|cells added|nets rerouted|Routing violations)" $(TOP_B0_BUILD)/logs/b0_last.log
 
 # TIMING
 dfe_top-b0-timing: dfe_top-b0-eco

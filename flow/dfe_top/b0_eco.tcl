@@ -93,13 +93,17 @@ eco_legalize
 
 # DISTURBANCE
 # The share counts against the top's cells without taps and fill, since those
-# physical cells are not part of the netlist that the limit protects
+# physical cells are not part of the netlist that the limit protects. The
+# last pass adds its own cells to this list.
 set touched [eco_touched]
 set share [expr {100.0 * [llength $touched] / $logic_cells}]
-set report [open $build/reports/b0_disturbance.rpt w]
-puts $report [format "disturbed %d of %d top cells without taps, %.2f%% (at most 4%%)" [llength $touched] $logic_cells $share]
-close $report
-puts [exec cat $build/reports/b0_disturbance.rpt]
+set names [open $build/reports/b0_touched.txt w]
+puts $names "logic_cells $logic_cells"
+foreach inst $touched {
+  puts $names [$inst getName]
+}
+close $names
+puts [format "disturbed %d of %d top cells without taps, %.2f%% (at most 4%%)" [llength $touched] $logic_cells $share]
 if {$share > 4.0} {
   error [format "the ECO disturbs %.2f%% of the top's cells" $share]
 }
@@ -119,19 +123,12 @@ if {[frozen_shapes] ne $start_shapes} {
   error "the ECO changed a lane's place or the power grid"
 }
 
-# DATABASE, DEF AND NETLIST
-# All three are written before extraction, which drops the router's patches.
-# The split buffers share their nets' names, which the SPEF would mix up.
+# DATABASE
+# Written before extraction, which drops the router's patches. The split
+# buffers share their nets' names, which the SPEF would mix up.
 puts "nets renamed apart from instances: [rename_nets_apart]"
-write_db $build/6_final.odb
-write_def $build/6_final.def
-set physical [lsort -unique [lmap inst [$block getInsts] {
-  set master [$inst getMaster]
-  expr {[$master getType] in {CORE_WELLTAP CORE_SPACER} ? [$master getName] : [continue]}
-}]]
-write_verilog -remove_cells $physical $build/6_final.v
+write_db $build/b0_eco.odb
 
-# PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/b0_eco.spef

@@ -110,3 +110,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 18h,dfe_top,final,5.4,0.0,-2.2,,0,4072.1,28983,flow's view func; shift setup +722.8 ps SS; hold -2.2 ps FF on lane 0's tbl_rdata[0] to row 0's stage
 18i,dfe_top,signoff,5.4,0.0,-2.3,0,0,4072.1,28983,whole run in make -j3 signoff (48 min): setup met at every corner; hold -2.25 ps FF on 1 endpoint; clocks pass (clock-pin slew 44.4 ps) but failed on the stale pending row; ir tool row; SIGNOFF FAIL 26 passed; make stopped there
 18j,dfe_top-b0,eco,,,,,0,,28983,B0 ECO on 18h: 59 pins over 100 ps; 48 slow nets split; 99 cells (0.34%); 179 nets rerouted clean; its whole run not made
+19a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,make -j3 signoff from an empty build on a new machine (a97d0bb; top stages from 5_8 and the B0 ECO at 54095c7): lane rebuilt from synthesis with run 16's figures; SIGNOFF PASS 28; B0 SIGNOFF PASS 29
+19b,dfe_top,grt,10.2,0.0,1.5,0,,3706.1,,rebuilt from synthesis: run 18's figures; 2365 hold buffers
+19c,dfe_top,fix,59.6,0.0,-45.2,,0,,,same as 18d: 17 clock wires and 5 leaves split; 27 delay buffers; 2014 cells; 28526 nets rerouted clean
+19d,dfe_top,repair,6.6,,,,0,,,last repair as 18g: before -10.2 ps; 903 cells; 30970 nets rerouted clean
+19e,dfe_top,hold,5.4,0.0,2.3,,0,,,new hold stage on the last repair's extracted wires: before hold -2.2 ps FF on 1 endpoint; 2 hold buffers; 4 nets rerouted clean in 24 min
+19f,dfe_top,final,5.5,0.0,2.0,,0,4072.3,28985,flow's view func; shift setup +722.8 ps SS and hold +2.0 ps FF
+19g,dfe_top,signoff,5.5,0.0,2.0,0,0,4072.3,28985,whole run in make -j3 signoff (64 min): SIGNOFF OPEN with 28 passed; open ir (tool row; VDD 4.3973% and VSS 2.763%) and record; setup SS +5.451 ps; hold FF +2.011 ps
+19h,dfe_top,signoff,5.5,0.0,2.0,0,0,4072.3,28985,second whole run with --record at 8 jobs: same figures; 17 figures written to runs/signoff.csv; SIGNOFF FAIL only on the record pending row that then covered nothing (removed)
+19i,dfe_top,flat-timing,-10.5,-19.6,-1.4,,,,,make flat-timing: setup misses on 4 port paths into the west strip whose port delays refer to a lane register in the flat netlist; hold -1.4 ps FF lane 0 read-back to row 0 and -0.9 ps row 3 broadcast to lane 6; scan shift passes on 68 top and 8 lane chains
+19j,dfe_top-b0,eco,,,,,0,,28985,first pass on 19f: 58 pins over 100 ps and 7 hold endpoints; 47 slow nets split; 93 cells; 168 nets rerouted clean (48 min)
+19k,dfe_top-b0,eco,7.0,0.0,2.6,,0,4094.1,,last pass on the first pass's extracted wires: 101 pins over 95 ps (2 over 100; worst b0_split_11/A 113.9 ps); 72 nets split; 92 cells; 185 of 28985 cells (0.64%) in both passes; 186 nets rerouted clean; flow's view 2 pins over 100 ps (b0_last_split_60/A 100.72 ps)

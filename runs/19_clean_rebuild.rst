@@ -73,3 +73,83 @@ path at SS is now the table command's window register to row 3's stage
 (``lane_addr[4]``, +5.5 ps), and the worst hold at FF lane 0's read-back
 bit 13 to row 0's stage (+2.0 ps). Only the tool row for IR and the record
 are open.
+
+B0 ECO and its sign-off
+-----------------------
+
+The first pass found 58 pins over 100 ps and 7 hold endpoints short,
+split 47 slow nets and routed 168 nets clean. On its own extracted wires
+the last pass then found 101 pins over 95 ps, 2 of them over 100 ps, the
+worst on the input of one of the first pass's split buffers::
+
+    before: setup 5.2 ps, hold 3.3 ps, hold endpoints over 0, pins over 95 ps 101
+    slow nets split: 72
+    disturbed 185 of 28985 top cells without taps, 0.64% (at most 4%)
+    nets rerouted: 186
+
+The flow's view of the result still has two pins over 100 ps, on the
+inputs of two buffers that the last pass added (100.72 and 100.06 ps).
+Its repair sized their drivers on placement estimates, with 10 ps of
+margin, and the routed wires took them back over the limit. The B0 whole
+run reads the same two pins, and a hold miss at FF on a descriptor input
+that the flow's view had at +2.6 ps::
+
+    fail slew/func/SS: 2 pins over; worst b0_last_split_60/A 0.1007 ns (at most 0.1), b0_last_split_57/A 0.1001 ns (at most 0.1)
+    fail hold/func/FF: -0.000356 ns (at least 0), desc_data[366] to g_lane[3].u_west/lane_desc_data[30]$_DFF_P_/D; 2 of 8402 endpoints miss, by 0.000435 ns in all
+    SIGNOFF FAIL dfe_top-b0 (not signed off): 27 passed; failed: slack, electrical; open: ir, record; not applicable: antenna, rebuilt, faults
+
+Both rows had been taken out of the pending list before the run, since
+the last pass was meant to meet them. They are back with these figures.
+Against run 17's B0 run, the pins over 100 ps fell from 4 (worst
+105.6 ps) to 2 (worst 100.7 ps), and A0's setup and clock-pin misses are
+gone. The lane's B0 run gave SIGNOFF PASS with 29 checks.
+
+Own checks
+----------
+
+``make signoff`` stopped at the B0 top's failure, so the own checks were
+run by hand from the same build: ``make xcheck formal scan-shift
+flat-timing`` while the B0 run was going, and ``make targets`` after it.
+The four-state reset check, the credit load proof and the scan shift
+(68 top chains and the lane's 8) pass, each with its planted fault
+failing. Flat timing fails::
+
+    func SS setup: wns -10.5 ps, tns -19.6 ps, 29834 endpoints
+    func FF hold: wns -1.4 ps, tns -6.5 ps, 29834 endpoints
+    shift SS setup: wns 722.8 ps, tns 0.0 ps, 29834 endpoints
+    shift FF hold: wns -0.9 ps, tns -1.3 ps, 29834 endpoints
+
+The four setup misses are port paths into the west strip (lane 1's
+``desc_ready`` and lane 7's credit counter). The SDC refers port delays
+to the register nearest the mean clock arrival. In the flat netlist that
+is a lane register (lane 2's ``u_table_port/read_data[11]``, 831.6 ps at
+SS), while the top's whole run, which sees the lanes as abstracts, refers
+them to one of its own (lane 6's ``u_east/res_data[58]``). Run 17's
+broadcast path into lane 3 (-9.8 ps) no longer fails. The hold misses are
+across the boundary: lane 0's read-back into row 0's stage (-1.4 ps,
++2.0 ps with the lane's timing view) and row 3's broadcast into lane 6
+(-0.9 ps). The lane's view is thus up to 3.4 ps optimistic for hold at
+these pins, more than the hold stage's 2 ps of margin.
+
+``make targets`` passes every target on A0, and its IR stand-in fails,
+as it must, with lanes at 230 mW::
+
+    PASS  SLVT share engine        at most 32% of cells      18.0% (16019 of 89081, 8 lanes)
+    PASS  hold buffers dfe_top     at most 10% of cell area  9.33% (3923 cells, 380.0 um2)
+    PASS  static IR drop VDD       lane plus top at most 3%  1.58% (lane 0.69 + top 0.88)
+    PASS  static IR drop VSS       lane plus top at most 3%  2.15% (lane 0.70 + top 1.44)
+    PASS  lane clock pins SS       lane registers within 44.5 ps of the top's   8 lanes, worst +25.5 ps at g_lane[3].u_lane
+    TARGETS PASS: 0 failed
+
+The top's hold buffers went from 8.92% of its cell area (run 17) to
+9.33%, close to the 10% limit that binds after B0.
+
+Next
+----
+
+- Hold margin at the lane boundary: the hold stage and the B0 last pass
+  need either the flat view or a margin above the view's 3.4 ps error.
+- The B0 last pass should size the drivers of the nets that it splits
+  with more than 10 ps of margin, or check its own result once more.
+- Flat timing needs one reference register for port delays in both
+  views.

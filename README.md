@@ -12,49 +12,51 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 18).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 19).*
 
-The design is **not signed off**. The lane partition passes its whole
-sign-off run, and so does its B0 ECO (runs 06 and 09, rebuilt with the same
-figures in runs 11, 15, 16 and 18). Run 18 rebuilt the top from its
-placement repair on, through `make -j3 signoff`, with repeater sides chosen
-without scan inputs and slow clock leaves split by reach. The top's whole
-run meets setup at every corner (+5.4 ps at SS) and every clock-pin slew
-limit, and misses hold by 2.25 ps at FF on one endpoint. It ended SIGNOFF
-FAIL with 26 checks passed, because the pending row for the clock check
-no longer covered anything, and `make signoff` stopped there. IR (a
-`tool:` row), hold and the record stay open. What is open is listed below
-and in `signoff/pending`.
+The design is **not signed off**. Run 19 rebuilt every level from an
+empty build folder through `make -j3 signoff`. The lane passes its whole
+sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks,
+the same figures as runs 06, 09 and 16). The engine top's whole run ends
+SIGNOFF OPEN with 28 checks passed, and the one open check is static IR,
+a fault of the check for a hardened block (a `tool:` row, with the
+project's own solver standing in). Its figures are recorded in
+`runs/signoff.csv`. The top's B0 revision ends SIGNOFF FAIL with 27
+checks passed. It misses hold by 0.36 ps at FF on two descriptor inputs
+and the 100 ps transition limit by 0.7 ps on two pins. Flat timing
+across both levels also fails, by 10.5 ps of setup on four port paths and
+1.4 ps of hold on boundary paths. What is open is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt, same figures, 11, 15 and 16 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt from an empty build with the same figures in run 19, a97d0bb |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 18: met at every corner, +5.4 ps SS func, +678.8 ps SS shift | 18, 952d0c8 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 18: -2.25 ps at FF on 1 endpoint in func and shift (lane 0's `tbl_rdata[0]` to row 0's stage, open); +19.3 ps SS, +12.0 ps TT | 18, 952d0c8 |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 18 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 18 port skew passes | 18, 952d0c8 |
+| Top setup slack | >= 0 | whole run 19: met at every corner, func +5.5 ps SS, +145.4 ps TT, +210.5 ps FF; shift +678.8 ps SS; TNS 0 | 19, 54095c7 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 19: +2.0 ps FF, +19.1 ps SS, +14.0 ps TT, the same in shift | 19, 54095c7 |
+| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 19 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 19 port skew passes (36.9 ps) | 19, 54095c7 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 21,374 placed, 28,948 routed with taps | 17, 665f9dd |
+| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 28,985 routed with taps | 19, 54095c7 |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 21.0%, engine 18.1% routed (`make targets`); B0: top 20.9%, engine 17.9% | 17, 665f9dd |
-| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 16 and 17) | 17, 665f9dd |
+| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`) | 19, 54095c7 |
+| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole run 19) | 19, 54095c7 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.89% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.395% and VSS 2.76% at the lanes' single nodes (open as a `tool:` row) | 17, 665f9dd |
-| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 8.92% (3,722 `holdN` cells); the same script on the B0 databases, run by hand: lane 4.09%, top 9.07% (3,796 cells) | 17, b153c27 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20 (run 16's lane sign-off); top 30 of 30 and 19 of 20 (whole run 17) | lane 16; top 17 |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole run 17) | lane 16; top 17 |
-| Top routing | no overflow, no violations | run 18: global route 0 overflow; detailed route, fix, repair and last repair routes 0 violations (the last repair's first, incremental route stopped at 313) | 18, 952d0c8 |
-| Top sign-off | SIGNOFF PASS | whole run 18: SIGNOFF FAIL with 26 checks passed, DRC, LVS, electrical, clocks (every clock-pin slew within 60 ps) and port skew among them; failed on the clocks pending row that no longer covered anything (now removed); slack (hold -2.25 ps on 1 endpoint), IR (tool row) and record open | 18, 952d0c8 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS: hold +5.0 ps FF, worst data transition 98.9 ps, 3.80% of cells touched; top ECO on run 17 touches 0.51% of its cells and routes clean; its whole run: hold met, 4 pins over 100 ps (worst 105.6 ps), A0's setup (-0.092 ps) and clock-pin misses (open) | 09; 17, b153c27 |
+| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 19, 54095c7 |
+| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 9.33% (3,923 `holdN` cells) | 19, 54095c7 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
+| Top routing | no overflow, no violations | run 19: global route 0 overflow; every detailed route 0 violations, DRC 0 in the whole run | 19, 54095c7 |
+| Top sign-off | SIGNOFF PASS | whole run 19: SIGNOFF OPEN with 28 checks passed; IR open as a `tool:` row; a second whole run with `--record` wrote its figures | 19, 54095c7 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (run 19): hold +5.0 ps FF, 3.80% of cells touched; top ECO on run 19 touches 0.64% of its cells in two passes and routes clean; its whole run: SIGNOFF FAIL, hold -0.36 ps at FF on 2 endpoints, 2 pins over 100 ps (worst 100.7 ps), setup +7.0 ps SS | 19, 54095c7 |
 
 ## What is closed and what is open
 
@@ -94,26 +96,30 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan
   shift simulation, the four-state reset check, flat timing across both
   levels, the targets that signoff does not measure, and the credit load
-  proof behind the top's only multicycle path. On run 17 the scan shift
-  passes on all 68 top chains and the lane's eight, and every target
-  passes, the hold buffers at 8.92% of the top's cell area (run 16:
-  10.33%).
+  proof behind the top's only multicycle path. On run 19 the scan shift
+  passes on all 68 top chains and the lane's eight, and the four-state
+  reset check and the credit load proof pass.
+- The top's hold miss of run 18 (-2.25 ps at FF on lane 0's read-back
+  bit). The hold stage on the last repair's final wires adds 2 hold
+  buffers and routes their 4 nets, and run 19's whole run reads +2.0 ps.
+- Make signoff from an empty build (run 19). It rebuilt both levels and
+  both revisions to GDS, ran the lane's two whole runs (SIGNOFF PASS), the
+  top's (SIGNOFF OPEN on IR alone) and its B0 run (SIGNOFF FAIL), and
+  stopped there. The own checks were then run by hand from the same build.
 
 Open (each with its figure in `signoff/pending`):
 
-- The routed top misses hold by 2.25 ps at FF on one endpoint in its
-  whole sign-off run (run 18): lane 0's read-back bit `tbl_rdata[0]` to
-  row 0's stage register, in func and shift. The last repair met hold with
-  5 ps of margin on placement estimates, and the full reroute after it took
-  this path to -2.2 ps in the flow's final view. Setup is met at every
-  corner, and no clock pin is over 60 ps at TT. Run 17's setup miss and
-  clock-pin slew are gone with the shorter clock (repeater sides without
-  scan inputs) and the split of slow leaves by reach (run 18's record).
-- Flat timing (`make flat-timing`) has not been run on run 18's top. On
-  run 17 it read setup -9.8 ps at SS on a broadcast path from row 1's stage
-  to lane 3, whose repeaters zigzagged between the channels north and south
-  of row 1, which run 18's change of repeater sides addresses, and hold
-  -2.6 ps at FF.
+- Flat timing (`make flat-timing`, run 19) misses setup by 10.5 ps at
+  SS on four port paths into the west strip (lane 1's `desc_ready` and
+  lane 7's credit counter). The SDC refers port delays to the register
+  nearest the mean clock arrival, which in the flat netlist is a lane
+  register (831.6 ps at SS), while the top's whole run refers them to one
+  of its own. It also misses hold by 1.4 ps at FF from lane 0's read-back
+  into row 0's stage and by 0.9 ps from row 3's broadcast into lane 6,
+  where the top's run with the lane's timing view reads +2.0 ps. The
+  lane's view is up to 3.4 ps optimistic for hold at these pins, more
+  than the hold stage's 2 ps of margin. Run 17's broadcast setup miss is
+  gone.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
@@ -121,7 +127,7 @@ Open (each with its figure in `signoff/pending`):
   one column of vias out of about 75; the top's own cells drop at most
   1.8% and 0.8%. This stands in `signoff/pending` as a fault of the check
   for a hardened block (a `tool:` row), and signoff 1.6d reads the same,
-  also on runs 16, 17 and 18 (VDD 4.397%, VSS 2.763% on run 18). The
+  also on runs 16 to 19 (VDD 4.397%, VSS 2.763% on runs 18 and 19). The
   project's own solver run stands in for it (`scripts/lane_feed_ir.py`,
   part of `make targets`): it puts a sink on each of the 760 to 847
   landings of the top's grid on a lane's stripes, each drawing an even
@@ -129,22 +135,15 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
-- The top's B0 ECO on run 18's database changed 99 of its 28,983 cells
-  (0.34%), split 48 slow nets and routed 179 nets clean. Its whole B0 run
-  has not been made on run 18, and the B0 rows in `signoff/pending` still
-  carry run 17's figures.
-- The top's B0 ECO (`make dfe_top-b0-eco`) on run 17's database found 54
-  pins over 100 ps and 12 hold endpoints short. It split 46 slow wires,
-  changed 148 of its 28,948 cells (0.51%, against 4%) and routed clean,
-  with hold at +0.7 ps at FF in the flow's view. Its whole B0 run meets
-  hold with 10 ps of uncertainty and carries A0's setup miss (-0.092 ps)
-  and clock-pin slew, and 4 pins read over 100 ps at SS (worst 105.6 ps;
-  run 16: 10 pins, worst 127.9 ps, sized by the ECO's repair on placement
-  estimates, which the wire split before repair now avoids for most). It
-  ends SIGNOFF FAIL with 26 checks passed, since the B0 revision's rows in
-  `signoff/pending` were written after it started. The lane's (`make dfe_lane-b0`) touches
-  3.80% of the lane's cells, and its whole run on `signoff/dfe_lane-b0.toml`
-  ends SIGNOFF PASS (runs 09 and 16).
+- The top's B0 revision (run 19). The ECO now makes a last pass on its
+  first pass's routed wires. Both passes change 185 of the top's 28,985
+  cells (0.64%, against 4%) and route clean. The whole B0 run passes 27
+  checks, among them DRC, LVS, clocks and the frozen items, and fails on
+  hold (-0.36 ps at FF on two descriptor inputs of lane 3, where the
+  flow's view read +2.6 ps) and on two pins at 100.7 and 100.1 ps against
+  the 100 ps limit, the inputs of buffers that the last pass added (run
+  17: four pins, worst 105.6 ps). The lane's B0 ECO touches 3.80% of its
+  cells, and its whole run ends SIGNOFF PASS (runs 09, 16 and 19).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive, and no
   test at the engine's ports can kill them. Both are in the lane table
   port. Mutant 103 holds `other_read` at 0, which only a read naming the
@@ -206,14 +205,14 @@ checkout with 3 threads and an empty HOME it took 14 minutes (commit
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with its failing
 case. It stops at the first level that fails. `make -j3 signoff` was run
-once in the kept build folder at commit 952d0c8 (run 18), not from a clean
-checkout: the lane's stages were unchanged and skipped, and the top was
-rebuilt from its placement repair on. The lane's two whole runs passed, the
-top's failed (above), and the command stopped there, so the top's B0 run
-and the project's own checks did not run in it. The top's flow now routes
-four times (the route, the fix stage and two repair stages on extracted
-wires), so it runs at 12 threads. In run 16 the top took about 3 hours
-from synthesis to GDS (22 to 28 minutes for each of the four routes, and a
-first repair-stage route that failed), and its whole sign-off run about 45
-minutes. `make dfe_lane-signoff` builds and signs off the lane alone: 32
+from an empty build folder on a new machine (run 19, started at commit
+a97d0bb, with the top's stages from the hold stage on and its B0 ECO at
+54095c7). It took about 5 hours 35 minutes to the end of the top's B0 run:
+the lane and its views in 14 minutes, the top from synthesis to GDS in
+about 2 hours 55 minutes at 12 threads (the route, the fix stage, two
+repair stages and the hold stage each route), its whole run in 64
+minutes, and the B0 ECO's two passes in about 90 minutes before the B0
+run's 50. The B0 run failed, so the command stopped before the own
+checks, which were then run by hand on the same build.
+`make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).

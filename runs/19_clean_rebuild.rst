@@ -144,6 +144,13 @@ as it must, with lanes at 230 mW::
 The top's hold buffers went from 8.92% of its cell area (run 17) to
 9.33%, close to the 10% limit that binds after B0.
 
+On the B0 databases the targets script first failed to take the lane's IR
+figure, because it accepted only a run named ``dfe_lane`` and the B0 run
+is named ``dfe_lane-b0``. With the revision's name accepted, it passes
+every target there too (hold buffers: lane 4.09%, top 9.34%; SLVT share of
+the engine 17.8%; IR sums 1.58% and 2.15%). The reserved-track fault case
+then fails, as it must, on its wire at x 173.584 um.
+
 Next
 ----
 

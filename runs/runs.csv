@@ -122,4 +122,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 19j,dfe_top-b0,eco,,,,,0,,28985,first pass on 19f: 58 pins over 100 ps and 7 hold endpoints; 47 slow nets split; 93 cells; 168 nets rerouted clean (48 min)
 19k,dfe_top-b0,eco,7.0,0.0,2.6,,0,4094.1,,last pass on the first pass's extracted wires: 101 pins over 95 ps (2 over 100; worst b0_split_11/A 113.9 ps); 72 nets split; 92 cells; 185 of 28985 cells (0.64%) in both passes; 186 nets rerouted clean; flow's view 2 pins over 100 ps (b0_last_split_60/A 100.72 ps)
 19l,dfe_top-b0,signoff,7.0,0.0,-0.4,0,0,4094.1,29147,whole B0 run in make -j3 signoff (50 min): SIGNOFF FAIL with 27 passed; failed slack (hold -0.356 ps FF on 2 endpoints) and electrical (2 pins over 100 ps; worst 100.7 ps); open ir (tool row) and record
-19m,dfe_top,targets,,,,,,,,make targets by hand: every A0 target passes; top hold buffers 9.33% (3923 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%
+19m,dfe_top,targets,,,,,,,,make targets by hand: every A0 target passes; B0 after the report-name fix: every target passes (hold buffers top 9.34%); top hold buffers 9.33% (3923 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%

@@ -274,7 +274,8 @@ def rail_drops(level, report_path, database):
         return None, f"no report {report_path}"
     with open(report_path) as file:
         run = json.load(file)
-    if run.get("name") != level or run.get("verdict") == "PARTIAL" or run.get("not_run"):
+    # A B0 run names its level with the revision, as in dfe_lane-b0
+    if run.get("name") not in (level, f"{level}-b0") or run.get("verdict") == "PARTIAL" or run.get("not_run"):
         return None, f"{report_path} is not a whole run of {level}"
     judged = [value for name, value in run.get("inputs", {}).items() if name.endswith(".odb")]
     if not database or not os.path.isfile(database) or digest(database) not in judged:

@@ -47,11 +47,11 @@ across both levels also fails, by 10.5 ps of setup on four port paths and
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`) | 19, 54095c7 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`); B0: lane 16.5%, top 20.4%, engine 17.8% | 19, 54095c7 |
 | Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole run 19) | 19, 54095c7 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
 | Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 19, 54095c7 |
-| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 9.33% (3,923 `holdN` cells) | 19, 54095c7 |
+| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 9.33% (3,923 `holdN` cells); on B0: lane 4.09%, top 9.34% (3,947 cells) | 19, 54095c7 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
 | Top routing | no overflow, no violations | run 19: global route 0 overflow; every detailed route 0 violations, DRC 0 in the whole run | 19, 54095c7 |

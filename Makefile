@@ -89,6 +89,7 @@ scan-shift:
 	  --expect-failure "chain 3"
 
 # Flat timing of the top with eight routed lanes, one mode and corner a
+# session, with the port delays referred to the register of the top's own
 # session, then a lane netlist whose module name no longer links
 TARGETS_BUILD := build/targets
 flat-timing:
@@ -96,7 +97,13 @@ flat-timing:
 	status=0; \
 	for session in "func SS" "func FF" "shift SS" "shift FF"; do \
 	  set -- $$session; \
-	  MODE=$$1 CORNER=$$2 sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
+	  MODE=$$1 CORNER=$$2 TIMING_CORNERS=$$2 TOP_BUILD=$(TOP_BUILD) OUTPUT=$(TARGETS_BUILD)/reference_$$1_$$2.tcl \
+	    MACRO_LEFS=$(LANE_VIEWS)/dfe_lane.lef 'MACRO_LIBS=$(LANE_VIEWS)/dfe_lane_{corner}.lib' \
+	    $(OPENROAD) scripts/port_reference.tcl > $(TARGETS_BUILD)/reference_$$1_$$2.log \
+	    || { tail -20 $(TARGETS_BUILD)/reference_$$1_$$2.log; exit 1; }; \
+	  grep " reference " $(TARGETS_BUILD)/reference_$$1_$$2.log; \
+	  MODE=$$1 CORNER=$$2 PORT_REFERENCE=$(TARGETS_BUILD)/reference_$$1_$$2.tcl \
+	    sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
 	    > $(TARGETS_BUILD)/flat_$$1_$$2.log || { tail -20 $(TARGETS_BUILD)/flat_$$1_$$2.log; status=1; }; \
 	  grep -E "^(func|shift) " $(TARGETS_BUILD)/flat_$$1_$$2.log; \
 	done; \

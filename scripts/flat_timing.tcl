@@ -10,6 +10,7 @@ set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : 
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/dfe_top/6_final.spef"}]
 set with_top_spef [expr {!([info exists ::env(NO_TOP_SPEF)] && $::env(NO_TOP_SPEF))}]
 set sdc flow/dfe_top/dfe_top_$mode.sdc
+set references [expr {[info exists ::env(PORT_REFERENCE)] ? $::env(PORT_REFERENCE) : ""}]
 
 proc fail {message} {
   puts "FLAT TIMING FAIL: $message"
@@ -33,6 +34,9 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x21 fakeram7_64x28} {
 }
 
 set inputs [concat $libraries [list $lane_netlist $lane_spef $top_netlist $sdc]]
+if {$references ne ""} {
+  lappend inputs $references
+}
 if {$with_top_spef} {
   lappend inputs $top_spef
 }
@@ -74,6 +78,27 @@ puts "linked dfe_top: [llength $lanes] lanes, $leaves cells"
 # CONSTRAINTS
 # The SDC comes before the parasitics, since a load set after them is timed wrongly
 # until they are read again
+# The helper would take the register nearest the mean arrival of every
+# register here, lanes included, where the top's own session sees only its
+# registers: run 19 then referred the ports to a lane register and read setup
+# 10.5 ps worse on four port paths. The register of the top's session is
+# written in instead.
+if {$references ne ""} {
+  set text [exec cat $sdc]
+  set calls [regexp -all {\[at_mean_arrival \w+\]} $text]
+  set reference [exec cat $references]
+  dict for {clock pin} $reference {
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  if {$calls == 0 || [regexp {\[at_mean_arrival \w+\]} $text]} {
+    fail "$references does not name a register for every at_mean_arrival in $sdc"
+  }
+  set sdc [file rootname $references].sdc
+  set file [open $sdc w]
+  puts $file $text
+  close $file
+  puts "port delays referred to [join [dict values $reference] {, }]"
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

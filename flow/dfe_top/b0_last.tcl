@@ -60,7 +60,16 @@ if {[dict size $leftover] > 0} {
   foreach name [dict keys $leftover] {
     [sta::sta_to_db_net [get_nets $name]] setDoNotTouch 0
   }
-  repair_design -slew_margin 10 -cap_margin 20
+  for {set split 1} {$split <= $splits} {incr split} {
+    set net [$block findNet b0_last_split_$split]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  # Sized on placement estimates with 25 ps in hand: run 19 sized these nets
+  # with 10 and left the wires to two of its new buffers at 100.7 and
+  # 100.1 ps once routed.
+  repair_design -slew_margin 25 -cap_margin 20
   foreach net $held {
     $net setDoNotTouch 0
   }

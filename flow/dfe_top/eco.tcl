@@ -99,3 +99,49 @@ proc read_extracted {file} {
     read_spef -corner $corner $file
   }
 }
+
+# HOLD AT THE BOUNDARIES
+# Registers that capture from an input port or a lane output, and the lanes'
+# own clock pins, are repaired against a larger hold uncertainty than the
+# clock's. The lane's views read up to 3.4 ps more hold slack at its pins than
+# flat timing of both netlists on run 19. A session of several corners also
+# refers the port delays to another register than signoff's session of one
+# corner, and run 19's B0 run read a descriptor input 3.0 ps worse than the
+# flow. An uncertainty set on a clock pin replaces the clock's own there.
+# Only endpoints within 20 ps of a miss are looked at. Returns the number of
+# clock pins.
+proc boundary_hold_uncertainty {uncertainty {classes {ports lanes}}} {
+  set lanes [get_cells -quiet -filter "ref_name == dfe_lane" *]
+  set clock_pins {}
+  set paths {}
+  set search {-path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 20}
+  if {"ports" in $classes} {
+    set paths [concat $paths [find_timing_paths -from [all_inputs -no_clocks] {*}$search]]
+  }
+  if {"lanes" in $classes && [llength $lanes]} {
+    set outputs [get_pins -of_objects $lanes -filter "direction == output"]
+    set paths [concat $paths [find_timing_paths -through $outputs {*}$search]]
+    foreach lane $lanes {
+      lappend clock_pins [get_pins "[get_full_name $lane]/core_clk"]
+    }
+  }
+  set registers {}
+  foreach path $paths {
+    set name [get_full_name [$path pin]]
+    if {[llength [get_ports -quiet $name]]} continue
+    set inst [get_cells -of_objects [get_pins $name]]
+    if {[get_property $inst ref_name] ne "dfe_lane"} {
+      dict set registers [get_full_name $inst] $inst
+    }
+  }
+  foreach inst [dict values $registers] {
+    set clock [get_pins -quiet -of_objects $inst -filter "is_clock"]
+    if {[llength $clock]} {
+      lappend clock_pins $clock
+    }
+  }
+  if {[llength $clock_pins]} {
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+  }
+  return [llength $clock_pins]
+}

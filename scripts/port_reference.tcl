@@ -1,0 +1,29 @@
+# The top's port delays are referred to the register that the SDC's helper
+# picks in the top's own session of one mode and corner, with the lanes as
+# their views: the budgets belong to the top's clock at the hand-off. Flat
+# timing reads the same SDC with this register written in.
+source flow/common/open_corners.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top $::env(TOP_BUILD)
+set output $::env(OUTPUT)
+open_design $top/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc flow/dfe_top/dfe_top_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $top/6_final.spef
+
+set references {}
+foreach clock {core_clk reg_clk} {
+  set words [at_mean_arrival $clock]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    error "no reference register for $clock: $words"
+  }
+  set pin [get_full_name [lindex $words 3]]
+  dict set references $clock $pin
+  puts "$mode $corner $clock reference $pin"
+}
+set file [open $output w]
+puts $file $references
+close $file

@@ -112,22 +112,27 @@ proc read_extracted {file} {
 # clock pins.
 proc boundary_hold_uncertainty {uncertainty {classes {ports lanes}}} {
   set lanes [get_cells -quiet -filter "ref_name == dfe_lane" *]
+  set searches {}
   set clock_pins {}
-  set paths {}
-  set search {-path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 20}
   if {"ports" in $classes} {
-    set paths [concat $paths [find_timing_paths -from [all_inputs -no_clocks] {*}$search]]
+    lappend searches [list -from [all_inputs -no_clocks]]
   }
   if {"lanes" in $classes && [llength $lanes]} {
-    set outputs [get_pins -of_objects $lanes -filter "direction == output"]
-    set paths [concat $paths [find_timing_paths -through $outputs {*}$search]]
+    lappend searches [list -through [get_pins -of_objects $lanes -filter "direction == output"]]
     foreach lane $lanes {
       lappend clock_pins [get_pins "[get_full_name $lane]/core_clk"]
     }
   }
+
+  # A search frees the paths of the one before, so each is read at once
+  set endpoints {}
+  foreach search $searches {
+    foreach path [find_timing_paths {*}$search -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 20] {
+      dict set endpoints [get_full_name [$path pin]] 1
+    }
+  }
   set registers {}
-  foreach path $paths {
-    set name [get_full_name [$path pin]]
+  foreach name [dict keys $endpoints] {
     if {[llength [get_ports -quiet $name]]} continue
     set inst [get_cells -of_objects [get_pins $name]]
     if {[get_property $inst ref_name] ne "dfe_lane"} {

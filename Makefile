@@ -98,7 +98,7 @@ flat-timing:
 	for session in "func SS" "func FF" "shift SS" "shift FF"; do \
 	  set -- $$session; \
 	  MODE=$$1 CORNER=$$2 TIMING_CORNERS=$$2 TOP_BUILD=$(TOP_BUILD) OUTPUT=$(TARGETS_BUILD)/reference_$$1_$$2.tcl \
-	    MACRO_LEFS=$(LANE_VIEWS)/dfe_lane.lef 'MACRO_LIBS=$(LANE_VIEWS)/dfe_lane_{corner}.lib' \
+	    MACRO_LEFS=$(LANE_VIEWS)/dfe_lane.lef MACRO_LIBS='$(LANE_VIEWS)/dfe_lane_{corner}.lib' \
 	    $(OPENROAD) scripts/port_reference.tcl > $(TARGETS_BUILD)/reference_$$1_$$2.log \
 	    || { tail -20 $(TARGETS_BUILD)/reference_$$1_$$2.log; exit 1; }; \
 	  grep " reference " $(TARGETS_BUILD)/reference_$$1_$$2.log; \

@@ -66,6 +66,30 @@ proc eco_reroute {touched prefix} {
   }
 
   set violations [drt::detailed_route_num_drvs]
+
+  # A violation left by the router: the nets that it names are taken out and
+  # routed again, at most twice. Run 20's B0 first pass ended with one short
+  # on M6 between a new net and lane 0's edge.
+  for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+    set named {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [exec cat ${prefix}route_drc.rpt]] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set named [$net getName] $net
+      }
+    }
+    if {![dict size $named]} break
+    puts "routing retry $retry: $violations violations, nets [join [dict keys $named] {, }] rerouted"
+    global_route -start_incremental
+    foreach net [dict values $named] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc ${prefix}route_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+  }
   puts "Routing violations: $violations"
   check_antennas -report_file ${prefix}antennas.rpt
   return $violations

@@ -123,3 +123,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 19k,dfe_top-b0,eco,7.0,0.0,2.6,,0,4094.1,,last pass on the first pass's extracted wires: 101 pins over 95 ps (2 over 100; worst b0_split_11/A 113.9 ps); 72 nets split; 92 cells; 185 of 28985 cells (0.64%) in both passes; 186 nets rerouted clean; flow's view 2 pins over 100 ps (b0_last_split_60/A 100.72 ps)
 19l,dfe_top-b0,signoff,7.0,0.0,-0.4,0,0,4094.1,29147,whole B0 run in make -j3 signoff (50 min): SIGNOFF FAIL with 27 passed; failed slack (hold -0.356 ps FF on 2 endpoints) and electrical (2 pins over 100 ps; worst 100.7 ps); open ir (tool row) and record
 19m,dfe_top,targets,,,,,,,,make targets by hand: every A0 target passes; B0 after the report-name fix: every target passes (hold buffers top 9.34%); top hold buffers 9.33% (3923 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%
+20a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,make -j3 signoff from an empty build on a new machine (eadcff5; top hold stage at 28b1480): lane as run 19; SIGNOFF PASS 28; B0 SIGNOFF PASS 29
+20b,dfe_top,grt,10.2,0.0,1.5,0,,3706.1,,rebuilt from synthesis: run 19's figures; 2365 hold buffers
+20c,dfe_top,hold,5.4,0.0,5.8,,0,,,hold stage with 9 ps at 81 boundary clock pins: before -2.2 ps FF on 1 endpoint; 11 cells; 21 nets rerouted clean; hold in the flow's view of 6_final at the clock's 5 ps
+20d,dfe_top,signoff,5.5,0.0,4.1,0,0,4073.2,28994,whole run in make -j3 signoff: SIGNOFF OPEN with 29 passed; open ir alone (tool row; VDD 4.3973% and VSS 2.763%); setup SS +5.451 ps; hold FF +4.068 ps
+20e,dfe_top,flat-timing,5.5,0.0,-0.9,,,,,make flat-timing with ports referred to the top's own register: setup met (func SS +5.5 ps; shift +722.8 ps); hold -0.9 ps FF on 1 endpoint (row 3 broadcast bit 87 into lane 6; the lane's view reads +7.8 ps); scan shift, xcheck and formal pass

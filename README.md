@@ -12,21 +12,20 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 19).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 20).*
 
-The design is **not signed off**. Run 19 rebuilt every level from an
+The design is **not signed off**. Run 20 rebuilt every level from an
 empty build folder through `make -j3 signoff`. The lane passes its whole
 sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks,
-the same figures as runs 06, 09 and 16). The engine top's whole run ends
-SIGNOFF OPEN with 28 checks passed, and the one open check is static IR,
-a fault of the check for a hardened block (a `tool:` row, with the
-project's own solver standing in). Its figures are recorded in
-`runs/signoff.csv`. The top's B0 revision ends SIGNOFF FAIL with 27
-checks passed. It misses hold by 0.36 ps at FF on two descriptor inputs
-and the 100 ps transition limit by 0.7 ps on two pins. Flat timing
-across both levels also fails, by 10.5 ps of setup on four port paths and
-1.4 ps of hold on boundary paths. What is open is listed below and in
-`signoff/pending`.
+the same figures as runs 06, 09, 16 and 19). The engine top's whole run
+ends SIGNOFF OPEN with 29 checks passed, and the one open check is static
+IR, a fault of the check for a hardened block (a `tool:` row, with the
+project's own solver standing in). Flat timing across both levels meets
+setup and misses hold by 0.9 ps at FF on one broadcast bit into lane 6,
+where the lane's timing view is 8.7 ps optimistic. The top's B0 revision
+was last signed off on run 19's build, where it ended SIGNOFF FAIL by
+0.36 ps of hold and 0.7 ps of transition. What is open is listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,26 +35,26 @@ across both levels also fails, by 10.5 ps of setup on four port paths and
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 19: met at every corner, func +5.5 ps SS, +145.4 ps TT, +210.5 ps FF; shift +678.8 ps SS; TNS 0 | 19, 54095c7 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 19: +2.0 ps FF, +19.1 ps SS, +14.0 ps TT, the same in shift | 19, 54095c7 |
+| Top setup slack | >= 0 | whole run 20: met at every corner, func +5.5 ps SS, +145.4 ps TT, +210.5 ps FF; shift +678.8 ps SS; TNS 0 | 20, 28b1480 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 20: +4.1 ps FF, +19.1 ps SS, +14.0 ps TT, the same in shift | 20, 28b1480 |
 | Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 19 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 19 port skew passes (36.9 ps) | 19, 54095c7 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 28,985 routed with taps | 19, 54095c7 |
+| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 28,994 routed with taps | 20, 28b1480 |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`); B0: lane 16.5%, top 20.4%, engine 17.8% | 19, 54095c7 |
-| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole run 19) | 19, 54095c7 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`, run 20); B0 on run 19: lane 16.5%, top 20.4%, engine 17.8% | 20, 28b1480 |
+| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 20) | 20, 28b1480 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 19, 54095c7 |
-| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0: lane 1.68%, top 9.33% (3,923 `holdN` cells); on B0: lane 4.09%, top 9.34% (3,947 cells) | 19, 54095c7 |
+| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 20, 28b1480 |
+| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0 (run 20): lane 1.68%, top 9.35% (3,932 `holdN` cells); on B0 (run 19): lane 4.09%, top 9.34% (3,947 cells) | 20, 28b1480 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
-| Top routing | no overflow, no violations | run 19: global route 0 overflow; every detailed route 0 violations, DRC 0 in the whole run | 19, 54095c7 |
-| Top sign-off | SIGNOFF PASS | whole run 19: SIGNOFF OPEN with 28 checks passed; IR open as a `tool:` row; a second whole run with `--record` wrote its figures | 19, 54095c7 |
+| Top routing | no overflow, no violations | run 20: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass's incremental route left 1 short (retried) | 20, 28bf396 |
+| Top sign-off | SIGNOFF PASS | whole run 20: SIGNOFF OPEN with 29 checks passed, the record among them; IR open as a `tool:` row | 20, 28b1480 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (run 19): hold +5.0 ps FF, 3.80% of cells touched; top ECO on run 19 touches 0.64% of its cells in two passes and routes clean; its whole run: SIGNOFF FAIL, hold -0.36 ps at FF on 2 endpoints, 2 pins over 100 ps (worst 100.7 ps), setup +7.0 ps SS | 19, 54095c7 |
 
 ## What is closed and what is open
@@ -96,29 +95,34 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: the scan
   shift simulation, the four-state reset check, flat timing across both
   levels, the targets that signoff does not measure, and the credit load
-  proof behind the top's only multicycle path. On run 19 the scan shift
-  passes on all 68 top chains and the lane's eight, and the four-state
-  reset check and the credit load proof pass.
+  proof behind the top's only multicycle path. On run 20 the scan shift
+  passes on all 68 top chains and the lane's eight, the four-state reset
+  check and the credit load proof pass, and every A0 target passes.
 - The top's hold miss of run 18 (-2.25 ps at FF on lane 0's read-back
   bit). The hold stage on the last repair's final wires adds 2 hold
   buffers and routes their 4 nets, and run 19's whole run reads +2.0 ps.
-- Make signoff from an empty build (run 19). It rebuilt both levels and
-  both revisions to GDS, ran the lane's two whole runs (SIGNOFF PASS), the
-  top's (SIGNOFF OPEN on IR alone) and its B0 run (SIGNOFF FAIL), and
-  stopped there. The own checks were then run by hand from the same build.
+- Make signoff from an empty build (run 20). It rebuilt both levels to
+  GDS and the lane's B0, ran the lane's two whole runs (SIGNOFF PASS) and
+  the top's (SIGNOFF OPEN on IR alone), and stopped when the top's B0
+  first pass ended on a routing short. The own checks were run by hand
+  from the same build.
+- The port paths of flat timing. In the flat netlist the SDC's helper
+  referred the port delays to a lane register, and run 19 read setup
+  10.5 ps worse on four port paths. Flat timing now takes the register
+  of the top's own session, and run 20 meets setup at +5.5 ps.
 
 Open (each with its figure in `signoff/pending`):
 
-- Flat timing (`make flat-timing`, run 19) misses setup by 10.5 ps at
-  SS on four port paths into the west strip (lane 1's `desc_ready` and
-  lane 7's credit counter). The SDC refers port delays to the register
-  nearest the mean clock arrival, which in the flat netlist is a lane
-  register (831.6 ps at SS), while the top's whole run refers them to one
-  of its own. It also misses hold by 1.4 ps at FF from lane 0's read-back
-  into row 0's stage and by 0.9 ps from row 3's broadcast into lane 6,
-  where the top's run with the lane's timing view reads +2.0 ps. The
-  lane's view is up to 3.4 ps optimistic for hold at these pins, more
-  than the hold stage's 2 ps of margin. Run 17's broadcast setup miss is
+- Flat timing (`make flat-timing`, run 20) misses hold by 0.9 ps at FF
+  on one endpoint, row 3's broadcast bit 87 into lane 6, in both modes.
+  The top's session with the lane's FF view reads +7.8 ps there. The
+  view's hold check at a lane input pin has none of the 5% derates that
+  flat timing applies inside the lane (7.4 ps late on the lane's 149 ps
+  of clock tree to the register, 1.1 ps early on the buffers in front of
+  it), and the top derates only the lane's delay arcs. The hold stage's
+  4 ps at the lane pins does not cover that. Setup is met in both modes
+  (func +5.5 ps at SS) now that the port delays are referred to the
+  register of the top's own session, and run 19's read-back miss is
   gone.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
@@ -205,14 +209,14 @@ checkout with 3 threads and an empty HOME it took 14 minutes (commit
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with its failing
 case. It stops at the first level that fails. `make -j3 signoff` was run
-from an empty build folder on a new machine (run 19, started at commit
-a97d0bb, with the top's stages from the hold stage on and its B0 ECO at
-54095c7). It took about 5 hours 35 minutes to the end of the top's B0 run:
-the lane and its views in 14 minutes, the top from synthesis to GDS in
-about 2 hours 55 minutes at 12 threads (the route, the fix stage, two
-repair stages and the hold stage each route), its whole run in 64
-minutes, and the B0 ECO's two passes in about 90 minutes before the B0
-run's 50. The B0 run failed, so the command stopped before the own
-checks, which were then run by hand on the same build.
+from an empty build folder on a new machine (run 20, started at commit
+eadcff5, with the top's stages at 0daaa45, its hold stage at 28b1480 and
+its B0 ECO at 28bf396). The lane and its views took 14 minutes, and the
+top from synthesis to GDS about 3 hours at 12 threads (the route, the
+fix stage, two repair stages and the hold stage each route). The top's
+whole run took 53 minutes. The B0 ECO's first pass stopped on one short
+left by its incremental route, so the command stopped there. The B0
+chain was then run again with the router's retry, and the own checks by
+hand on the same build.
 `make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).

@@ -106,3 +106,59 @@ the 21 ps of buffers in front of it (1.1 ps). The top derates the lane's
 delay arcs itself but sets no derate on its check arcs. The 4 ps added
 at the lane pins covers the read-back side, where the lane's
 clock-to-output arcs are derated, and falls short on the input side.
+
+Own checks
+----------
+
+``make signoff`` stopped at the B0 first pass (below), so the own checks
+were run by hand from the same build. ``make xcheck formal scan-shift``
+pass, each with its planted fault failing, with the scan shift on all 68
+top chains and the lane's 8. The A0 part of ``make targets`` passes every
+target, and its IR stand-in and reserved-track faults fail as they must::
+
+    PASS  SLVT share engine        at most 32% of cells      18.0% (16019 of 89090, 8 lanes)
+    PASS  hold buffers dfe_top     at most 10% of cell area  9.35% (3932 cells, 380.9 um2)
+    PASS  static IR drop VDD       lane plus top at most 3%  1.58% (lane 0.69 + top 0.88)
+    PASS  static IR drop VSS       lane plus top at most 3%  2.15% (lane 0.70 + top 1.44)
+
+The 11 cells of the hold stage add 0.02% of cell area to the top's hold
+buffers (run 19: 9.33%). The B0 part of ``make targets`` was not run,
+since no B0 top was built.
+
+B0 first pass
+-------------
+
+With 13 ps at 143 boundary clock pins the first pass changed 103 cells
+(run 19: 93) and rerouted 188 nets, and its incremental route ended with
+one short on M6::
+
+    disturbed 103 of 28994 top cells without taps, 0.36% (at most 4%)
+    nets rerouted: 188
+    Routing violations: 1
+
+    violation type: Short
+        srcs: inst:g_lane\[0\].u_lane net:u_table_command/net5951
+        bbox = (21.9780, 55.2320) - (21.9950, 55.2640) on Layer M6
+
+The net runs from ``u_table_command/wire5951`` in the west strip
+(20.8, 76.1 um) down to ``u_table_command/_1044_`` in the south strip
+(38.0, 22.4 um), along lane 0's west edge, and the router laid it on an
+M6 track whose wire overlaps the lane's M6 obstruction by 17 nm. The
+retry added after this stop took the net out and routed it again twice,
+and each time the short came back in more places (2, then 3 shorts at
+y = 53.5, 55.2 and 56.4 um), so the stage stopped again after 65 minutes.
+A retry of the same net does not mend it. The next step is to keep that
+net off M6 beside the lanes, or to keep the ECO's legalization from
+moving cells along the lanes' edges, which the B0 passes have not yet
+been made to do. The B0 last pass, the B0 whole run and the B0 targets
+were not run on this build, so the 25 ps slew margin and the 13 ps at
+the boundaries are not yet judged at sign-off.
+
+Not run or not met
+------------------
+
+- The top's B0 revision: not built on run 20 (first pass stopped on the
+  short above). Its last whole run is run 19's, SIGNOFF FAIL.
+- Flat timing: hold -0.9 ps at FF on one endpoint, with the cause above.
+- Static IR of the top: the ``tool:`` row, with the same figures as runs
+  12 to 19.

@@ -130,3 +130,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 20e,dfe_top,flat-timing,5.5,0.0,-0.9,,,,,make flat-timing with ports referred to the top's own register: setup met (func SS +5.5 ps; shift +722.8 ps); hold -0.9 ps FF on 1 endpoint (row 3 broadcast bit 87 into lane 6; the lane's view reads +7.8 ps); scan shift, xcheck and formal pass
 20f,dfe_top,targets,,,,,,,,A0 part of make targets by hand: every target passes; top hold buffers 9.35% (3932 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%; the IR stand-in fails at 230 mW and the reserved-track fault fails as they must
 20g,dfe_top-b0,eco,,,,,1,,28994,first pass with 13 ps at 143 boundary clock pins: 58 pins over 100 ps; 47 slow nets split; 103 cells (0.36%); 188 nets rerouted; 1 short on M6 between u_table_command/net5951 and lane 0's edge stopped the stage
+20h,dfe_top-b0,eco,,,,,3,,28994,first pass again with the router's retry of named nets: the short on u_table_command/net5951 at lane 0's west edge came back twice (2 then 3 shorts on M6); stage stopped after 65 min; B0 last pass and whole run not run

@@ -55,7 +55,7 @@ and in `signoff/pending`.
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
 | Top routing | no overflow, no violations | run 20: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass's incremental route left 1 short (retried) | 20, 28bf396 |
 | Top sign-off | SIGNOFF PASS | whole run 20: SIGNOFF OPEN with 29 checks passed, the record among them; IR open as a `tool:` row | 20, 28b1480 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (run 19): hold +5.0 ps FF, 3.80% of cells touched; top ECO on run 19 touches 0.64% of its cells in two passes and routes clean; its whole run: SIGNOFF FAIL, hold -0.36 ps at FF on 2 endpoints, 2 pins over 100 ps (worst 100.7 ps), setup +7.0 ps SS | 19, 54095c7 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 and 20): hold +5.0 ps FF, 3.80% of cells touched; top ECO on run 19 touches 0.64% of its cells in two passes and routes clean; its whole run: SIGNOFF FAIL, hold -0.36 ps at FF on 2 endpoints, 2 pins over 100 ps (worst 100.7 ps), setup +7.0 ps SS; on run 20 the first pass stopped on a routing short | 19, 54095c7; 20, 28bf396 |
 
 ## What is closed and what is open
 
@@ -139,6 +139,12 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
+- The top's B0 revision on run 20's build was not finished. Its first
+  pass, now repairing hold against 13 ps at the lane pins and input
+  ports, changed 103 cells (0.36%) and stopped on a short on M6 between
+  one rerouted net and lane 0's west edge, which two reroutes of that net
+  did not mend (runs/20_boundary_hold.rst). So the last pass's 25 ps
+  slew margin and the boundary margin are not yet judged at sign-off.
 - The top's B0 revision (run 19). The ECO now makes a last pass on its
   first pass's routed wires. Both passes change 185 of the top's 28,985
   cells (0.64%, against 4%) and route clean. The whole B0 run passes 27

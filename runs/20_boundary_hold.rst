@@ -147,10 +147,14 @@ M6 track whose wire overlaps the lane's M6 obstruction by 17 nm. The
 retry added after this stop took the net out and routed it again twice,
 and each time the short came back in more places (2, then 3 shorts at
 y = 53.5, 55.2 and 56.4 um), so the stage stopped again after 65 minutes.
-A retry of the same net does not mend it. The next step is to keep that
-net off M6 beside the lanes, or to keep the ECO's legalization from
-moving cells along the lanes' edges, which the B0 passes have not yet
-been made to do. The B0 last pass, the B0 whole run and the B0 targets
+A retry of the same net does not mend it. A trial by hand on the failed
+database, outside the flow, drew 0.1 um M6 obstructions beside both
+side edges of every lane and routed the net again. The router's first
+iterations reported 1,850 violations, because the routed wires already
+there lie on those strips, so the trial was stopped. An obstruction drawn
+after routing does not serve. The next step is to keep that one net off
+M6 beside the lanes, or to keep the ECO's legalization from moving cells
+along the lanes' edges. Neither has been tried. The B0 last pass, the B0 whole run and the B0 targets
 were not run on this build, so the 25 ps slew margin and the 13 ps at
 the boundaries are not yet judged at sign-off.
 

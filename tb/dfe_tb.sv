@@ -332,13 +332,18 @@ module dfe_tb;
   real   core_high_ns;
   real   core_low_ns;
   real   reg_phase_ns;
+  real   reg_period_ns;
   real   watchdog_ns;
   longint cycle;
   real   core_edge_ns;
+  string phase_label;   // names the case under way in every failure
 
   // CHECK REPORTING
   function automatic void fail(input string message);
-    report_failure($sformatf("%s (test %s, core cycle %0d)", message, test_name, cycle));
+    if (phase_label != "")
+      report_failure($sformatf("%s: %s (test %s, core cycle %0d)", phase_label, message, test_name, cycle));
+    else
+      report_failure($sformatf("%s (test %s, core cycle %0d)", message, test_name, cycle));
   endfunction
 
   // RANDOM STREAMS
@@ -583,6 +588,10 @@ module dfe_tb;
 
   // RESET TRACKING
   int core_fall_edges;
+  int core_edges_since_fall;
+  real core_fall_ns;
+  real core_rise_ns;
+  real last_low_edge_ns;   // last core_clk edge that sampled core_rst_n low
   int reg_fall_edges;
   bit reg_reset_grace;
   int core_reset_reg_edges;
@@ -993,10 +1002,16 @@ module dfe_tb;
 
     cycle++;
     core_edge_ns = $realtime;
-    if (!core_rst_n)
+    if (!core_rst_n) begin
       core_fall_edges++;
+      last_low_edge_ns = $realtime;
+    end
+    if (core_edges_since_fall < 4)
+      core_edges_since_fall++;
     in_reset = !core_rst_n && core_fall_edges >= 4;
-    quiet = !core_rst_n && core_fall_edges < 4;
+
+    // A pulse shorter than three cycles has ended before desc_ready and res_valid must be low
+    quiet = (!core_rst_n && core_fall_edges < 4) || core_edges_since_fall < 4;
 
     /*verilator unroll_disable*/
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1029,6 +1044,7 @@ module dfe_tb;
 
   // REGISTER CLOCK MONITOR
   logic reg_ack_seen;
+  real  ack_seen_ns;   // reg_clk edge at which the master last took reg_ack high
 
   always @(posedge reg_clk) begin : register_side
     if (!reg_rst_n)
@@ -1042,6 +1058,7 @@ module dfe_tb;
       core_reset_reg_edges = 0;
 
     if (reg_ack && !reg_ack_seen) begin
+      ack_seen_ns = $realtime;
       if (!reg_req && !reg_reset_grace)
         fail("reg_ack rose without a request");
       // An acknowledge that the core raised just before its reset took hold is still crossing, and it can
@@ -1051,6 +1068,35 @@ module dfe_tb;
     end
     reg_ack_seen = reg_ack;
   end
+
+  // READ DATA HELD WITH THE ACKNOWLEDGE
+  // Sampled at both reg_clk edges and at every core_clk edge, so that a core-domain register reaching
+  // reg_rdata between reg_clk edges is seen too. Writes are left out, as their reg_rdata is not defined.
+  logic [31:0] ack_rdata;
+  logic [15:0] ack_address;
+  bit          ack_tracked;
+  bit          ack_for_read;
+
+  function automatic void check_ack_rdata(input string where);
+    if (!reg_ack || !reg_rst_n || reg_reset_grace) begin
+      ack_tracked = 1'b0;
+      return;
+    end
+    if (!ack_tracked) begin
+      ack_rdata = reg_rdata;
+      ack_address = reg_addr;
+      ack_for_read = !reg_we;
+      ack_tracked = 1'b1;
+    end else if (ack_for_read && reg_rdata !== ack_rdata) begin
+      fail($sformatf("reg_rdata changed from %h to %h at a %s while reg_ack was high for the read of %h",
+                     ack_rdata, reg_rdata, where, ack_address));
+      ack_rdata = reg_rdata;
+    end
+  endfunction
+
+  always @(posedge reg_clk) check_ack_rdata("reg_clk rising edge");
+  always @(negedge reg_clk) check_ack_rdata("reg_clk falling edge");
+  always @(posedge core_clk) check_ack_rdata("core_clk edge");
 
   // Latency and pairing, stated once more as a property
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_properties
@@ -1555,8 +1601,14 @@ module dfe_tb;
   task automatic assert_core_reset();
     @(posedge core_clk);
     #(core_high_ns * 0.4);
+    enter_core_reset();
+  endtask
+
+  task automatic enter_core_reset();
     core_rst_n = 1'b0;
     core_fall_edges = 0;
+    core_edges_since_fall = 0;
+    core_fall_ns = $realtime;
     sender_reset = 1'b1;
     desc_valid <= '0;
     res_credit <= '0;
@@ -1583,6 +1635,7 @@ module dfe_tb;
   // The sender leaves reset with the engine and offers a descriptor at the very next edge.
   task automatic release_core_reset();
     core_rst_n = 1'b1;
+    core_rise_ns = $realtime;
     sender_reset = 1'b0;
     accepted_at_release = accepted_count;
     /*verilator unroll_disable*/
@@ -2380,6 +2433,9 @@ module dfe_tb;
     table_write(TABLE_EVI, evi_pool[1], 128'(random_evi_entry(1'b1)));
     core_cycles(100);
     table_read_check(TABLE_EVI, evi_pool[1], 0, pick(LANES), "EVI row written after the fourth core reset");
+
+    // Short resets against a request raised before or after them
+    run_reset_meets_access();
   endtask
 
   // TABLE WRITE CUT BY A CORE RESET
@@ -2634,6 +2690,384 @@ module dfe_tb;
       wait_senders_empty();
       core_cycles(LATENCY + 2);
     end
+
+    // Reads acknowledged across a core reset
+    read_across_reset(ACCESS_ID_READ, 5.0);
+    read_across_reset(ACCESS_STAGE_READ, 5.0);
+    read_across_reset(ACCESS_ID_READ, 7.0);
+    read_across_reset(ACCESS_STAGE_READ, 7.0);
+    set_reg_period(5.0);
+  endtask
+
+  // ACCESSES THAT MEET A CORE RESET
+  localparam real RESET_LAG_NS  = 0.05;   // core_rst_n falls this long after a core_clk edge
+  localparam real LONG_RESET_NS = 30.0;
+
+  localparam int ACCESS_TABLE_WRITE  = 0;
+  localparam int ACCESS_STAGE_WRITE  = 1;
+  localparam int ACCESS_STATUS_READ  = 2;
+  localparam int ACCESS_STATUS_CLEAR = 3;
+  localparam int ACCESS_ENABLE       = 4;
+  localparam int ACCESS_ID_READ      = 5;
+  localparam int ACCESS_STAGE_READ   = 6;
+
+  real request_ns;
+
+  function automatic string cycle_count(input int cycles);
+    if (cycles == 1)
+      return "1 core cycle";
+    return $sformatf("%0d core cycles", cycles);
+  endfunction
+
+  function automatic string access_name(input int access, input int code, input int row);
+    case (access)
+      ACCESS_TABLE_WRITE:  return $sformatf("write of COMMAND for %s row %0d", table_name(code), row);
+      ACCESS_STAGE_WRITE:  return "write of STAGE_1";
+      ACCESS_STATUS_READ:  return "read of STATUS";
+      ACCESS_STATUS_CLEAR: return "write of 0x10 to STATUS";
+      ACCESS_ENABLE:       return "write of 1 to CONTROL";
+      ACCESS_ID_READ:      return "read of ID";
+      default:             return "read of STAGE_2";
+    endcase
+  endfunction
+
+  task automatic set_reg_period(input real period);
+    if (period != reg_period_ns) begin
+      reg_period_ns = period;
+      repeat (2) @(posedge reg_clk);
+    end
+  endtask
+
+  // Step a reset edge that would land within 20 ps of a core_clk edge clear of it, so that the edge
+  // samples it one way only.
+  task automatic clear_core_edge();
+    real since = $realtime - core_edge_ns;
+    if (since < 0.02 || since > period_ns - 0.02)
+      #0.05;
+  endtask
+
+  // Returns at a reg_clk edge whose next edge r0 has the first core_clk edge after it between low_ns and
+  // high_ns later. A master started now raises reg_req at r0.
+  task automatic wait_request_phase(input real low_ns, input real high_ns, output real phase_ns);
+    real r0;
+    do begin
+      @(posedge reg_clk);
+      r0 = $realtime + reg_period_ns;
+      phase_ns = core_edge_ns + period_ns * $ceil((r0 - core_edge_ns) / period_ns) - r0;
+    end while (phase_ns < low_ns || phase_ns > high_ns);
+  endtask
+
+  // The senders stay idle across these resets. After a pulse shorter than three cycles desc_ready can
+  // still be high at the next two edges, and release_core_reset would offer a descriptor into them.
+  task automatic leave_core_reset_idle();
+    core_rst_n = 1'b1;
+    core_rise_ns = $realtime;
+    sender_reset = 1'b0;
+    accepted_at_release = accepted_count;
+  endtask
+
+  // One access, with core_rst_n low for low_ns from fall_after_ns after reg_req rises
+  task automatic race_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input real fall_after_ns, input real low_ns, output logic [31:0] value);
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(write, address, data, side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+    request_ns = $realtime;
+    #(fall_after_ns);
+    clear_core_edge();
+    enter_core_reset();
+    #(low_ns);
+    leave_core_reset_idle();
+    wait (side_access_done);
+    value = side_access_value;
+  endtask
+
+  task automatic lanes_idle();
+    start_traffic(PROFILE_IDLE, 0);
+    wait_senders_empty();
+    core_cycles(LATENCY + 2);
+  endtask
+
+  // Request raised at r0, more than a core cycle before the last core_clk edge at which core_rst_n is
+  // low: acknowledged without being performed, and a read returns 0. The reset falls 50 ps after core
+  // edge offset + 1 after r0, and r0 is chosen with that first edge 0.25 to 0.5 ns after it, so that even
+  // a one-cycle reset that falls in the first core cycle has its low edge clear of the window in which
+  // either outcome is allowed.
+  task automatic request_before_reset(input int access, input int code, input int offset, input int pulse,
+                                      input real reg_period);
+    int           row = 0;
+    int           word;
+    bit           row_was_written = 1'b0;
+    logic [127:0] row_before = '0;
+    logic [127:0] old_row = '0;
+    logic [127:0] data = '0;
+    logic [31:0]  value;
+    logic [31:0]  marker = 32'(random64(TEST_STREAM)) | 32'h100;
+    real          phase_ns;
+    real          fall_after_ns;
+    real          low_edge_gap_ns;
+    bit           damaged = 1'b0;
+    bit           ready_seen = 1'b0;
+
+    set_reg_period(reg_period);
+
+    // Row and staging
+    if (access == ACCESS_TABLE_WRITE) begin
+      if (code == TABLE_EVI) begin
+        row = 347;
+        row_was_written = evi_written[row];
+        row_before = shadow_row(code, row);
+        old_row = 128'h0000_0000_0000_0000_0000_0000_D55E_F54D;
+        data = 128'h0000_0000_0000_0000_0000_0000_3485_DB19;
+        table_write(code, row, old_row);
+      end else begin
+        collect_sweep_rows(code);
+        row = sweep_rows[pick(sweep_rows.size())];
+        old_row = shadow_row(code, row);
+        do
+          data = random128(TEST_STREAM) & width_mask(code);
+        while (!row_distinct(code, data, old_row, '0));
+      end
+      write_stage(data, table_words(code));
+    end
+
+    phase_label = $sformatf("%s, core_rst_n low %s from 50 ps after core edge %0d after r0, reg_clk %0.1f ns",
+                            access_name(access, code, row), cycle_count(pulse), offset + 1, reg_period);
+
+    wait_request_phase(0.25, 0.5, phase_ns);
+    fall_after_ns = phase_ns + RESET_LAG_NS + offset * period_ns - DRIVE_HOLD_NS;
+    case (access)
+      ACCESS_TABLE_WRITE:
+        race_access(1'b1, ADDR_COMMAND, command_word(1'b0, code == TABLE_EVI ? 0 : pick(LANES), pick(4), row, code),
+                    fall_after_ns, pulse * period_ns, value);
+      ACCESS_STAGE_WRITE:
+        race_access(1'b1, ADDR_STAGE + 16'd4, marker, fall_after_ns, pulse * period_ns, value);
+      ACCESS_STATUS_READ:
+        race_access(1'b0, ADDR_STATUS, marker, fall_after_ns, pulse * period_ns, value);
+      ACCESS_STATUS_CLEAR:
+        race_access(1'b1, ADDR_STATUS, 32'h10, fall_after_ns, pulse * period_ns, value);
+      default:
+        race_access(1'b1, ADDR_CONTROL, 32'd1, fall_after_ns, pulse * period_ns, value);
+    endcase
+
+    low_edge_gap_ns = last_low_edge_ns - (request_ns - DRIVE_HOLD_NS);
+    if (low_edge_gap_ns < period_ns + 0.2)
+      fail($sformatf("last low core_clk edge only %0.3f ns after r0, inside the window of either outcome",
+                     low_edge_gap_ns));
+    $display("%s: last low core edge %0.3f ns after r0, acknowledged %0.1f ns after r0", phase_label,
+             low_edge_gap_ns, ack_seen_ns - (request_ns - DRIVE_HOLD_NS));
+
+    // Nothing performed
+    case (access)
+      ACCESS_STAGE_WRITE:
+        reg_expect(ADDR_STAGE + 16'd4, 32'd0, '1, "STAGE_1");
+      ACCESS_STATUS_READ: begin
+        if (value !== 32'd0)
+          fail($sformatf("returned %h, expected 00000000 for a request acknowledged without being performed", value));
+        reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS");
+      end
+      ACCESS_STATUS_CLEAR:
+        reg_expect(ADDR_STATUS, 32'h10, '1, "STATUS with reset_seen");
+      ACCESS_ENABLE: begin
+        /*verilator unroll_disable*/
+        for (int edge_count = 0; edge_count < 30 && !ready_seen; edge_count++) begin
+          @(posedge core_clk);
+          if (desc_ready != '0) begin
+            fail($sformatf("desc_ready %b after the access, expected low until enable is set", desc_ready));
+            ready_seen = 1'b1;
+          end
+        end
+        reg_read(ADDR_CONTROL, value);
+        if (value !== 32'd0)
+          fail($sformatf("CONTROL reads %h, expected 00000000", value));
+
+        // Lanes enabled in error are stopped here, so that the rest of the run keeps its own checks
+        if (ready_seen || value !== 32'd0)
+          reg_write(ADDR_CONTROL, 32'd0);
+      end
+      default: ;
+    endcase
+
+    core_cycles(20);
+    configure_and_enable(gen_evi_base[0], gen_esi_base[0]);
+
+    // Old row in every lane
+    if (access == ACCESS_TABLE_WRITE) begin
+      /*verilator unroll_disable*/
+      for (int lane = 0; lane < LANES; lane++) begin
+        word = (lane + offset) % table_words(code);
+        issue_read(code, row, word, lane);
+        wait_read(value, READ_POLLS, "read back");
+        if (value !== row_word(code, old_row, word)) begin
+          fail($sformatf("lane %0d word %0d reads %h, expected the old %h (staged %h)", lane, word, value,
+                         row_word(code, old_row, word), row_word(code, data, word)));
+          damaged = 1'b1;
+        end
+      end
+      if (damaged)
+        table_write(code, row, old_row);
+      if (code == TABLE_EVI && row_was_written)
+        table_write(code, row, row_before);
+    end
+    phase_label = "";
+  endtask
+
+  // Request raised at a reg_clk edge after a short core reset, gap_ns after core_rst_n rises and so
+  // more than a core cycle after its last low edge: performed on the cleared registers
+  task automatic request_after_reset(input int access, input int pulse, input real gap_ns, input int edges_after,
+                                     input real reg_period);
+    logic [31:0] value;
+    logic [31:0] marker = 32'(random64(TEST_STREAM)) | 32'h100;
+    real         raised_ns;
+
+    set_reg_period(reg_period);
+    phase_label = $sformatf("%s raised at reg_clk edge %0d after core_rst_n rose, core_rst_n low %s and rising %0.2f ns before edge 1, reg_clk %0.1f ns",
+                            access_name(access, 0, 0), edges_after, cycle_count(pulse), gap_ns, reg_period);
+
+    @(posedge reg_clk);
+    #(2.0 * reg_period - gap_ns - pulse * period_ns);
+    clear_core_edge();
+    enter_core_reset();
+    #(pulse * period_ns);
+    leave_core_reset_idle();
+    repeat (edges_after - 1) @(posedge reg_clk);
+    fork
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+      end
+    join_none
+
+    case (access)
+      ACCESS_STATUS_READ: begin
+        reg_read(ADDR_STATUS, value);
+        if (value !== 32'h10)
+          fail($sformatf("returned %h, expected 00000010", value));
+      end
+      ACCESS_ID_READ: begin
+        reg_read(ADDR_ID, value);
+        if (value !== ID_VALUE)
+          fail($sformatf("returned %h, expected %h", value, ID_VALUE));
+      end
+      default: begin
+        reg_write(ADDR_STAGE + 16'd4, marker);
+        reg_expect(ADDR_STAGE + 16'd4, marker, '1, "STAGE_1");
+      end
+    endcase
+
+    raised_ns = request_ns - DRIVE_HOLD_NS;
+    if (raised_ns < core_rise_ns || raised_ns - core_rise_ns > (edges_after - 1) * reg_period + gap_ns + 0.01
+        || raised_ns - last_low_edge_ns < period_ns + 0.1)
+      fail($sformatf("reg_req raised %0.3f ns after core_rst_n rose and %0.3f ns after its last low edge",
+                     raised_ns - core_rise_ns, raised_ns - last_low_edge_ns));
+    $display("%s: raised %0.3f ns after core_rst_n rose, %0.3f ns after its last low core edge", phase_label,
+             raised_ns - core_rise_ns, raised_ns - last_low_edge_ns);
+    phase_label = "";
+  endtask
+
+  // Read with core_rst_n falling in eighths of a reg_clk period from 1.5 to 4.5 periods after the edge r0
+  // that raises reg_req. The core has answered within four core cycles of the request edge r1, and the
+  // reg_clk synchronizer takes that answer at r2. The reset clears the core domain from the third core
+  // edge after its fall, so a fall from r2 less two core cycles on finds the acknowledge already in the
+  // synchronizer. One reg_clk period is added to that bound for a register on either side of the
+  // crossing. Ahead of it the request may instead still be high after the reset, and is then acknowledged
+  // without being performed, with 0.
+  task automatic read_across_reset(input int access, input real reg_period);
+    string       outcomes = "";
+    logic [15:0] address = access == ACCESS_ID_READ ? ADDR_ID : ADDR_STAGE + 16'd8;
+    logic [31:0] word;
+    logic [31:0] value;
+    real         fall_ns;
+    real         strict_ns = 3.0 * reg_period - 2.0 * period_ns;
+    real         ack_ns;
+    int          counts [2] = '{0, 0};
+
+    set_reg_period(reg_period);
+    /*verilator unroll_disable*/
+    for (int eighth = 12; eighth <= 36; eighth++) begin
+      fall_ns = real'(eighth) * reg_period / 8.0;
+      word = ID_VALUE;
+      if (access == ACCESS_STAGE_READ) begin
+        word = 32'(random64(TEST_STREAM)) | 32'h1;
+        reg_write(address, word);
+      end
+      phase_label = $sformatf("%s, core_rst_n low %0.0f ns from %0.3f reg_clk periods after r0, reg_clk %0.1f ns",
+                              access_name(access, 0, 0), LONG_RESET_NS, real'(eighth) / 8.0, reg_period);
+
+      race_access(1'b0, address, 32'(random64(TEST_STREAM)), fall_ns - DRIVE_HOLD_NS, LONG_RESET_NS, value);
+      ack_ns = ack_seen_ns - (request_ns - DRIVE_HOLD_NS);
+
+      if (ack_seen_ns <= core_rise_ns) begin
+        // Acknowledged before core_rst_n rose, so performed ahead of the reset
+        if (value !== word)
+          fail($sformatf("reg_ack seen %0.3f ns after r0, %s, with reg_rdata %h, expected %h", ack_ns,
+                         ack_seen_ns < core_fall_ns ? "before core_rst_n fell" : "while core_rst_n was low", value,
+                         word));
+        outcomes = {outcomes, value === word ? "P" : "x"};
+        counts[0] += int'(value === word);
+      end else if (fall_ns >= strict_ns) begin
+        fail($sformatf("reg_ack seen %0.3f ns after core_rst_n rose with reg_rdata %h, expected during the reset with %h, because the acknowledge was in the reg_clk synchronizer when the reset took hold",
+                       ack_seen_ns - core_rise_ns, value, word));
+        outcomes = {outcomes, "x"};
+      end else if (value !== 32'd0) begin
+        fail($sformatf("reg_ack seen %0.3f ns after core_rst_n rose with reg_rdata %h, expected 00000000 for a request acknowledged without being performed",
+                       ack_seen_ns - core_rise_ns, value));
+        outcomes = {outcomes, "x"};
+      end else begin
+        outcomes = {outcomes, "0"};
+        counts[1]++;
+      end
+      core_cycles(10);
+    end
+    phase_label = "";
+    $display("%s across a 30 ns core reset at reg_clk %0.1f ns, falls 1.500 to 4.500 periods after r0: %s",
+             access_name(access, 0, 0), reg_period, outcomes);
+    $display("  %0d performed and acknowledged during the reset with the word, %0d acknowledged after it with 0",
+             counts[0], counts[1]);
+  endtask
+
+  task automatic run_reset_meets_access();
+    int  tables [6] = '{TABLE_EVI, TABLE_ESI, TABLE_SEGMENT, TABLE_GROUP, TABLE_MAC, TABLE_ALIAS};
+    int  offsets [6] = '{0, 1, 2, 3, 0, 1};
+    int  pulses [6] = '{1, 1, 1, 2, 2, 1};
+    real periods [6] = '{5.0, 7.0, 7.0, 7.5, 7.5, 5.0};
+    int  registers [4] = '{ACCESS_STAGE_WRITE, ACCESS_STATUS_READ, ACCESS_STATUS_CLEAR, ACCESS_ENABLE};
+    real register_periods [3] = '{5.0, 7.0, 7.5};
+
+    lanes_idle();
+
+    // Table writes raised before the reset
+    /*verilator unroll_disable*/
+    foreach (tables[index])
+      request_before_reset(ACCESS_TABLE_WRITE, tables[index], offsets[index], pulses[index], periods[index]);
+
+    // Register accesses raised before the reset, each at every fall offset
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 4; index++) begin
+      /*verilator unroll_disable*/
+      for (int offset = 0; offset < 4; offset++)
+        request_before_reset(registers[index], 0, offset, 1 + (offset + index) % 2,
+                             register_periods[(offset + index) % 3]);
+    end
+
+    // Accesses raised after the reset
+    request_after_reset(ACCESS_STATUS_READ, 2, 1.15, 1, 5.0);
+    request_after_reset(ACCESS_STAGE_WRITE, 1, 2.5, 1, 5.0);
+    request_after_reset(ACCESS_ID_READ, 1, 1.3, 1, 7.5);
+    request_after_reset(ACCESS_STAGE_WRITE, 2, 4.0, 1, 7.0);
+    request_after_reset(ACCESS_STATUS_READ, 1, 1.5, 2, 7.0);
+    request_after_reset(ACCESS_ID_READ, 2, 3.0, 3, 5.0);
+
+    // Lookups against the kept tables
+    set_reg_period(5.0);
+    core_cycles(20);
+    start_traffic(PROFILE_MIXED, 5);
+    traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
   endtask
 
   // REGISTER RESET IN EACH HANDSHAKE PHASE
@@ -2801,9 +3235,19 @@ module dfe_tb;
     scan_in = '0;
     reg_ack_seen = 1'b0;
     core_fall_edges = 0;
+    core_edges_since_fall = 4;
+    core_fall_ns = 0.0;
+    core_rise_ns = 0.0;
+    last_low_edge_ns = 0.0;
     reg_fall_edges = 0;
     reg_reset_grace = 1'b1;
     core_reset_reg_edges = 0;
+    ack_seen_ns = 0.0;
+    ack_tracked = 1'b0;
+    ack_for_read = 1'b0;
+    ack_rdata = '0;
+    ack_address = '0;
+    phase_label = "";
     sender_reset = 1'b0;
     may_ready = 1'b0;
     enabled_stable = 1'b0;
@@ -2900,9 +3344,10 @@ module dfe_tb;
     core_high_ns = $floor(period_ns * 500.0) / 1000.0;
     core_low_ns = period_ns - core_high_ns;
     reg_phase_ns = 0.137 + 0.6173 * real'(seed % 8);
+    reg_period_ns = 5.0;
     watchdog_ns = 400000.0;
-    $display("test %s, seed %0d, core_clk %0.3f ns (%0.3f high), reg_clk 5.000 ns from %0.3f ns", test_name, seed,
-             period_ns, core_high_ns, reg_phase_ns);
+    $display("test %s, seed %0d, core_clk %0.3f ns (%0.3f high), reg_clk %0.3f ns from %0.3f ns", test_name, seed,
+             period_ns, core_high_ns, reg_period_ns, reg_phase_ns);
 
     core_clk = 1'b0;
     reg_clk = 1'b0;
@@ -2915,8 +3360,8 @@ module dfe_tb;
         #(reg_phase_ns);
         forever begin
           reg_clk = 1'b1;
-          #2.5 reg_clk = 1'b0;
-          #2.5;
+          #(reg_period_ns / 2.0) reg_clk = 1'b0;
+          #(reg_period_ns / 2.0);
         end
       end
       begin

@@ -38,7 +38,8 @@ Port              Dir   Width       Description
 
 All inputs are sampled and all outputs launched on the rising edge of their
 clock. ``desc_*``, ``res_*``, ``core_rst_n`` and ``scan_*`` belong to
-``core_clk``, and ``reg_*`` to ``reg_clk``.
+``core_clk``, except ``scan_in[3]`` and ``scan_out[3]``, which belong to
+``reg_clk`` with ``reg_*``.
 
 Descriptor link
 ---------------
@@ -244,18 +245,20 @@ The register port is a four-phase handshake on ``reg_clk``:
 4. The port lowers ``reg_ack``. The master may raise ``reg_req`` again on the
    edge after it has seen ``reg_ack`` low.
 
-One access is outstanding at a time. An access takes about 4 ``reg_clk``
-cycles, since the request and acknowledge each cross a two-flop synchronizer.
-The crossing relies on ``core_clk`` running at least four times as fast as
-``reg_clk`` (5.6 times at the specified clocks): the core answers a change of
-request within four core cycles, before the ``reg_clk`` side looks at the
-acknowledge again.
+One access is outstanding at a time. An access takes 5 to 8 ``reg_clk``
+cycles, a table write the longest, from the edge that raises ``reg_req`` to
+the edge that sees ``reg_ack`` high. The request and the acknowledge each
+cross a two-flop synchronizer. The crossing relies on ``core_clk`` running at
+least four times as fast as ``reg_clk`` (5.6 times at the specified clocks):
+the core answers a change of request within four core cycles, before the
+``reg_clk`` side looks at the acknowledge again.
 
 Registers
 ---------
 
-Addresses are byte addresses. Unmapped addresses read 0 and ignore writes.
-Every register is in the core domain and is cleared by a core reset.
+Addresses are byte addresses. Unmapped addresses, and bits that are not
+named, read 0 and ignore writes. Every register is in the core domain and is
+cleared by a core reset.
 
 ======  ============  ======  ==============================================
 Addr    Name          Access  Contents
@@ -264,7 +267,11 @@ Addr    Name          Access  Contents
 0x0004  CONTROL       RW      bit 0 ``enable``, reset 0
 0x0008  STATUS        R/W1C   see below
 0x000C  EVI_BASE      RW      bits 19..0, reset 0; a write sends the config
+                              and is acknowledged after the lanes have
+                              loaded it
 0x0010  ESI_BASE      RW      bits 19..0, reset 0; a write sends the config
+                              and is acknowledged after the lanes have
+                              loaded it
 0x0014  COMMAND       RW      starts a table write or read, see below
 0x0018  READ_DATA     R       word returned by the last table read
 0x0020  STAGE_0       RW      staging row bits 31..0
@@ -281,9 +288,10 @@ Bit    Name            Meaning
 =====  ==============  =====================================================
 0      read_busy       a table read is waiting in its lane
 1      read_done       READ_DATA holds the last read's word; cleared by the
-                       next read command
-2      read_overrun    a read command came while ``read_busy`` was set and
-                       was dropped; write 1 to clear
+                       next read command that is taken
+2      read_overrun    a read command naming a table and a lane below
+                       ``LANES`` came while ``read_busy`` was set and was
+                       dropped; write 1 to clear
 3      bad_command     a command named a code that is not a table, a read of
                        the config, or a read of a lane at or above ``LANES``;
                        write 1 to clear
@@ -313,13 +321,14 @@ table narrower than 128 bits the low bits of the staging row are written. Its
 access sees it.
 
 A write command with code 8 sends the config from EVI_BASE and ESI_BASE
-again, taking a slot like a table write.
+again, taking a slot like a table write. A command that sets
+``bad_command`` is dropped and takes no slot.
 
 A read command is acknowledged at once and sets ``read_busy``. The read is
 served in the named lane and its word is then placed in READ_DATA, with
 ``read_done`` set and ``read_busy`` cleared. Software polls STATUS. For a
-table narrower than 32 bits, word 0 holds the entry and the other words read
-0.
+table narrower than 32 bits, word 0 holds the entry in its low bits, the bits
+above it read 0, and the other words read 0.
 
 Table writes and lookups
 ------------------------
@@ -337,10 +346,11 @@ in a cycle where no descriptor reads it and no write writes it, which happens
 on an empty slot, a descriptor of the other side, a core-side descriptor that
 reads the other bank, one without an ESI label (ESI table), one that is
 dropped before the second read (group/DF and segment tables), an
-access-side descriptor that missed (alias table), and the slot of a table or
-config write. Under traffic that keeps the macro busy the read waits, and
-``read_busy`` stays set. The register port is not blocked: writes, including
-one that makes the slot the read needs, and other accesses go on.
+access-side descriptor that missed (alias table), and the slot of a config
+write or of a table write to another macro. Under traffic that keeps the macro
+busy the read waits, and ``read_busy`` stays set. The register port is not
+blocked: writes and other accesses go on, and a config write (code 8) gives
+the read its slot.
 
 A table read issued after a table write to the same row returns the written
 data, because the write is acknowledged only after it has been written.
@@ -349,12 +359,12 @@ Flow control
 ------------
 
 Each lane has a credit counter. An accept takes one credit, and each
-``res_credit`` pulse returns one. ``desc_ready[l]`` is high only while the
-lane is enabled, a credit is free and no table or config write takes the
-slot. A credit pulse sampled at edge C is counted in time for an accept at
-edge C + 3, so with the receiver launching a credit T cycles after it samples
-a result, a lane accepts every cycle when its credit count is at least
-12 + T.
+``res_credit`` pulse returns one. A pulse may also grant a credit that no
+accept has taken. ``desc_ready[l]`` is high only while the lane is enabled, a
+credit is free and no table or config write takes the slot. A credit pulse
+sampled at edge C is counted in time for an accept at edge C + 3, so with the
+receiver launching a credit T cycles after it samples a result, a lane
+accepts every cycle when its credit count is at least 12 + T.
 
 The counter of lane l is loaded from CREDIT_l at the write that first sets
 ``enable`` after a core reset, which also sets ``credits_loaded``. Credit
@@ -372,9 +382,12 @@ domain by two flops.
 
 Core reset:
 
+- ``core_rst_n`` must stay low over at least one rising edge of
+  ``core_clk``. A shorter pulse may be ignored.
 - ``desc_ready`` and ``res_valid`` are low from the third rising edge of
   ``core_clk`` after ``core_rst_n`` falls until the reset is released, and
-  ``desc_ready`` stays low until software sets ``enable`` again.
+  ``desc_ready`` stays low until software sets ``enable`` again. Results
+  launched before that third edge are valid.
 - The core domain holds its reset for three cycles after the synchronized
   reset releases, so that even a one-cycle reset reaches every lane through
   the registers of the lane reset.
@@ -399,6 +412,7 @@ Core reset:
 
 Register reset:
 
+- ``reg_rst_n`` must stay low over at least two rising edges of ``reg_clk``.
 - ``reg_ack`` is low from the third rising edge of ``reg_clk`` after
   ``reg_rst_n`` falls, and the port ignores ``reg_req`` until the reset is
   released.
@@ -423,14 +437,19 @@ Table write and lookup of the same     Descriptors accepted before the write's
 row                                    slot see the old row, later ones the
                                        new row.
 Table read under traffic that keeps    The read waits, ``read_busy`` stays set,
-its macro busy                         and other accesses go on. A table write
-                                       gives the read a slot.
+its macro busy                         and other accesses go on. A config
+                                       write, or a table write to another
+                                       macro, gives the read a slot. A write
+                                       to its own macro does not.
 Two commands back to back              Each write is acknowledged after it has
                                        been written, so they are performed in
-                                       order. A read while another read waits
-                                       is dropped and sets ``read_overrun``.
-Table read and table write in flight   The read is served after the write,
-to one row                             and returns the written data.
+                                       order. A read of a table in a lane
+                                       below ``LANES`` while another read
+                                       waits is dropped and sets
+                                       ``read_overrun``.
+Table read and table write in flight   The read is served at the first idle
+to one row                             cycle of its macro after the write, and
+                                       returns the written data.
 Credit pulse during core reset         Ignored, as are pulses until the
                                        counters are loaded.
 Credit pulse in the cycle of an        Both are counted.

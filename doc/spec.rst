@@ -207,9 +207,9 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   contents and the segment enable vector are kept.
 - ``desc_ready`` and ``res_valid`` go low at the third ``core_clk`` edge after
   ``core_rst_n`` falls (two synchronizer flops, then the output register).
-  ``desc_ready`` then stays low until software has rewritten the label bases
-  and credit counts and set ``enable``. Without this, a lookup could read
-  tables written for other bases.
+  ``desc_ready`` then stays low until software sets ``enable``, which it
+  does after rewriting the label bases and credit counts. Without this, a
+  lookup could read tables written for other bases.
 - The lanes leave the core domain's reset three cycles later than the root
   and run on for those cycles, so a write they have started still reaches
   its E4 edge. The root keeps its own copy of the write's table, row and

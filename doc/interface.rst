@@ -402,13 +402,19 @@ Core reset:
   whatever the position of the reset against the write's slot.
 - No new acknowledge is given while the core domain is in reset. An
   acknowledge that was already in the ``reg_clk`` synchronizer when the reset
-  took hold still completes its access, which was performed. A request that
-  was raised before the core reset, or during it but at least one
-  ``reg_clk`` period before ``core_rst_n`` rises, and is still high after it
-  is acknowledged without being performed, and a read returns 0. A request
-  raised later than that can reach the core domain after its reset has
-  ended, and is then performed as a new access on the cleared registers. An
-  access that was performed before the reset is not performed again.
+  took hold still completes its access, which was performed, and a read
+  returns its word.
+- A request that is still high after the core reset is acknowledged without
+  being performed, and a read returns 0, if it was raised before the last
+  rising edge of ``core_clk`` at which ``core_rst_n`` is low. A request raised
+  after that edge is performed once the core domain has left reset, on the
+  cleared registers. Within one ``core_clk`` cycle of that edge either outcome
+  can occur. An access that was performed before the reset is not performed
+  again.
+- A request counts as raised at the ``reg_clk`` edge that launches it. One
+  that was high during a register reset counts as raised at the second rising
+  edge of ``reg_clk`` after ``reg_rst_n`` rises, and where the core reset
+  ended while the port was still in reset, it is performed.
 
 Register reset:
 

@@ -178,7 +178,10 @@ reg_clk      reg_clk      5.0 ns     register port request capture and response
   rises. The lane has only ``core_clk``.
 - Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and
   ``scan_en`` is 1. No path crosses between the clocks in shift, because
-  every chain lies in one domain.
+  every chain lies in one domain. Both levels time ``scan_en`` as an input in
+  ``shift``, like the chain ports, and hold it at 0 by case analysis in
+  ``func``, so the top's paths to every SE pin and to each lane's ``scan_en``
+  pin are checked.
 - Clock gates are ICG cells behind a wrapper, with their test enable on
   ``scan_en``, on register groups that share an enable (staging row,
   configuration, read data).
@@ -224,10 +227,23 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   the third ``reg_clk`` edge. The ``reg_clk`` side raises its request to the
   core only while the synchronized acknowledge is low, so a stale
   acknowledge never completes a new access.
-- The core side performs an access on the rise of the synchronized request,
-  and only once it has seen the request low since its own reset. A request
-  that is still high after a core reset is acknowledged without being
-  performed, so the handshake returns to idle and nothing is done twice.
+- The register port counts its ``reg_clk`` edges in a 5-bit Gray code that
+  runs from 1 to 30 and is 0 only while the port is in reset. The core domain
+  synchronizes the count beside ``core_rst_n`` and keeps, as its mark, the
+  count seen with the last low sample of the reset. After the reset it sends
+  the mark to the port under a level handshake and serves no request until
+  the port answers. The port compares the mark with the edge at which its
+  pending request was raised, one edge before it took it. A request raised
+  at or before the mark is acknowledged by the port itself with a read word
+  of 0 and never reaches the core. A later one is passed on and performed.
+  The port drops a request one edge before it answers, so the core cannot
+  see the answer while the dropped request is still high.
+- A core reset therefore returns the handshake to idle without a spurious
+  access, even when it ends before a request raised ahead of it has crossed,
+  and an access raised in the first cycle after it is served.
+- The core's read word has no reset. An acknowledge that is already crossing
+  when a core reset takes hold still carries its word, which stays stable
+  until the ``reg_clk`` side has captured it.
 
 Port budgets
 ------------

@@ -4,6 +4,7 @@ module dfe_reg_block #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_reset_n,
+  input  logic                  sync_reset_n,    // core_rst_n after its synchronizer alone
   input  logic                  scan_en,
 
   input  logic                  request,
@@ -12,6 +13,10 @@ module dfe_reg_block #(
   input  logic [31:0]           held_wdata,
   output logic                  ack,
   output logic [31:0]           rdata,
+  input  logic [4:0]            edge_count,
+  output logic                  mark_valid,
+  output logic [4:0]            mark,
+  input  logic                  mark_done,
 
   output logic                  write_start,
   output logic                  write_config,
@@ -57,7 +62,10 @@ module dfe_reg_block #(
 
   state_t           state;
   logic             request_sync;
-  logic             armed;
+  logic [4:0]       count_sync;
+  logic             mark_done_sync;
+  logic             serving;
+  logic             request_fell;
   logic             start;
   logic             access_clk;
   logic             access_write;
@@ -103,10 +111,49 @@ module dfe_reg_block #(
     .data_out(request_sync)
   );
 
+  // CORE RESET MARK
+  // The reg_clk edge count is synchronized beside core_rst_n, and the mark
+  // keeps the count seen with its last low sample. After the reset the mark
+  // goes to the register port, which acknowledges a request raised before it
+  // without passing it on. Only after mark_done are requests served.
+  for (genvar b = 0; b < 5; b++) begin : g_count_sync
+    dfe_sync u_sync (
+      .clk     (core_clk),
+      .data_in (edge_count[b]),
+      .data_out(count_sync[b])
+    );
+  end
+
+  dfe_sync u_mark_done_sync (
+    .clk     (core_clk),
+    .data_in (mark_done),
+    .data_out(mark_done_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!sync_reset_n) begin
+      mark <= count_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      mark_valid <= 1'b0;
+      serving    <= 1'b0;
+    end else if (!serving) begin
+      if (!mark_valid && !mark_done_sync) begin
+        mark_valid <= 1'b1;
+      end else if (mark_valid && mark_done_sync) begin
+        mark_valid <= 1'b0;
+        serving    <= 1'b1;
+      end
+    end
+  end
+
   // ACCESS CAPTURE
   // Address and data are held in reg_clk while the request is high, so they
   // are taken once on the synchronized rise.
-  assign start = (state == IDLE) & request_sync & armed;
+  assign start = (state == IDLE) & request_sync & serving;
 
   dfe_clock_gate u_access_gate (
     .clk      (core_clk),
@@ -122,26 +169,19 @@ module dfe_reg_block #(
   end
 
   // HANDSHAKE
-  // armed is set only by a low request seen since the core reset, so a
-  // request still high after the reset is acknowledged without being
-  // performed. A request that falls while a write is in flight gets no
-  // acknowledge.
+  // A request that falls while a write is in flight gets no acknowledge. If
+  // it rises again before the write is done, it is a new access.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      state <= IDLE;
-      armed <= 1'b0;
-      ack   <= 1'b0;
+      state        <= IDLE;
+      request_fell <= 1'b0;
+      ack          <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (!request_sync) begin
-            armed <= 1'b1;
-          end else if (armed) begin
-            armed <= 1'b0;
-            state <= EXEC;
-          end else begin
-            ack   <= 1'b1;
-            state <= DONE;
+          if (start) begin
+            request_fell <= 1'b0;
+            state        <= EXEC;
           end
         end
         EXEC: begin
@@ -151,16 +191,15 @@ module dfe_reg_block #(
             ack   <= 1'b1;
             state <= DONE;
           end else begin
-            armed <= 1'b1;
             state <= IDLE;
           end
         end
         BUSY: begin
           if (!request_sync) begin
-            armed <= 1'b1;
+            request_fell <= 1'b1;
           end
           if (write_done) begin
-            if (request_sync && !armed) begin
+            if (request_sync && !request_fell) begin
               ack   <= 1'b1;
               state <= DONE;
             end else begin
@@ -171,7 +210,6 @@ module dfe_reg_block #(
         DONE: begin
           if (!request_sync) begin
             ack   <= 1'b0;
-            armed <= 1'b1;
             state <= IDLE;
           end
         end
@@ -374,21 +412,17 @@ module dfe_reg_block #(
     endcase
   end
 
-  // The core reset leaves rdata at 0, which is what a request held over a
-  // core reset returns.
+  // rdata has no reset, so an acknowledge that is crossing when a core reset
+  // takes hold still carries its word.
   dfe_clock_gate u_rdata_gate (
     .clk      (core_clk),
-    .enable   (read_access | ~core_reset_n),
+    .enable   (read_access),
     .scan_en  (scan_en),
     .gated_clk(rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!core_reset_n) begin
-      rdata <= '0;
-    end else begin
-      rdata <= read_value;
-    end
+    rdata <= read_value;
   end
 
 endmodule

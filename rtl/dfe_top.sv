@@ -26,6 +26,7 @@ module dfe_top #(
   localparam int ROWS = (LANES + 1) / 2;
 
   logic                  core_reset_n;
+  logic                  sync_reset_n;
 
   // register port crossing
   logic                  request;
@@ -34,6 +35,10 @@ module dfe_top #(
   logic [31:0]           held_wdata;
   logic                  core_ack;
   logic [31:0]           core_rdata;
+  logic [4:0]            edge_count;
+  logic                  mark_valid;
+  logic [4:0]            core_mark;
+  logic                  mark_done;
 
   // register block to command root
   logic                  write_start;
@@ -88,6 +93,7 @@ module dfe_top #(
   dfe_core_reset u_core_reset (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .sync_reset_n(sync_reset_n),
     .core_reset_n(core_reset_n)
   );
 
@@ -107,7 +113,11 @@ module dfe_top #(
     .held_index(held_index),
     .held_wdata(held_wdata),
     .core_ack  (core_ack),
-    .core_rdata(core_rdata)
+    .core_rdata(core_rdata),
+    .edge_count(edge_count),
+    .mark_valid(mark_valid),
+    .core_mark (core_mark),
+    .mark_done (mark_done)
   );
 
   dfe_reg_block #(
@@ -115,6 +125,7 @@ module dfe_top #(
   ) u_reg_block (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .sync_reset_n  (sync_reset_n),
     .scan_en       (scan_en),
     .request       (request),
     .held_write    (held_write),
@@ -122,6 +133,10 @@ module dfe_top #(
     .held_wdata    (held_wdata),
     .ack           (core_ack),
     .rdata         (core_rdata),
+    .edge_count    (edge_count),
+    .mark_valid    (mark_valid),
+    .mark          (core_mark),
+    .mark_done     (mark_done),
     .write_start   (write_start),
     .write_config  (write_config),
     .read_start    (read_start),

@@ -121,7 +121,31 @@ reason = "held in reg_clk while the request is high and taken on the synchronize
 scheme = "qualified"
 from = ["u_reg_block/rdata*"]
 to = ["u_reg_port/reg_rdata*"]
-reason = "held in core_clk from before the acknowledge and taken on its synchronized rise"
+reason = "held in core_clk from before the acknowledge until the reg_clk side takes it on the acknowledge's synchronized rise; a core reset does not clear it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port/edge_count*"]
+to = ["u_reg_block/g_count_sync*u_sync/stage1*"]
+reason = "Gray count of reg_clk edges, one bit changing per edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block/mark_valid*"]
+to = ["u_reg_port/u_mark_valid_sync/stage1*"]
+reason = "level from core_clk that qualifies the core reset mark"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port/mark_done*"]
+to = ["u_reg_block/u_mark_done_sync/stage1*"]
+reason = "level from reg_clk that answers the core reset mark"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block/mark"]
+to = ["u_reg_port/mark_copy*"]
+reason = "held in core_clk from before mark_valid rises and copied on its synchronized rise"
 
 # The func SDC times only the hold of the chain inputs, so their paths into
 # the lanes count as crossings in that mode.

@@ -5,9 +5,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold 5 [get_clocks {core_clk reg_clk}]
 
-# Scan enable is high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -38,6 +35,10 @@ set_input_delay {*}$core_outside -max $tester $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $tester $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+# Scan enable is timed as an input, as the lane times its own, so the paths
+# to every SE pin and to each lane's scan_en pin are checked.
+set_input_delay {*}$core_outside -max $tester [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$reg_outside -max $tester [get_ports {scan_in[3]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$reg_outside -max $tester [get_ports {scan_out[3]}]
@@ -78,8 +79,10 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 # REGISTER PORT CROSSING
 # No chain crosses between the clocks, but the functional crossing paths
 # remain in the netlist. They keep the functional bound.
-set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D}]
-set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D}]
+set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D
+  u_reg_block/g_count_sync*u_sync/stage1*/D u_reg_block/u_mark_done_sync/stage1*/D}]
+set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D
+  u_reg_port/u_mark_valid_sync/stage1*/D u_reg_port/mark_copy*/D}]
 
 # The request and the held access cross to core_clk, bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core

@@ -80,7 +80,7 @@ foreach first_stage $all_flops {
   if {![regexp {^(.*)/stage1\$} [string map {\\ {}} [$first_stage getName]] -> prefix]} continue
   set second_stage ""
   foreach inst $all_flops {
-    if {[string match "$prefix/data_out\$*" [string map {\\ {}} [$inst getName]]]} {
+    if {[string first "$prefix/data_out\$" [string map {\\ {}} [$inst getName]]] == 0} {
       set second_stage $inst
     }
   }

@@ -83,9 +83,10 @@ if {[dict size $leftover] > 0} {
 
 # HOLD REPAIR
 # 3 ps beyond the 10 ps uncertainty, for the clock wires that the incremental
-# route moves, with the HB delay cells freed as in the flow. At the lane pins
-# and input ports the uncertainty is 3 ps larger.
-puts "clock pins held to 13 ps of hold uncertainty: [boundary_hold_uncertainty 13]"
+# route moves, with the HB delay cells freed as in the flow. At the input
+# ports and lane outputs the uncertainty is 3 ps larger, and at the lane clock
+# pins 8 ps larger, for the lane tree's missing derate.
+puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3

@@ -77,8 +77,9 @@ if {[dict size $leftover] > 0} {
 
 # HOLD
 # Only where the routed wires left an endpoint short of the 10 ps
-# uncertainty, or of 13 ps at the lane pins and input ports
-puts "clock pins held to 13 ps of hold uncertainty: [boundary_hold_uncertainty 13]"
+# uncertainty, or of 13 ps at the input ports and lane outputs and 18 ps at the
+# lane clock pins
+puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 if {[sta::worst_slack -min] < 0} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells

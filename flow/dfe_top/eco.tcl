@@ -101,26 +101,24 @@ proc read_extracted {file} {
 }
 
 # HOLD AT THE BOUNDARIES
-# Registers that capture from an input port or a lane output, and the lanes'
-# own clock pins, are repaired against a larger hold uncertainty than the
-# clock's. The lane's views read up to 3.4 ps more hold slack at its pins than
-# flat timing of both netlists on run 19. A session of several corners also
-# refers the port delays to another register than signoff's session of one
-# corner, and run 19's B0 run read a descriptor input 3.0 ps worse than the
-# flow. An uncertainty set on a clock pin replaces the clock's own there.
-# Only endpoints within 20 ps of a miss are looked at. Returns the number of
-# clock pins.
-proc boundary_hold_uncertainty {uncertainty {classes {ports lanes}}} {
+# Registers that capture from an input port or a lane output are repaired
+# against a larger hold uncertainty than the clock's, and the lanes' own clock
+# pins against a larger one still. A session of several corners refers the
+# port delays to another register than signoff's session of one corner, and
+# run 19's B0 run read a descriptor input 3.0 ps worse than the flow. The
+# lane's views carry no derate on the lane's own clock tree, so at FF they
+# read a lane input up to 8.7 ps kinder than flat timing does (run 20). An
+# uncertainty set on a clock pin replaces the clock's own there. Only
+# endpoints within 20 ps of a miss are looked at. Returns the number of clock
+# pins.
+proc boundary_hold_uncertainty {uncertainty lane_uncertainty} {
   set lanes [get_cells -quiet -filter "ref_name == dfe_lane" *]
-  set searches {}
-  set clock_pins {}
-  if {"ports" in $classes} {
-    lappend searches [list -from [all_inputs -no_clocks]]
-  }
-  if {"lanes" in $classes && [llength $lanes]} {
+  set searches [list [list -from [all_inputs -no_clocks]]]
+  set lane_clock_pins {}
+  if {[llength $lanes]} {
     lappend searches [list -through [get_pins -of_objects $lanes -filter "direction == output"]]
     foreach lane $lanes {
-      lappend clock_pins [get_pins "[get_full_name $lane]/core_clk"]
+      lappend lane_clock_pins [get_pins "[get_full_name $lane]/core_clk"]
     }
   }
 
@@ -139,6 +137,7 @@ proc boundary_hold_uncertainty {uncertainty {classes {ports lanes}}} {
       dict set registers [get_full_name $inst] $inst
     }
   }
+  set clock_pins {}
   foreach inst [dict values $registers] {
     set clock [get_pins -quiet -of_objects $inst -filter "is_clock"]
     if {[llength $clock]} {
@@ -148,5 +147,8 @@ proc boundary_hold_uncertainty {uncertainty {classes {ports lanes}}} {
   if {[llength $clock_pins]} {
     set_clock_uncertainty -hold $uncertainty $clock_pins
   }
-  return [llength $clock_pins]
+  if {[llength $lane_clock_pins]} {
+    set_clock_uncertainty -hold $lane_uncertainty $lane_clock_pins
+  }
+  return [expr {[llength $clock_pins] + [llength $lane_clock_pins]}]
 }

@@ -31,8 +31,9 @@ puts [format "before: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold
 # HOLD
 # 2 ps past the A0 uncertainty covers the difference between the estimate
 # of a new net and its routed wire. The B0 ECO takes the rest of its 10 ps.
-# At the lane pins and input ports the uncertainty is 4 ps larger.
-puts "clock pins held to 9 ps of hold uncertainty: [boundary_hold_uncertainty 9]"
+# At the input ports and lane outputs the uncertainty is 4 ps larger, and at
+# the lane clock pins 9 ps larger, for the lane tree's missing derate.
+puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2

@@ -38,6 +38,7 @@ help:
 	@echo "dfe_lane-check         floorplan and scan targets on the placed lane"
 	@echo "dfe_lane-early         signoff's early run on the placed lane"
 	@echo "dfe_lane-views         abstract LEF and Liberty for SS, TT and FF"
+	@echo "handoff                GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of every level in build/handoff"
 
 # LEVELS
 include flow/dfe_lane/rules.mk
@@ -88,24 +89,27 @@ scan-shift:
 	python3 scripts/scan_shift.py dfe_lane --netlist $(SCAN_BUILD)/broken/6_final.v --work $(SCAN_BUILD)/broken \
 	  --expect-failure "chain 3"
 
-# Flat timing of the top with eight routed lanes, one mode and corner a
-# session, with the port delays referred to the register of the top's own
-# session, then a lane netlist whose module name no longer links
+# Flat timing of the top with eight routed lanes, in both revisions, one mode
+# and corner a session, with the port delays referred to the register of the
+# top's own session, then a lane netlist whose module name no longer links
 TARGETS_BUILD := build/targets
 flat-timing:
 	mkdir -p $(TARGETS_BUILD)
 	status=0; \
-	for session in "func SS" "func FF" "shift SS" "shift FF"; do \
+	for session in "a0 func SS" "a0 func FF" "a0 shift SS" "a0 shift FF" \
+	    "b0 func SS" "b0 func FF" "b0 shift SS" "b0 shift FF"; do \
 	  set -- $$session; \
-	  MODE=$$1 CORNER=$$2 TIMING_CORNERS=$$2 TOP_BUILD=$(TOP_BUILD) OUTPUT=$(TARGETS_BUILD)/reference_$$1_$$2.tcl \
-	    MACRO_LEFS=$(LANE_VIEWS)/dfe_lane.lef MACRO_LIBS='$(LANE_VIEWS)/dfe_lane_{corner}.lib' \
-	    $(OPENROAD) scripts/port_reference.tcl > $(TARGETS_BUILD)/reference_$$1_$$2.log \
-	    || { tail -20 $(TARGETS_BUILD)/reference_$$1_$$2.log; exit 1; }; \
-	  grep " reference " $(TARGETS_BUILD)/reference_$$1_$$2.log; \
-	  MODE=$$1 CORNER=$$2 PORT_REFERENCE=$(TARGETS_BUILD)/reference_$$1_$$2.tcl \
+	  if [ $$1 = b0 ]; then top=$(TOP_B0_BUILD); views=$(LANE_B0_VIEWS); else top=$(TOP_BUILD); views=$(LANE_VIEWS); fi; \
+	  name=$$1_$$2_$$3; \
+	  REVISION=$$1 MODE=$$2 CORNER=$$3 TIMING_CORNERS=$$3 TOP_BUILD=$$top OUTPUT=$(TARGETS_BUILD)/reference_$$name.tcl \
+	    MACRO_LEFS=$$views/dfe_lane.lef MACRO_LIBS="$$views/dfe_lane_{corner}.lib" \
+	    $(OPENROAD) scripts/port_reference.tcl > $(TARGETS_BUILD)/reference_$$name.log \
+	    || { tail -20 $(TARGETS_BUILD)/reference_$$name.log; exit 1; }; \
+	  grep " reference " $(TARGETS_BUILD)/reference_$$name.log; \
+	  REVISION=$$1 MODE=$$2 CORNER=$$3 PORT_REFERENCE=$(TARGETS_BUILD)/reference_$$name.tcl \
 	    sta -no_init -exit -threads $(THREADS) scripts/flat_timing.tcl \
-	    > $(TARGETS_BUILD)/flat_$$1_$$2.log || { tail -20 $(TARGETS_BUILD)/flat_$$1_$$2.log; status=1; }; \
-	  grep -E "^(func|shift) " $(TARGETS_BUILD)/flat_$$1_$$2.log; \
+	    > $(TARGETS_BUILD)/flat_$$name.log || { tail -20 $(TARGETS_BUILD)/flat_$$name.log; status=1; }; \
+	  grep -E "^(a0|b0) " $(TARGETS_BUILD)/flat_$$name.log || true; \
 	done; \
 	exit $$status
 	python3 tests/faults/stale_lane_module.py $(LANE_BUILD)/6_final.v $(TARGETS_BUILD)/stale_lane.v
@@ -142,6 +146,57 @@ targets:
 	  --top $(TARGETS_BUILD)/reserved_wire.odb --lane $(LANE_BUILD)/6_final.odb --work $(TARGETS_BUILD)/fault \
 	  > $(TARGETS_BUILD)/reserved_wire.log; then echo "FAIL: targets passed a wire on a reserved track"; exit 1; fi
 	grep "FAIL  reserved M7 tracks .*reg_req at" $(TARGETS_BUILD)/reserved_wire.log
+
+# HAND-OFF
+# Every level in both revisions under build/handoff, built in signoff's order with the
+# lane first. B0 keeps the A0 pins, so both revisions must give the same pin order. A B0
+# SDC sources its A0 file by its path in the repository, so its copy takes that file's
+# text in place of the source line. Last, a lane with one pin's shape removed, on which
+# the pin order must fail.
+HANDOFF_BUILD := build/handoff
+HANDOFF_FAULT := build/handoff_fault
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory dfe_lane
+	$(MAKE) --no-print-directory dfe_lane-b0 dfe_lane-b0-views dfe_top-gds dfe_top-b0
+	for revision in "$(TOP_BUILD) $(LANE_VIEWS)" "$(TOP_B0_BUILD) $(LANE_B0_VIEWS)"; do \
+	  set -- $$revision; \
+	  for corner in SS TT FF; do \
+	    $(STAGE) views_$$corner --build $$1 $(STAGE_FAILS) \
+	      --inputs flow/dfe_top/abstract.tcl flow/common/open.tcl flow/dfe_top/dfe_top_view.sdc \
+	        $$2/dfe_lane.lef $$2/dfe_lane_$$corner.lib $$1/6_final.odb $$1/6_final.spef \
+	      --outputs $$1/views/dfe_top_$$corner.lib $$([ $$corner = SS ] && echo $$1/views/dfe_top.lef) \
+	      --env DESIGN=dfe_top BUILD=$$1 MACRO_LEFS=$$2/dfe_lane.lef "MACRO_LIBS=$$2/dfe_lane_{corner}.lib" TIMING_CORNER=$$corner \
+	      -- $(OPENROAD) flow/dfe_top/abstract.tcl || exit 1; \
+	  done; \
+	done
+	for level in "dfe_lane $(LANE_BUILD) $(LANE_SDC)" "dfe_lane-b0 $(LANE_B0_BUILD) $(LANE_B0_SDC)" \
+	    "dfe_top $(TOP_BUILD) $(TOP_SDC)" "dfe_top-b0 $(TOP_B0_BUILD) $(TOP_B0_SDC)"; do \
+	  set -- $$level; \
+	  design=$${1%-b0}; build=$$2; folder=$(HANDOFF_BUILD)/$$1; \
+	  $(STAGE) pin_order --build $$build \
+	    --inputs flow/common/pin_order.py $$build/6_final.odb --outputs $$build/views/$${design}_pins.csv \
+	    -- openroad -python -no_init -no_splash -exit flow/common/pin_order.py $$build/6_final.odb $$build/views/$${design}_pins.csv \
+	    || exit 1; \
+	  grep "^pins by edge" $$build/logs/pin_order.log | sed "s/^/$$1 /"; \
+	  mkdir -p $$folder; \
+	  for kind in gds v spef; do cp $$build/6_final.$$kind $$folder/$$design.$$kind; done; \
+	  cp $$build/views/$$design.lef $$build/views/$${design}_{SS,TT,FF}.lib $$build/views/$${design}_pins.csv $$folder; \
+	  shift 2; \
+	  for sdc in "$$@"; do \
+	    awk '$$1 == "source" && $$2 ~ /^flow\// { while ((getline line < $$2) > 0) print line; next } { print }' $$sdc \
+	      > $$folder/$$(basename $$sdc); \
+	  done; \
+	done
+	cmp $(LANE_BUILD)/views/dfe_lane_pins.csv $(LANE_B0_BUILD)/views/dfe_lane_pins.csv
+	cmp $(TOP_BUILD)/views/dfe_top_pins.csv $(TOP_B0_BUILD)/views/dfe_top_pins.csv
+	mkdir -p $(HANDOFF_FAULT)
+	openroad -python -no_init -no_splash -exit tests/faults/remove_pin_shape.py $(LANE_BUILD)/6_final.odb \
+	  $(HANDOFF_FAULT)/no_shape.odb 'desc_data[5]'
+	if openroad -python -no_init -no_splash -exit flow/common/pin_order.py $(HANDOFF_FAULT)/no_shape.odb \
+	  $(HANDOFF_FAULT)/no_shape.csv > $(HANDOFF_FAULT)/no_shape.log 2>&1; then \
+	  echo "FAIL: the pin order passed a pin without a shape"; exit 1; fi
+	grep -F "PIN ORDER FAIL: desc_data[5] has no shape" $(HANDOFF_FAULT)/no_shape.log
 
 # CONTINUOUS INTEGRATION
 # The lane goes through placement, the top through synthesis on the placed lane's views,

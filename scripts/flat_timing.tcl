@@ -1,15 +1,17 @@
 # SETTINGS
-# One corner per session, as signoff times them. SS judges setup and FF judges hold.
+# One corner per session, as signoff times them. SS judges setup and hold, FF
+# judges hold. The B0 revision takes both B0 netlists and the B0 constraints.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set side [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $side]
-set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "build/dfe_lane/6_final.v"}]
-set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "build/dfe_lane/6_final.spef"}]
-set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/dfe_top/6_final.v"}]
-set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/dfe_top/6_final.spef"}]
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]
+set sides [dict get {SS {max min} FF {min}} $corner]
+set suffix [dict get {a0 "" b0 _b0} $revision]
+set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "build/dfe_lane$suffix/6_final.v"}]
+set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "build/dfe_lane$suffix/6_final.spef"}]
+set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/dfe_top$suffix/6_final.v"}]
+set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "build/dfe_top$suffix/6_final.spef"}]
 set with_top_spef [expr {!([info exists ::env(NO_TOP_SPEF)] && $::env(NO_TOP_SPEF))}]
-set sdc flow/dfe_top/dfe_top_$mode.sdc
+set sdc flow/dfe_top/dfe_top${suffix}_$mode.sdc
 set references [expr {[info exists ::env(PORT_REFERENCE)] ? $::env(PORT_REFERENCE) : ""}]
 
 proc fail {message} {
@@ -84,7 +86,10 @@ puts "linked dfe_top: [llength $lanes] lanes, $leaves cells"
 # 10.5 ps worse on four port paths. The register of the top's session is
 # written in instead.
 if {$references ne ""} {
+  # The B0 SDC sources the A0 one, which holds the helper calls
   set text [exec cat $sdc]
+  set a0_sdc flow/dfe_top/dfe_top_$mode.sdc
+  set text [string map [list "source $a0_sdc" [exec cat $a0_sdc]] $text]
   set calls [regexp -all {\[at_mean_arrival \w+\]} $text]
   set reference [exec cat $references]
   dict for {clock pin} $reference {
@@ -160,31 +165,40 @@ if {[llength $unannotated]} {
 }
 
 # SLACK
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-set endpoints [sta::endpoint_count]
-puts [format "%s %s %s: wns %.1f ps, tns %.1f ps, %d endpoints" $mode $corner $check $worst $total $endpoints]
-if {!$endpoints || ![llength [find_timing_paths -path_delay $side -group_path_count 1]]} {
-  fail "no timed path"
-}
-
-report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
-
-# ACROSS THE LANE PINS
+# Every check is reported before the first miss fails the run
 set boundary {}
 foreach lane $lanes {
   set boundary [concat $boundary [get_pins "$lane/*"]]
 }
-set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1]
-if {![llength $crossing]} {
-  fail "no timed path through a lane pin"
-}
-puts [format "paths through lane pins: worst %.1f ps" [sta::time_sta_ui [[lindex $crossing 0] slack]]]
-report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
-report_checks -through $boundary -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+set misses {}
+foreach side $sides {
+  set check [dict get {max setup min hold} $side]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set endpoints [sta::endpoint_count]
+  puts [format "%s %s %s %s: wns %.1f ps, tns %.1f ps, %d endpoints" $revision $mode $corner $check $worst $total $endpoints]
+  if {!$endpoints || ![llength [find_timing_paths -path_delay $side -group_path_count 1]]} {
+    fail "no timed $check path"
+  }
 
-if {$worst < 0} {
-  fail [format "%s slack %.1f ps at %s" $check $worst $corner]
+  report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+  # ACROSS THE LANE PINS
+  set crossing [find_timing_paths -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1]
+  if {![llength $crossing]} {
+    fail "no timed $check path through a lane pin"
+  }
+  puts [format "%s paths through lane pins: worst %.1f ps" $check [sta::time_sta_ui [[lindex $crossing 0] slack]]]
+  report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+  report_checks -through $boundary -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+  if {$worst < 0} {
+    lappend misses [format "%s slack %.1f ps at %s" $check $worst $corner]
+  }
 }
-puts "FLAT TIMING PASS: $mode $corner $check"
+
+if {[llength $misses]} {
+  fail "$revision $mode [join $misses {, }]"
+}
+puts "FLAT TIMING PASS: $revision $mode $corner [lmap side $sides { dict get {max setup min hold} $side }]"

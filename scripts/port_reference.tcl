@@ -10,7 +10,8 @@ set output $::env(OUTPUT)
 open_design $top/6_final.odb
 
 set ::clock_tree_built 1
-read_sdc flow/dfe_top/dfe_top_$mode.sdc
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]
+read_sdc flow/dfe_top/dfe_top[dict get {a0 "" b0 _b0} $revision]_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $top/6_final.spef
 

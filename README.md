@@ -226,3 +226,17 @@ chain was then run again with the router's retry, and the own checks by
 hand on the same build.
 `make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).
+
+`make handoff` builds every level in both revisions in the order of `make
+signoff` and collects under `build/handoff/` (`dfe_lane`, `dfe_lane-b0`,
+`dfe_top`, `dfe_top-b0`) the GDS, the abstract LEF, the Liberty models for
+SS, TT and FF, the netlist, the SPEF, the SDC files of both modes and the
+pin order. The top's models are written from its routed database with the
+lanes' views, one corner per session (`flow/dfe_top/abstract.tcl`). The pin
+order (`flow/common/pin_order.py`) gives each signal pin's edge, its place
+along the edge counted from the west or south end, its layer and its centre
+in um, and it fails on a pin without a shape or off the die's edges, as it
+must on a lane copy with one pin's shape removed. A B0 SDC is copied with
+the text of the A0 file that it sources. The target has not been run yet,
+and the top's models and pin order were tried only on a placed top with
+estimated wires.

@@ -2990,6 +2990,12 @@ module dfe_tb;
     set_reg_period(reg_period);
     /*verilator unroll_disable*/
     for (int eighth = 12; eighth <= 36; eighth++) begin
+      // An acknowledge given during the reset ends the access before core_rst_n rises. The next request
+      // waits until the core domain has long left that reset, because a request that meets the end of a
+      // reset is not served at once.
+      while ($realtime - core_rise_ns < 12.0 * reg_period)
+        @(posedge reg_clk);
+
       fall_ns = real'(eighth) * reg_period / 8.0;
       word = ID_VALUE;
       if (access == ACCESS_STAGE_READ) begin

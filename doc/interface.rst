@@ -407,10 +407,12 @@ Core reset:
 - A request that is still high after the core reset is acknowledged without
   being performed, and a read returns 0, if it was raised before the last
   rising edge of ``core_clk`` at which ``core_rst_n`` is low. A request raised
-  after that edge is performed once the core domain has left reset, on the
-  cleared registers. Within one ``core_clk`` cycle of that edge either outcome
-  can occur. An access that was performed before the reset is not performed
-  again.
+  after that edge is performed on the cleared registers. Within one
+  ``core_clk`` cycle of that edge either outcome can occur. An access that
+  was performed before the reset is not performed again.
+- The core domain starts serving requests again at most 9 ``reg_clk``
+  cycles after ``core_rst_n`` rises, and a request that waited then takes its
+  usual time.
 - A request counts as raised at the ``reg_clk`` edge that launches it. One
   that was high during a register reset counts as raised at the second rising
   edge of ``reg_clk`` after ``reg_rst_n`` rises, and where the core reset

@@ -1,7 +1,7 @@
 name,figure,value
 dfe_lane,bench_lookups_per_ns,8.9989
-dfe_lane,bench_workload_end_ns,23682.5
-dfe_lane,bench_workload_start_ns,20963.1
+dfe_lane,bench_workload_end_ns,24107.5
+dfe_lane,bench_workload_start_ns,21388
 dfe_lane,cell_area_um2,965.473
 dfe_lane,core_area_um2,16741.7
 dfe_lane,die_area_um2,17148.8
@@ -15,8 +15,8 @@ dfe_lane,synth_cells,6108
 dfe_lane,timed_endpoints,6780
 dfe_lane,wire_length_um,97537.6
 dfe_lane-b0,bench_lookups_per_ns,8.9989
-dfe_lane-b0,bench_workload_end_ns,23682.5
-dfe_lane-b0,bench_workload_start_ns,20963.1
+dfe_lane-b0,bench_workload_end_ns,24107.5
+dfe_lane-b0,bench_workload_start_ns,21388
 dfe_lane-b0,cell_area_um2,990.682
 dfe_lane-b0,core_area_um2,16741.7
 dfe_lane-b0,die_area_um2,17148.8
@@ -30,8 +30,8 @@ dfe_lane-b0,synth_cells,6108
 dfe_lane-b0,timed_endpoints,6780
 dfe_lane-b0,wire_length_um,98188.7
 dfe_top,bench_lookups_per_ns,8.9989
-dfe_top,bench_workload_end_ns,23682.5
-dfe_top,bench_workload_start_ns,20963.1
+dfe_top,bench_workload_end_ns,24107.5
+dfe_top,bench_workload_start_ns,21388
 dfe_top,cell_area_um2,4072.27
 dfe_top,core_area_um2,186862
 dfe_top,die_area_um2,188782

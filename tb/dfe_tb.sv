@@ -114,6 +114,16 @@ package dfe_tb_pkg;
     $error("%s", message);
   endfunction
 
+  function automatic string bit_numbers(input logic [31:0] bits);
+    /*verilator no_inline_task*/
+    string text = "";
+    /*verilator unroll_disable*/
+    for (int index = 31; index >= 0; index--)
+      if (bits[index] !== 1'b0)
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", index)};
+    return text;
+  endfunction
+
   // RANDOM NUMBERS
   function automatic logic [63:0] xorshift_step(input logic [63:0] state);
     /*verilator no_inline_task*/
@@ -1346,6 +1356,20 @@ module dfe_tb;
     check_read_data(code, row, word, value, what);
   endtask
 
+  // Every lane returns the whole entry, with the bits above it read 0
+  task automatic esi_entry_check(input int row, input logic [20:0] entry);
+    logic [31:0] value;
+    logic [31:0] expected = 32'(entry);
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      issue_read(TABLE_ESI, row, 0, lane);
+      wait_read(value, READ_POLLS, "ESI entry bits");
+      if (value !== expected)
+        fail($sformatf("ESI entry bits: lane %0d row %0d reads %h, expected %h, wrong in bits %s", lane, row, value,
+                       expected, bit_numbers(value ^ expected)));
+    end
+  endtask
+
   task automatic expect_read_waiting(input string what);
     logic [31:0] status;
     reg_read(ADDR_STATUS, status);
@@ -2083,6 +2107,8 @@ module dfe_tb;
     logic [127:0] row;
     int           mac_row;
     int           esi_row;
+    int           pattern_row;
+    logic [127:0] esi_patterns [3] = '{'1, {64{2'b01}}, {64{2'b10}}};
     int           other_instance;
     int           word;
     int           read_lane = 0;
@@ -2139,6 +2165,19 @@ module dfe_tb;
         table_read_check(TABLE_GROUP, instance_pool[index], word, read_lane, "group read");
         read_lane = (read_lane + 1) % LANES;
       end
+    end
+
+    // ESI entry bits in every lane
+    // Traffic never reads these rows, as they lie outside the pool. Every staging bit is driven, and the
+    // bits above the entry must read 0.
+    pattern_row = 0;
+    /*verilator unroll_disable*/
+    foreach (esi_patterns[index]) begin
+      while (in_pool(esi_pool, pattern_row))
+        pattern_row++;
+      table_write(TABLE_ESI, pattern_row, esi_patterns[index]);
+      esi_entry_check(pattern_row, esi_patterns[index][20:0]);
+      pattern_row++;
     end
 
     // Access-side tables under full-rate core-side traffic

@@ -1370,6 +1370,70 @@ module dfe_tb;
     end
   endtask
 
+  // Group/DF address walk
+  // Per bank, a base row and the eight rows that differ from it in one macro address bit. The base is
+  // written first, so a partner whose address aliases onto it overwrites it. The bank 1 base differs
+  // from the bank 0 base in the bank bit alone.
+  function automatic logic [127:0] group_walk_row(input int row);
+    logic [127:0] data;
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 4; word++)
+      data[32*word +: 32] = {4'(word), ~12'(row), 4'(word), 12'(row)};
+    return data;
+  endfunction
+
+  task automatic group_address_check(input int other_lane);
+    int          rows [$];
+    int          lanes [2] = '{0, other_lane};
+    int          base = 0;
+    bit          clear;
+    int          word;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    // Base clear of the traffic pool, with every partner
+    do begin
+      base++;
+      clear = 1'b1;
+      /*verilator unroll_disable*/
+      for (int bank = 0; bank < 2; bank++) begin
+        if (in_pool(instance_pool, base + 256 * bank))
+          clear = 1'b0;
+        /*verilator unroll_disable*/
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          if (in_pool(instance_pool, (base ^ (1 << bit_index)) + 256 * bank))
+            clear = 1'b0;
+      end
+    end while (!clear);
+
+    // Base first, then its partners
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < 2; bank++) begin
+      rows.push_back(base + 256 * bank);
+      /*verilator unroll_disable*/
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        rows.push_back((base ^ (1 << bit_index)) + 256 * bank);
+    end
+    /*verilator unroll_disable*/
+    foreach (rows[index])
+      table_write(TABLE_GROUP, rows[index], group_walk_row(rows[index]));
+
+    // Read back in two lanes
+    /*verilator unroll_disable*/
+    foreach (lanes[lane_index]) begin
+      /*verilator unroll_disable*/
+      foreach (rows[index]) begin
+        word = (index + 2 * lane_index) % 4;
+        expected = row_word(TABLE_GROUP, group_walk_row(rows[index]), word);
+        issue_read(TABLE_GROUP, rows[index], word, lanes[lane_index]);
+        wait_read(value, READ_POLLS, "group address walk");
+        if (value !== expected)
+          fail($sformatf("group address walk: lane %0d row %0d word %0d reads %h, expected %h, wrong in bits %s",
+                         lanes[lane_index], rows[index], word, value, expected, bit_numbers(value ^ expected)));
+      end
+    end
+  endtask
+
   task automatic expect_read_waiting(input string what);
     logic [31:0] status;
     reg_read(ADDR_STATUS, status);
@@ -2179,6 +2243,9 @@ module dfe_tb;
       esi_entry_check(pattern_row, esi_patterns[index][20:0]);
       pattern_row++;
     end
+
+    // Group/DF rows that differ in one address bit
+    group_address_check(1 + pick(LANES - 1));
 
     // Access-side tables under full-rate core-side traffic
     start_traffic(PROFILE_CORE, 0);

@@ -28,6 +28,18 @@ puts [format "before: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold
   [sta::worst_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 
+# SETUP
+# Run 21's last repair read +5.1 ps at SS on its estimates and -18.2 ps on
+# its routed wires, on row 3's broadcast to lane 7, whose driver carries a
+# hold buffer for the short branch to lane 6. The gates on such paths are
+# sized again here on the final wires. Buffers stay, and the hold repair
+# below keeps the setup margin that this leaves.
+if {[sta::worst_slack -max] < 3} {
+  repair_timing -setup -setup_margin 3 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+  puts [format "after setup repair: setup %.1f ps, setup endpoints over %d, hold %.1f ps" \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] [sta::worst_slack -min]]
+}
+
 # HOLD
 # 2 ps past the A0 uncertainty covers the difference between the estimate
 # of a new net and its routed wire. The B0 ECO takes the rest of its 10 ps.

@@ -145,7 +145,8 @@ dfe_top-route: dfe_top-grt
 # extracted in a session of their own, and the fixed route is repaired once
 # more on its own extracted wires, and a last time on the repaired route's.
 # Hold is then checked on the final wires, and its misses repaired with new
-# cells whose nets alone are routed.
+# cells whose nets alone are routed. On those wires a last ECO delays scan_en
+# for shift hold and sizes the setup misses that the hold cells' nets left.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -184,11 +185,21 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/reports/5_9_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/hold_eco.tcl
 	grep -E "^(before|after|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_9_hold.log
+	$(call top_stage,5_10_extract) ROUTED_ODB=$(TOP_BUILD)/5_9_hold.odb ROUTED_SPEF=$(TOP_BUILD)/5_10_hold_wires.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb \
+	  --outputs $(TOP_BUILD)/5_10_hold_wires.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_11_last_eco) \
+	  --inputs flow/dfe_top/last_eco.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/5_10_hold_wires.spef \
+	  --outputs $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/reports/5_11_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/last_eco.tcl
+	grep -E "^(before|after|scan_en|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_11_last_eco.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

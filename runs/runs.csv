@@ -131,3 +131,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 20f,dfe_top,targets,,,,,,,,A0 part of make targets by hand: every target passes; top hold buffers 9.35% (3932 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%; the IR stand-in fails at 230 mW and the reserved-track fault fails as they must
 20g,dfe_top-b0,eco,,,,,1,,28994,first pass with 13 ps at 143 boundary clock pins: 58 pins over 100 ps; 47 slow nets split; 103 cells (0.36%); 188 nets rerouted; 1 short on M6 between u_table_command/net5951 and lane 0's edge stopped the stage
 20h,dfe_top-b0,eco,,,,,3,,28994,first pass again with the router's retry of named nets: the short on u_table_command/net5951 at lane 0's west edge came back twice (2 then 3 shorts on M6); stage stopped after 65 min; B0 last pass and whole run not run
+21a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,rebuild on a new machine after the register port change (e29557f): lane layout as run 20; SIGNOFF PASS 28 after the bench figures were recorded again; B0 SIGNOFF PASS 29 (setup +54.9 ps; hold +5.0 ps)
+21b,dfe_top,grt,1.1,0.0,0.7,0,,3811.5,,rebuilt from synthesis on the changed RTL; 2428 hold buffers
+21c,dfe_top,last_repair,5.1,0.0,,,0,4162.8,,last repair on its estimates; its routed wires read setup -18.2 ps at SS (row 3 broadcast to lane 7 behind a hold buffer)
+21d,dfe_top,hold,-20.4,-26.6,0.6,,0,4246.7,,hold stage with setup sizing first (+3.0 ps on estimates) and 14 ps at the lane clock pins; routed: setup -20.4 ps (desc_valid[4] to desc_ready); shift hold -139.8 ps SS at SE pins from scan_en
+21e,dfe_top,last_eco,5.0,0.0,0.7,,0,4247.8,,5_11_last_eco (04f8b12): 3 delay cells on scan_en; 17 gates sized; 5 hold buffers; 24 cells and 48 nets rerouted clean; shift hold +13.3 ps SS; hold buffers 9.59%
+21f,dfe_top,flat-timing,-10.9,-34.3,1.0,,,,,A0 sessions by hand: func setup -10.9 ps SS on 5 endpoints (row 3 broadcast into lane 7; the view lacks the early derate on the lane's clock tree); hold +17.1 ps SS and +1.0 ps FF; shift setup +664.2 ps

@@ -96,7 +96,7 @@ load_ff = 5
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asserted asynchronously at the port, each synchronized by two flops in its own domain"
 
 [[crossing]]

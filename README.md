@@ -12,20 +12,18 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 20).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 21).*
 
-The design is **not signed off**. Run 20 rebuilt every level from an
-empty build folder through `make -j3 signoff`. The lane passes its whole
-sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks,
-the same figures as runs 06, 09, 16 and 19). The engine top's whole run
-ends SIGNOFF OPEN with 29 checks passed, and the one open check is static
-IR, a fault of the check for a hardened block (a `tool:` row, with the
-project's own solver standing in). Flat timing across both levels meets
-setup and misses hold by 0.9 ps at FF on one broadcast bit into lane 6,
-where the lane's timing view is 8.7 ps optimistic. The top's B0 revision
-was last signed off on run 19's build, where it ended SIGNOFF FAIL by
-0.36 ps of hold and 0.7 ps of transition. What is open is listed below
-and in `signoff/pending`.
+The design is **not signed off**. Run 21 rebuilt every level from an empty
+build folder after a change to the register port: a request raised just
+before a short core reset is no longer performed after it, and a read
+acknowledged across a core reset keeps its word. The lane passes its whole
+sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks).
+The top's A0 routes with setup +5.0 ps at SS and hold +0.7 ps at FF in the
+flow's view. Flat timing across both levels meets hold at SS and FF and
+misses setup by 10.9 ps at SS on row 3's broadcast into lane 7, where the
+lane's timing view carries no derate on the lane's own clock tree. What is
+open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -63,15 +61,16 @@ Closed:
 
 - Specification, interface document, design review table, Python reference
   model and the generated lookup cases.
-- RTL freeze at commit bdc04c7. One change followed it, at commit
-  e87d638, for a failing test (the core reset during a table write, below)
-  and run 15's setup report. Otherwise the whole sign-off runs called for no
+- RTL freeze at commit bdc04c7. Two changes followed it, each for failing
+  tests: commit e87d638 (the core reset during a table write, below, and
+  run 15's setup report) and commit e29557f (the register port across a
+  core reset, below). Otherwise the whole sign-off runs called for no
   RTL change, and coverage stands at 99.1% of lines and
   98.65% of branches in the lane and 98.3% and 98.1% in the top. From freeze
   on, an RTL change needs a reason from a report, a review finding or a
   failing test, given in its commit.
 - RTL of both levels at full size, and the self-checking testbench with
-  eleven runs, which pass on RTL and on the netlists.
+  twelve runs, which pass on RTL and on the netlists.
 - The lane from synthesis to GDS and its views for the top. Its whole
   sign-off run on `signoff/dfe_lane.toml` ends SIGNOFF PASS (run 06).
 - The engine top from synthesis to GDS: placement in its strips, its four
@@ -106,6 +105,24 @@ Closed:
   the top's (SIGNOFF OPEN on IR alone), and stopped when the top's B0
   first pass ended on a routing short. The own checks were run by hand
   from the same build.
+- The register port across a core reset (run 21, commit e29557f). A
+  request raised just before a core reset of one or two core cycles was
+  taken by the port after the core domain had left reset, and the core
+  performed it on the cleared registers (a COMMAND write zeroed a row in
+  every lane). A read whose acknowledge was crossing when the reset took
+  hold returned 0, because the reset cleared the read word. The port now
+  counts its reg_clk edges, the core domain marks the last edge it saw in
+  reset, and the port itself acknowledges a request raised at or before the
+  mark, with a read word of 0. The read word has no reset. The bench's
+  `core_reset` and `write_reset` runs carry 28 request cases and a 100-point
+  read sweep that failed on the old RTL and pass on the new one.
+- `scan_en` in the top's shift mode is timed as an input, like the chain
+  ports, so its paths to every SE pin and to the lanes' pins are checked.
+  Its short tree missed hold by 139.8 ps at SS, and three delay cells at
+  the port now delay it (`5_11_last_eco`).
+- The lane-input hold miss of run 20's flat timing (-0.9 ps at FF). The
+  hold stage repairs the lane clock pins against 14 ps, and run 21's flat
+  timing reads hold +1.0 ps at FF and +17.1 ps at SS.
 - The port paths of flat timing. In the flat netlist the SDC's helper
   referred the port delays to a lane register, and run 19 read setup
   10.5 ps worse on four port paths. Flat timing now takes the register
@@ -113,17 +130,16 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Flat timing (`make flat-timing`, run 20) misses hold by 0.9 ps at FF
-  on one endpoint, row 3's broadcast bit 87 into lane 6, in both modes.
-  The top's session with the lane's FF view reads +7.8 ps there. The
-  view's hold check at a lane input pin has none of the 5% derates that
-  flat timing applies inside the lane (7.4 ps late on the lane's 149 ps
-  of clock tree to the register, 1.1 ps early on the buffers in front of
-  it), and the top derates only the lane's delay arcs. The hold stage's
-  4 ps at the lane pins does not cover that. Setup is met in both modes
-  (func +5.5 ps at SS) now that the port delays are referred to the
-  register of the top's own session, and run 19's read-back miss is
-  gone.
+- Flat timing (`make flat-timing`, run 21) misses setup by 10.9 ps at SS
+  in func mode on five endpoints, row 3's broadcast bits into lane 7
+  (TNS -34.3 ps). The top's session with the lane's SS view reads them
+  met. The view's setup check at a lane input carries none of the 5%
+  early derate that flat timing applies to the lane's own 228 ps of clock
+  tree to the input register (11.4 ps). The same gap at FF was the hold
+  miss of run 20, which the hold stage now covers at the lane clock pins.
+  The setup side needs the same margin in the top's repair stages, and so
+  a rebuild of the top. Flat hold is met at SS and FF in both modes, and
+  shift setup is met.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of

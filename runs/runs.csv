@@ -137,3 +137,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 21d,dfe_top,hold,-20.4,-26.6,0.6,,0,4246.7,,hold stage with setup sizing first (+3.0 ps on estimates) and 14 ps at the lane clock pins; routed: setup -20.4 ps (desc_valid[4] to desc_ready); shift hold -139.8 ps SS at SE pins from scan_en
 21e,dfe_top,last_eco,5.0,0.0,0.7,,0,4247.8,,5_11_last_eco (04f8b12): 3 delay cells on scan_en; 17 gates sized; 5 hold buffers; 24 cells and 48 nets rerouted clean; shift hold +13.3 ps SS; hold buffers 9.59%
 21f,dfe_top,flat-timing,-10.9,-34.3,1.0,,,,,A0 sessions by hand: func setup -10.9 ps SS on 5 endpoints (row 3 broadcast into lane 7; the view lacks the early derate on the lane's clock tree); hold +17.1 ps SS and +1.0 ps FF; shift setup +664.2 ps
+21g,dfe_top,signoff,-1.1,-1.1,1.0,0,0,4247.8,,whole run (restarted with the reset crossing listed for shift): SIGNOFF FAIL with 26 passed; slack -1.1 ps SS on desc_data[130] (flow read +4.3 ps); port skew 48.8 ps against 44.45 ps; record (changed design); ir open (tool row)

@@ -19,8 +19,8 @@ build folder after a change to the register port: a request raised just
 before a short core reset is no longer performed after it, and a read
 acknowledged across a core reset keeps its word. The lane passes its whole
 sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks).
-The top's A0 routes with setup +5.0 ps at SS and hold +0.7 ps at FF in the
-flow's view. Flat timing across both levels meets hold at SS and FF and
+The top's whole A0 run ends SIGNOFF FAIL by 1.1 ps of setup on one port
+path and by 4.3 ps of port skew, with IR open on its `tool:` row. Flat timing across both levels meets hold at SS and FF and
 misses setup by 10.9 ps at SS on row 3's broadcast into lane 7, where the
 lane's timing view carries no derate on the lane's own clock tree. What is
 open is listed below and in `signoff/pending`.
@@ -29,17 +29,17 @@ open is listed below and in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt from an empty build with the same figures in run 19, a97d0bb |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt from an empty build with the same figures in runs 19, 20 and 21 (8dc383a) |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 20: met at every corner, func +5.5 ps SS, +145.4 ps TT, +210.5 ps FF; shift +678.8 ps SS; TNS 0 | 20, 28b1480 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 20: +4.1 ps FF, +19.1 ps SS, +14.0 ps TT, the same in shift | 20, 28b1480 |
+| Top setup slack | >= 0 | whole run 21: -1.1 ps at SS in func on 1 of 8,494 endpoints (a descriptor input; the flow's view read +5.0 ps); shift met; run 20: met, +5.5 ps SS | 21, 04f8b12 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 21: met, +1.0 ps FF; shift met with scan_en now timed (flow's view +13.3 ps SS, +0.7 ps FF) | 21, 04f8b12 |
 | Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 19 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 19 port skew passes (36.9 ps) | 19, 54095c7 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,537 synthesized, 28,994 routed with taps | 20, 28b1480 |
+| Top cells of its own | about 14,000 (estimate) | 8,878 synthesized (run 21) | 21, e29557f |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
@@ -51,8 +51,8 @@ open is listed below and in `signoff/pending`.
 | Hold buffers | at most 10% of cell area after B0 | `make targets` on A0 (run 20): lane 1.68%, top 9.35% (3,932 `holdN` cells); on B0 (run 19): lane 4.09%, top 9.34% (3,947 cells) | 20, 28b1480 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
-| Top routing | no overflow, no violations | run 20: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass's incremental route left 1 short (retried) | 20, 28bf396 |
-| Top sign-off | SIGNOFF PASS | whole run 20: SIGNOFF OPEN with 29 checks passed, the record among them; IR open as a `tool:` row | 20, 28b1480 |
+| Top routing | no overflow, no violations | run 21: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass routed clean | 21, 04f8b12 |
+| Top sign-off | SIGNOFF PASS | whole run 21: SIGNOFF FAIL with 26 checks passed; slack (-1.1 ps), port skew (48.8 ps against 44.45 ps) and the record fail, IR open as a `tool:` row; run 20: SIGNOFF OPEN on IR alone | 21, 04f8b12 |
 | B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 and 20): hold +5.0 ps FF, 3.80% of cells touched; top ECO on run 19 touches 0.64% of its cells in two passes and routes clean; its whole run: SIGNOFF FAIL, hold -0.36 ps at FF on 2 endpoints, 2 pins over 100 ps (worst 100.7 ps), setup +7.0 ps SS; on run 20 the first pass stopped on a routing short | 19, 54095c7; 20, 28bf396 |
 
 ## What is closed and what is open
@@ -140,6 +140,14 @@ Open (each with its figure in `signoff/pending`):
   The setup side needs the same margin in the top's repair stages, and so
   a rebuild of the top. Flat hold is met at SS and FF in both modes, and
   shift setup is met.
+- The top's whole run 21 ends SIGNOFF FAIL. Setup misses by 1.1 ps at SS
+  on one descriptor input (`desc_data[130]` into lane 1's west register),
+  which the flow's session of three corners, whose port delays refer to
+  another register, read at +4.3 ps. The port skew reads 48.8 ps against
+  44.45 ps on 78 of 1,744 port registers (run 20: 36.9 ps). The record
+  fails because the register port change and the timed `scan_en` move the
+  cell count, area and endpoints from run 20's row; it is recorded again
+  once a whole run is worth keeping.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of

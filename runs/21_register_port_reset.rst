@@ -78,3 +78,74 @@ buffer, sizes 17 gates for setup with a 10 ps margin, and repairs hold with
 
 The "after" hold figure is read against the raised boundary uncertainty
 (9 ps at ports and lane outputs), not the clock's 5 ps.
+
+The final database reads, in the flow's view of three corners::
+
+    func:  wns SS 5.0 ps, hold SS 13.3 ps, wns FF 197.2 ps, hold FF 0.7 ps
+    shift: wns SS 664.2 ps, hold SS 13.3 ps, hold FF 0.7 ps
+    hold buffers 4179, 407.2 um2, 9.59% of 4247.8 um2 of cells
+
+Sign-off of the top
+-------------------
+
+The whole run first failed crossings in shift mode: with ``scan_en`` no
+longer held at 1 there, the reset synchronizers' data paths show in that
+mode, and the reset entry listed func alone. The entry now names both modes,
+and the run was started again. It ends SIGNOFF FAIL with 26 checks passed::
+
+    fail setup/func/SS: -0.001122 ns (at least 0), desc_data[130] to g_lane[1].u_west/lane_desc_data[18]$_DFF_P_/D; 1 of 8494 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.048761 ns (at most 0.04445), g_lane[3].u_west/lane_desc_data[40]$_DFF_P_/CLK at 0.8891, mean 0.9379; 78 of 1744 port registers over
+    fail cell_area_um2: 4247.8, recorded as 4072.3 (within 81.4)
+
+The flow's session read the setup path at +4.3 ps, with the port delays
+referred to another register than the sign-off session of one corner. The
+port skew is new on this clock tree (run 20: 36.9 ps). The record fails on
+the figures that the design change moves (cells, area, endpoints,
+exceptions). Hold (+1.0 ps at FF), DRC, LVS, equivalence, crossings,
+mutants (29 of 30 and 19 of 20) and coverage pass, and IR stays open on its
+``tool:`` row.
+
+Flat timing
+-----------
+
+=========  =============  ============  ============
+Revision   func setup SS  func hold FF  func hold SS
+=========  =============  ============  ============
+run 20 A0  +5.5 ps        -0.9 ps       not judged
+run 21 A0  -10.9 ps       +1.0 ps       +17.1 ps
+run 21 B0  -61.0 ps       see below     +11.0 ps
+=========  =============  ============  ============
+
+The lane clock pins' hold margin closed run 20's miss. The A0 setup miss is
+row 3's broadcast into lane 7, the same gap on the setup side: the view's
+check at a lane input carries no early derate on the lane's 228 ps of clock
+tree to the input register (11.4 ps). The top's repair stages need a setup
+margin at the lane clock pins as well, which means another top build.
+
+B0 ECO of the top
+-----------------
+
+The first pass set 13 ps and 18 ps on 497 boundary clock pins, split 53
+slow nets, changed 207 cells (0.68%) and routed clean. The last pass
+changed 129 more (1.10% in all, against 4%) and routed clean, but left
+setup short::
+
+    before: setup -33.6 ps, hold -3.6 ps, hold endpoints over 2, pins over 95 ps 105
+    after: setup -6.6 ps, hold -6.3 ps, hold endpoints over 8
+    b0_func: wns SS -32.8 ps, hold FF -3.8 ps (final database, 10 ps uncertainty)
+
+The worst path is row 0's broadcast into lane 1, the east lane, through two
+hold buffers that the first pass put on the trunk that the row register
+shares with the branch to lane 0. The 18 ps at the lane clock pins made the
+short branch need them, and the estimate of their nets hid the cost to the
+long one. Flat timing of B0 reads -61.0 ps there. Hold buffers would have
+to go on the short branch alone. That was not tried in this run.
+
+Not run or not finished
+-----------------------
+
+- The top's B0 whole run was still running when this record was written.
+- ``make handoff`` has not run. The B0 sessions of flat timing ran by hand,
+  as did the A0 part of ``make targets``.
+- The lanes' whole runs used the bench before its two read-back checks
+  (c0f61c6, b19a552). CI ran the new bench, and the top's whole run did too.

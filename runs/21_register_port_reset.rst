@@ -85,6 +85,11 @@ The final database reads, in the flow's view of three corners::
     shift: wns SS 664.2 ps, hold SS 13.3 ps, hold FF 0.7 ps
     hold buffers 4179, 407.2 um2, 9.59% of 4247.8 um2 of cells
 
+The flow's count takes only cells whose whole name starts with ``hold``, so
+it misses the hold buffers inside the top's own hierarchy (rows, west and
+east stages). The targets script counts every ``holdN`` cell and reads
+12.03% (5,230 cells, 510.9 um2) against the 10% limit (run 20: 9.35%).
+
 Sign-off of the top
 -------------------
 
@@ -113,7 +118,7 @@ Revision   func setup SS  func hold FF  func hold SS
 =========  =============  ============  ============
 run 20 A0  +5.5 ps        -0.9 ps       not judged
 run 21 A0  -10.9 ps       +1.0 ps       +17.1 ps
-run 21 B0  -61.0 ps       see below     +11.0 ps
+run 21 B0  -61.0 ps       -4.7 ps       +11.0 ps
 =========  =============  ============  ============
 
 The lane clock pins' hold margin closed run 20's miss. The A0 setup miss is
@@ -140,6 +145,16 @@ shares with the branch to lane 0. The 18 ps at the lane clock pins made the
 short branch need them, and the estimate of their nets hid the cost to the
 long one. Flat timing of B0 reads -61.0 ps there. Hold buffers would have
 to go on the short branch alone. That was not tried in this run.
+
+Targets (A0 part, by hand)
+--------------------------
+
+Every A0 target passes but two: the top's hold buffers (12.03%, above) and
+the lane clock pins against the top's registers, worst -127.4 ps at SS and
+-68.8 ps at FF at ``g_lane[0].u_lane`` against 44.5 ps. The IR sum is 1.57%
+(VDD) and 2.22% (VSS), with the project's solver reading the top at 0.88%
+and 1.51%. B0 hold at FF in flat timing misses by 4.7 ps on two descriptor
+inputs of lane 1.
 
 Not run or not finished
 -----------------------

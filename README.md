@@ -48,7 +48,7 @@ open is listed below and in `signoff/pending`.
 | Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 20) | 20, 28b1480 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
 | Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 20, 28b1480 |
-| Hold buffers | at most 10% of cell area after B0 | `make targets` on A0 (run 20): lane 1.68%, top 9.35% (3,932 `holdN` cells); on B0 (run 19): lane 4.09%, top 9.34% (3,947 cells) | 20, 28b1480 |
+| Hold buffers | at most 10% of cell area after B0 | A0 part of `make targets` (run 21): lane 1.68%, top 12.03% (5,230 `holdN` cells, over); run 20: top 9.35%; B0 (run 19): lane 4.09%, top 9.34% | 21, 04f8b12 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
 | Top routing | no overflow, no violations | run 21: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass routed clean | 21, 04f8b12 |
@@ -148,6 +148,17 @@ Open (each with its figure in `signoff/pending`):
   fails because the register port change and the timed `scan_en` move the
   cell count, area and endpoints from run 20's row; it is recorded again
   once a whole run is worth keeping.
+- Run 21's top holds more hold buffers than the limit allows: 12.03% of
+  cell area (5,230 cells) against 10%, up from 9.35% on run 20, after the
+  lane clock pins were held to 14 ps and the fix stages repaired setup and
+  hold against each other. The flow's own count (9.59%) misses the hold
+  buffers inside the top's hierarchy. The lane clock pins sit up to
+  127.4 ps at SS from the top's registers against 44.5 ps (lane 0).
+- The top's B0 revision on run 21 changes 336 cells (1.10%) and routes
+  clean, but loses setup: -32.8 ps at SS in the flow's view and -61.0 ps
+  flat, on row 0's broadcast into lane 1 through two hold buffers that its
+  first pass put on the trunk shared with lane 0's branch. Flat hold at FF
+  misses by 4.7 ps on two descriptor inputs of lane 1.
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of

@@ -174,12 +174,6 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
-- The top's B0 revision on run 20's build was not finished. Its first
-  pass, now repairing hold against 13 ps at the lane pins and input
-  ports, changed 103 cells (0.36%) and stopped on a short on M6 between
-  one rerouted net and lane 0's west edge, which two reroutes of that net
-  did not mend (runs/20_boundary_hold.rst). So the last pass's 25 ps
-  slew margin and the boundary margin are not yet judged at sign-off.
 - The top's B0 revision (run 19). The ECO now makes a last pass on its
   first pass's routed wires. Both passes change 185 of the top's 28,985
   cells (0.64%, against 4%) and route clean. The whole B0 run passes 27
@@ -244,7 +238,8 @@ must, on a copy with a turned macro), the four-state reset check in Icarus
 path (`make formal`, and the proof failing on a broken RTL copy), and
 `signoff run --early` on both levels. On a clean
 checkout with 3 threads and an empty HOME it took 14 minutes (commit
-86ec1a0).
+86ec1a0), and 25 minutes at commit c0f61c6 on a machine busy with a top
+build.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,
@@ -259,6 +254,11 @@ whole run took 53 minutes. The B0 ECO's first pass stopped on one short
 left by its incremental route, so the command stopped there. The B0
 chain was then run again with the router's retry, and the own checks by
 hand on the same build.
+Run 21 rebuilt both levels the same way on another new machine, with the
+make targets of each level called by hand (the top at 12 threads, its whole
+run at 5): the lane, its B0 and their whole runs took about 1.5 hours,
+the top from synthesis to GDS about 3.5 hours with the last ECO stage,
+and its whole run 64 minutes.
 `make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).
 

@@ -256,9 +256,10 @@ chain was then run again with the router's retry, and the own checks by
 hand on the same build.
 Run 21 rebuilt both levels the same way on another new machine, with the
 make targets of each level called by hand (the top at 12 threads, its whole
-run at 5): the lane, its B0 and their whole runs took about 1.5 hours,
-the top from synthesis to GDS about 3.5 hours with the last ECO stage,
-and its whole run 64 minutes.
+run at 5). The lane to GDS and views took 19 minutes and its B0 about 30,
+each whole run about 25 minutes at 3 threads. The top took 4 hours 26
+minutes from synthesis to GDS, including a hold stage stopped and run again
+and the new last ECO stage, and its whole run 68 minutes.
 `make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).
 

@@ -159,7 +159,16 @@ inputs of lane 1.
 Not run or not finished
 -----------------------
 
-- The top's B0 whole run was still running when this record was written.
+- The top's B0 whole run had not ended when this record was written. By
+  then it had passed DRC, LVS, equivalence, the frozen items, crossings,
+  mutants and coverage, and had these misses::
+
+      fail setup/func/SS: -0.032795 ns (at least 0), g_row[0].u_row_stage/lane_wdata[15]$_DFF_P_/QN to g_lane[1].u_lane/tbl_wdata[15]; 6 of 8494 endpoints miss
+      fail hold/func/FF: -0.004683 ns (at least 0), desc_data[126] to g_lane[1].u_west/lane_desc_data[14]$_DFF_P_/D; 2 of 8499 endpoints miss
+      fail slew/func/SS: 4 pins over; worst clkbuf_leaf_13_register_clock_tap_south_west/A 0.1175 ns (at most 0.1)
+      fail port_skew/func/SS/core_clk: 0.047861 ns (at most 0.04445); 63 of 1744 port registers over
+
+  Its IR and record checks were still running.
 - ``make handoff`` has not run. The B0 sessions of flat timing ran by hand,
   as did the A0 part of ``make targets``.
 - The lanes' whole runs used the bench before its two read-back checks

@@ -159,8 +159,7 @@ inputs of lane 1.
 Not run or not finished
 -----------------------
 
-- The top's B0 whole run had not ended when this record was written. By
-  then it had passed DRC, LVS, equivalence, the frozen items, crossings,
+- The top's B0 whole run passed DRC, LVS, equivalence, the frozen items, crossings,
   mutants and coverage, and had these misses::
 
       fail setup/func/SS: -0.032795 ns (at least 0), g_row[0].u_row_stage/lane_wdata[15]$_DFF_P_/QN to g_lane[1].u_lane/tbl_wdata[15]; 6 of 8494 endpoints miss
@@ -168,7 +167,9 @@ Not run or not finished
       fail slew/func/SS: 4 pins over; worst clkbuf_leaf_13_register_clock_tap_south_west/A 0.1175 ns (at most 0.1)
       fail port_skew/func/SS/core_clk: 0.047861 ns (at most 0.04445); 63 of 1744 port registers over
 
-  Its IR and record checks were still running.
+  It ended ``SIGNOFF FAIL dfe_top-b0 (not signed off): 26 passed; failed:
+  clocks; open: ir, slack, electrical, record``, the open items standing on
+  their rows in ``signoff/pending`` with run 21's figures.
 - ``make handoff`` has not run. The B0 sessions of flat timing ran by hand,
   as did the A0 part of ``make targets``.
 - The lanes' whole runs used the bench before its two read-back checks

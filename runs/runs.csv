@@ -139,5 +139,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 21f,dfe_top,flat-timing,-10.9,-34.3,1.0,,,,,A0 sessions by hand: func setup -10.9 ps SS on 5 endpoints (row 3 broadcast into lane 7; the view lacks the early derate on the lane's clock tree); hold +17.1 ps SS and +1.0 ps FF; shift setup +664.2 ps
 21g,dfe_top,signoff,-1.1,-1.1,1.0,0,0,4247.8,,whole run (restarted with the reset crossing listed for shift): SIGNOFF FAIL with 26 passed; slack -1.1 ps SS on desc_data[130] (flow read +4.3 ps); port skew 48.8 ps against 44.45 ps; record (changed design); ir open (tool row)
 21h,dfe_top-b0,eco,-32.8,-68.5,-3.8,,0,4282.9,,first pass 13 and 18 ps at 497 boundary clock pins; 53 slow nets split; 207 cells; last pass 129 more (336 in all; 1.10%); both routed clean; setup lost on row 0 broadcast into lane 1 behind two hold buffers on the shared trunk
-21i,dfe_top-b0,signoff,-32.8,,-4.7,0,0,,,whole B0 run (not ended at the record): setup -32.8 ps SS on 6 endpoints; hold -4.7 ps FF on 2; 4 pins over 100 ps (worst a clock leaf input 117.5 ps); port skew 47.9 ps; DRC; LVS; frozen and equiv pass
+21i,dfe_top-b0,signoff,-32.8,,-4.7,0,0,,,whole B0 run SIGNOFF FAIL on clocks with slack, electrical, ir and record open: setup -32.8 ps SS on 6 endpoints; hold -4.7 ps FF on 2; 4 pins over 100 ps (worst a clock leaf input 117.5 ps); port skew 47.9 ps; DRC; LVS; frozen and equiv pass
 21j,dfe_top,flat-timing,-61.0,-208.9,-4.7,,,,,B0 sessions by hand: func setup -61.0 ps SS (row 0 broadcast into lane 1); hold -4.7 ps FF func and shift; hold +11.0 ps SS; shift setup met

@@ -53,7 +53,7 @@ open is listed below and in `signoff/pending`.
 | Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
 | Top routing | no overflow, no violations | run 21: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass routed clean | 21, 04f8b12 |
 | Top sign-off | SIGNOFF PASS | whole run 21: SIGNOFF FAIL with 26 checks passed; slack (-1.1 ps), port skew (48.8 ps against 44.45 ps) and the record fail, IR open as a `tool:` row; run 20: SIGNOFF OPEN on IR alone | 21, 04f8b12 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 to 21): hold +5.0 ps FF; top ECO on run 21 touches 1.10% of its cells in two passes and routes clean; its whole run misses setup by 32.8 ps at SS, hold by 4.7 ps at FF, 4 pins over 100 ps (worst 117.5 ps, a clock leaf input) and port skew (47.9 ps) | 21, 3eae002 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 to 21): hold +5.0 ps FF; top ECO on run 21 touches 1.10% of its cells in two passes and routes clean; its whole run ends SIGNOFF FAIL on port skew (47.9 ps) with setup -32.8 ps at SS, hold -4.7 ps at FF and 4 pins over 100 ps (worst 117.5 ps, a clock leaf input) open in `signoff/pending` | 21, 3eae002 |
 
 ## What is closed and what is open
 

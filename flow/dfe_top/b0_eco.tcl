@@ -15,6 +15,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_b0_func.sdc
 set_propagated_clock [all_clocks]
+# The lane clock pins carry the A0 trim's 12 ps of extra setup uncertainty,
+# for the early derate on the lane's own clock tree that its views lack, so
+# that hold repair does not spend that margin
+set_clock_uncertainty -setup 39 [get_pins -of_objects [get_cells -filter "ref_name == dfe_lane" *] -filter "lib_pin_name == core_clk"]
 
 # START STATE
 set start_shapes [frozen_shapes]
@@ -89,7 +93,7 @@ if {[dict size $leftover] > 0} {
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 -setup_margin 5
 set_dont_use $delay_cells
 
 eco_legalize

@@ -13,6 +13,10 @@ set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_b0_func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+# The lane clock pins carry the A0 trim's 12 ps of extra setup uncertainty,
+# for the early derate on the lane's own clock tree that its views lack, so
+# that hold repair does not spend that margin
+set_clock_uncertainty -setup 39 [get_pins -of_objects [get_cells -filter "ref_name == dfe_lane" *] -filter "lib_pin_name == core_clk"]
 
 set start_shapes [frozen_shapes]
 eco_start
@@ -75,6 +79,13 @@ if {[dict size $leftover] > 0} {
   }
 }
 
+# SETUP
+# Gates only, on the routed wires of the first pass, where its hold cells
+# took the setup margin
+if {[sta::worst_slack -max] < 5} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+}
+
 # HOLD
 # Only where the routed wires left an endpoint short of the 10 ps
 # uncertainty, or of 13 ps at the input ports and lane outputs and 18 ps at the
@@ -83,7 +94,7 @@ puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncert
 if {[sta::worst_slack -min] < 0} {
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 2
+  repair_timing -hold -hold_margin 2 -setup_margin 5
   set_dont_use $delay_cells
 }
 puts [format "after: setup %.1f ps, hold %.1f ps, hold endpoints over %d" \

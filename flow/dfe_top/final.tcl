@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/dfe_top/net_names.tcl
 set build $::env(BUILD)
-open_design $build/5_11_last_eco.odb
+open_design $build/5_13_trim.odb
 
 global_connect
 check_placement -verbose

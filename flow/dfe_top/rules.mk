@@ -147,6 +147,9 @@ dfe_top-route: dfe_top-grt
 # Hold is then checked on the final wires, and its misses repaired with new
 # cells whose nets alone are routed. On those wires a last ECO delays scan_en
 # for shift hold and sizes the setup misses that the hold cells' nets left.
+# A trim on its extracted wires evens the port registers' clocks, takes out
+# the hold buffers that B0's hold margin does not need, and sizes setup with
+# a margin at the lane clock pins.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -195,11 +198,21 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/reports/5_11_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_eco.tcl
 	grep -E "^(before|after|scan_en|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_11_last_eco.log
+	$(call top_stage,5_12_extract) ROUTED_ODB=$(TOP_BUILD)/5_11_last_eco.odb ROUTED_SPEF=$(TOP_BUILD)/5_12_eco_wires.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb \
+	  --outputs $(TOP_BUILD)/5_12_eco_wires.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_13_trim) \
+	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
+	  --outputs $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/reports/5_13_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/trim.tcl
+	grep -E "^(before|after|port skew|clock slew|clock drivers|hold buffers|nets joined|lane clock|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_13_trim.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

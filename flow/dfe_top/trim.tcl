@@ -1,0 +1,435 @@
+source flow/common/open_corners.tcl
+source flow/dfe_lane/report.tcl
+source flow/dfe_top/net_names.tcl
+source flow/dfe_top/clock.tcl
+source flow/dfe_top/port_skew.tcl
+source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
+set build $::env(BUILD)
+open_design $build/5_11_last_eco.odb
+set block [ord::get_db_block]
+puts "nets renamed apart from instances: [rename_nets_apart]"
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+set ::clock_tree_built 1
+read_sdc flow/dfe_top/dfe_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+eco_start
+estimate_parasitics -placement
+read_extracted $build/5_12_eco_wires.spef
+file mkdir $build/reports
+write_timing_report $build/reports/5_13_before.rpt
+proc summary {label} {
+  puts [format "%s: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" $label \
+    [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+}
+summary before
+
+# Earliest and latest arrival of a pin's rising clock at one corner, in ps
+proc arrival_range {pin corner} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# PORT REGISTER SKEW
+# Sign-off takes each port register's clock midway between its early and late
+# arrival and holds it within 44.45 ps of the mean. The reset synchronizers'
+# first stages are timed without clock latency, so they are left out here as
+# sign-off leaves them out. Run 21 read row 1's west strip up to 48.8 ps
+# early at SS, on leaves of one tap that the routed wires had made faster
+# than the others.
+set skew_bound [expr {0.05 * 889}]
+set port_pins [lmap pin [dict get [port_register_pins] core_clk] {
+  expr {[string match {u_core_reset/*} [get_full_name $pin]] ? [continue] : $pin}
+}]
+proc port_offsets {} {
+  sta::worst_slack -max
+  set offsets {}
+  foreach corner $::corners {
+    set times [lmap pin $::port_pins { tcl::mathop::+ {*}[arrival_range $pin $corner] }]
+    set times [lmap time $times { expr {$time / 2} }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach pin $::port_pins time $times {
+      dict set offsets [get_full_name $pin] $corner [expr {$time - $mean}]
+    }
+  }
+  return $offsets
+}
+proc report_port_skew {label offsets} {
+  foreach corner $::corners {
+    set worst 0.0
+    set over 0
+    dict for {name by_corner} $offsets {
+      set offset [dict get $by_corner $corner]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+      if {abs($offset) > $::skew_bound} {
+        incr over
+      }
+    }
+    puts [format "port skew %s %s: worst %+.1f ps at %s, %d of %d over %.2f ps" \
+      $label $corner $worst $worst_name $over [dict size $offsets] $::skew_bound]
+  }
+}
+
+# Leaves more than 25 ps early get a delay buffer ahead of them (about 22 ps
+# at SS and 14 ps at FF), unless a register below would then come within 12
+# ps of the late bound, and leaves more than 28 ps late are sized up one
+# step, in two rounds. The margins
+# cover sign-off's own extraction, which read run 21's worst register at
+# -48.8 ps where this session reads -41.3 ps.
+set step {SS 22.2 FF 14.0}
+set delayed 0
+set offsets [port_offsets]
+report_port_skew before $offsets
+for {set round 1} {$round <= 2} {incr round} {
+  set leaves {}
+  dict for {name by_corner} $offsets {
+    set net [get_nets -of_objects [get_pins $name]]
+    set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    dict for {corner offset} $by_corner {
+      dict lappend leaves $leaf $corner $offset
+    }
+  }
+  set changed 0
+  dict for {leaf pairs} $leaves {
+    set early 0
+    set late 0
+    set blocked 0
+    foreach {corner offset} $pairs {
+      if {$offset < -25} { set early 1 }
+      if {$offset > 28} { set late 1 }
+      if {$offset + [dict get $step $corner] > $skew_bound - 12} { set blocked 1 }
+    }
+    set inst [sta::sta_to_db_inst [get_cells $leaf]]
+    if {$early && !$blocked && [$inst findITerm A] ne "NULL"} {
+      incr delayed
+      incr changed
+      insert_delay $inst port_skew_delay_$delayed
+      puts "port skew: delay buffer ahead of $leaf"
+    } elseif {$late} {
+      incr changed [upsize_clock_drivers [list [get_pins "$leaf/[expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]"]]]
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+  read_extracted $build/5_12_eco_wires.spef
+  set offsets [port_offsets]
+  report_port_skew "round $round" $offsets
+}
+
+# HOLD BUFFER TRIM
+# The hold buffers of the tree and repair stages were sized on earlier wires
+# and clocks, and run 21 left 12.0% of the top's cell area in them against
+# the 10% limit, while most of their endpoints kept 20 to 40 ps of hold slack
+# at FF. A hold buffer is taken out where every endpoint that it reaches keeps
+# its cost and 2 ps more at both corners, against the B0 hold
+# uncertainties (10 ps, 13 ps at the boundaries, 18 ps at the lane clock
+# pins), so that B0 has little left to add. Each removal is charged to the
+# budget of all its endpoints, so buffers in one chain share one budget, and
+# a buffer is kept where the joined wire would be longer than 15 um, or 60 um
+# behind a strong driver.
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == dfe_lane" *] -filter "lib_pin_name == core_clk"]
+set_clock_uncertainty -hold 10 [all_clocks]
+puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
+sta::worst_slack -min
+set budget [dict create]
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1000] {
+    set endpoint [get_full_name [$path pin]]
+    set slack [get_property $path slack]
+    if {![dict exists $budget $endpoint $corner] || $slack < [dict get $budget $endpoint $corner]} {
+      dict set budget $endpoint $corner $slack
+    }
+  }
+}
+
+# Earliest arrival at a pin or port at one corner, in ps
+proc earliest {pin corner} {
+  set time ""
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$time eq "" || $arrival < $time} { set time $arrival }
+      }
+    }
+    $paths finish
+  }
+  return $time
+}
+
+# What taking a buffer out costs a path at one corner: the buffer and both
+# its wires, from the driver of its input to the last of its loads, since the
+# joined net is routed straight. Run 22's first trim charged the buffer alone
+# and its routed result missed hold by 5.3 ps at FF.
+proc removal_cost {cell corner} {
+  set input [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
+  set output [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == Y"]]
+  set pins [get_pins -quiet -of_objects $input -filter "direction == output"]
+  set ports [get_ports -quiet -of_objects $input -filter "direction == input"]
+  if {[llength $pins] + [llength $ports] != 1} { return "" }
+
+  # A port is timed at its pin in the top instance. Where that pin is not
+  # found, the cost starts at the buffer's input and leaves out the port's
+  # wire, which the 2 ps of margin covers.
+  if {[llength $ports]} {
+    set driver [sta::find_pin [get_full_name [lindex $ports 0]]]
+    if {$driver eq "" || $driver eq "NULL"} {
+      set driver [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    }
+  } else {
+    set driver [lindex $pins 0]
+  }
+  set start [earliest $driver $corner]
+  set cost ""
+  foreach load [get_pins -of_objects $output -filter "direction == input"] {
+    set time [earliest $load $corner]
+    if {$start eq "" || $time eq ""} { return "" }
+    if {$cost eq "" || $time - $start > $cost} { set cost [expr {$time - $start}] }
+  }
+  return $cost
+}
+
+# Half the perimeter of the joined net's pins, in um. A hold buffer often
+# drives the long wire to its register alone, and its driver, another delay
+# cell or a lane output, would then drive it: run 22's first trim left 99
+# such wires over 150 ps at SS.
+proc joined_length {inst} {
+  set xs {}
+  set ys {}
+  foreach net [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [centre [$iterm getInst]] x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# An input port, with its BUFx4 driving cell, or a buffer or inverter of x4
+# and up drives the joined wire of a longer trim
+proc strong_driver {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [regexp {^(BUF|INV)x([4-9]|1[0-9]|2[0-9])f?_} [[[$driver getInst] getMaster] getName]]
+}
+
+# The repair stages name their hold buffers holdN, inside the top's modules too
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    lappend hold_cells [get_cells [$inst getName]]
+  }
+}
+set trimmed {}
+set kept_for_budget 0
+set kept_for_fanout 0
+set kept_for_length 0
+foreach cell $hold_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[joined_length $inst] > ([strong_driver $inst] ? 60 : 15)} {
+    incr kept_for_length
+    continue
+  }
+  set output [get_pins -of_objects $cell -filter "lib_pin_name == Y"]
+  set endpoints [lmap pin [get_fanout -from $output -endpoints_only -flat] { get_full_name $pin }]
+  if {[llength $endpoints] == 0 || [llength $endpoints] > 16} {
+    incr kept_for_fanout
+    continue
+  }
+  set delays [dict create]
+  foreach corner $corners {
+    dict set delays $corner [removal_cost $cell $corner]
+  }
+  set fits [expr {"" ni [dict values $delays]}]
+  foreach endpoint $endpoints {
+    foreach corner $corners {
+      if {!$fits} break
+      if {![dict exists $budget $endpoint $corner]} {
+        set fits 0
+      } elseif {[dict get $budget $endpoint $corner] < [dict get $delays $corner] + 2} {
+        set fits 0
+      }
+    }
+  }
+  if {!$fits} {
+    incr kept_for_budget
+    continue
+  }
+  foreach endpoint $endpoints {
+    foreach corner $corners {
+      dict set budget $endpoint $corner [expr {[dict get $budget $endpoint $corner] - [dict get $delays $corner]}]
+    }
+  }
+  lappend trimmed [sta::sta_to_db_inst $cell]
+}
+puts "hold buffers: [llength $hold_cells], trimmed [llength $trimmed], kept for their endpoints' budget $kept_for_budget, for fanout $kept_for_fanout, for the joined wire's length $kept_for_length"
+
+# Each trimmed buffer's loads go over to its input net, whose wires are taken
+# out for the route below
+set merged_nets {}
+foreach inst $trimmed {
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    puts "hold buffer $name drives a port, kept"
+    continue
+  }
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  dict set merged_nets [$input getName] $input
+}
+# A joined net keeps its extracted wires to the old load only, so the new
+# loads are timed without a wire until the route below. That reads hold
+# worse and setup better than the routed wires will, and the setup margin
+# below covers the latter.
+dict for {name net} $merged_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets joined across trimmed buffers: [dict size $merged_nets]"
+
+# The extracted wires name the nets and cells that the trim took out, which
+# every later read of them reports
+suppress_message STA 1648
+suppress_message STA 1650
+
+# Back to the A0 uncertainties
+set_clock_uncertainty -hold 5 [all_clocks]
+unset_clock_uncertainty -hold [concat [all_registers -clock_pins] $lane_clock_pins]
+estimate_parasitics -placement
+read_extracted $build/5_12_eco_wires.spef
+summary "after trim"
+
+# TRANSITION
+# B0 holds data and clock pins to 100 ps and freezes the clock tree, and run
+# 21's B0 run read a clock leaf's input at 117.5 ps. Clock drivers whose loads
+# exceed 95 ps at SS are sized up once here, and data nets are repaired to 95 ps.
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst <= 95} continue
+  set cell [get_cells [$driver getName]]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|ICG)x([0-9]+f?)_ASAP7_75t_(S?L)$} $master -> family size vt]} {
+    puts "clock slew: [$net getName] at [format %.1f $worst] ps, driver [$driver getName] ($master) left as it is"
+    continue
+  }
+  set sizes [dict get $clock_sizes $family]
+  set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+  if {$next eq ""} {
+    puts "clock slew: [$net getName] at [format %.1f $worst] ps, driver [$driver getName] is the largest"
+    continue
+  }
+  replace_cell $cell ${family}x${next}_ASAP7_75t_$vt
+  incr resized
+  puts "clock slew: [$net getName] at [format %.1f $worst] ps, driver [$driver getName] from $master to ${family}x${next}_ASAP7_75t_$vt"
+}
+puts "clock drivers sized up for transition: $resized"
+estimate_parasitics -placement
+read_extracted $build/5_12_eco_wires.spef
+set_max_transition 95 [current_design]
+repair_design -slew_margin 0 -cap_margin 0
+set_max_transition 150 [current_design]
+
+# SETUP
+# The lanes' views time a lane input without the early derate on the lane's
+# own clock tree to its input registers, 11.4 ps at SS on its 228 ps (run
+# 21's flat timing read row 3's broadcast into lane 7 at -10.9 ps where the
+# flow read +5.0 ps). The lane clock pins carry 12 ps more setup uncertainty
+# here, and gates are sized with a 10 ps margin for the new wires.
+set_clock_uncertainty -setup 39 $lane_clock_pins
+summary "lane clock pins at 39 ps"
+if {[sta::worst_slack -max] < 10} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+}
+
+# HOLD
+puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -setup_margin 10
+set_dont_use $delay_cells
+summary after
+
+# LEGALIZATION
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists eco_master($name)] && $eco_master($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists eco_status($name)]} {
+    $inst setPlacementStatus $eco_status($name)
+  }
+}
+check_placement -verbose
+set touched [eco_touched]
+puts "cells added, resized or moved: [llength $touched], removed: [llength $trimmed]"
+
+# ROUTE
+set violations [eco_reroute $touched $build/reports/5_13_]
+write_db $build/5_13_trim.odb
+if {$violations > 0} {
+  error "$violations routing violations left"
+}

@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/dfe_top/net_names.tcl
 set build $::env(BUILD)
-open_design $build/5_13_trim.odb
+open_design $build/5_15_trim_hold.odb
 
 global_connect
 check_placement -verbose

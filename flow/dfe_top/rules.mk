@@ -149,7 +149,8 @@ dfe_top-route: dfe_top-grt
 # for shift hold and sizes the setup misses that the hold cells' nets left.
 # A trim on its extracted wires evens the port registers' clocks, takes out
 # the hold buffers that B0's hold margin does not need, and sizes setup with
-# a margin at the lane clock pins.
+# a margin at the lane clock pins, and hold is repaired once more on the
+# trim's routed wires.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -208,11 +209,21 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/reports/5_13_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim.tcl
 	grep -E "^(before|after|port skew|clock slew|clock drivers|hold buffers|nets joined|lane clock|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_13_trim.log
+	$(call top_stage,5_14_extract) ROUTED_ODB=$(TOP_BUILD)/5_13_trim.odb ROUTED_SPEF=$(TOP_BUILD)/5_14_trim_wires.spef \
+	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb \
+	  --outputs $(TOP_BUILD)/5_14_trim_wires.spef \
+	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_15_trim_hold) \
+	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
+	  --outputs $(TOP_BUILD)/5_15_trim_hold.odb $(TOP_BUILD)/reports/5_15_before.rpt \
+	  -- $(OPENROAD) flow/dfe_top/trim_hold.tcl
+	grep -E "^(before|after|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_15_trim_hold.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
 	$(call top_stage,6_final) \
-	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb \
+	  --inputs flow/dfe_top/final.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_15_trim_hold.odb \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef \
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \

@@ -1,0 +1,78 @@
+source flow/common/open_corners.tcl
+source flow/dfe_lane/report.tcl
+source flow/dfe_top/net_names.tcl
+source flow/dfe_top/eco.tcl
+source flow/dfe_top/eco_reroute.tcl
+set build $::env(BUILD)
+open_design $build/5_13_trim.odb
+set block [ord::get_db_block]
+puts "nets renamed apart from instances: [rename_nets_apart]"
+
+set ::clock_tree_built 1
+read_sdc flow/dfe_top/dfe_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# ROUTED WIRES OF THE TRIM
+# The trim's delay buffers ahead of clock leaves were timed on estimated
+# wires, and run 22's routed trim read hold at FF 8.1 ps short on registers
+# below them (row 1's stage and lane 3's west strip), where the trim's own
+# session had read it met. The setup margin at the lane clock pins stays.
+eco_start
+estimate_parasitics -placement
+read_extracted $build/5_14_trim_wires.spef
+file mkdir $build/reports
+write_timing_report $build/reports/5_15_before.rpt
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == dfe_lane" *] -filter "lib_pin_name == core_clk"]
+set_clock_uncertainty -setup 39 $lane_clock_pins
+puts [format "before: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" \
+  [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+  [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+
+# SETUP
+if {[sta::worst_slack -max] < 5} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+}
+
+# HOLD
+# 4 ps past the uncertainty covers the estimate of a new cell's wires
+puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 4 -setup_margin 5
+set_dont_use $delay_cells
+puts [format "after: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" \
+  [sta::worst_slack -max] [sta::endpoint_violation_count max] \
+  [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+
+# LEGALIZATION
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists eco_master($name)] && $eco_master($name) eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists eco_status($name)]} {
+    $inst setPlacementStatus $eco_status($name)
+  }
+}
+check_placement -verbose
+set touched [eco_touched]
+puts "cells added, resized or moved: [llength $touched]"
+
+# ROUTE
+if {[llength $touched] > 0} {
+  set violations [eco_reroute $touched $build/reports/5_15_]
+} else {
+  eco_fill
+  set violations 0
+}
+write_db $build/5_15_trim_hold.odb
+if {$violations > 0} {
+  error "$violations routing violations left"
+}

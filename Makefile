@@ -119,10 +119,13 @@ flat-timing:
 
 # The targets that signoff does not measure, on both revisions, since the
 # hold-buffer share is the specification's after B0, then a top with one
-# wire on a reserved M7 track. The top's IR share comes from the project's own solver
-# run, which then must fail with lanes drawing four times their power.
+# wire on a reserved M7 track. The top's IR share comes from the project's
+# own solver run, which then must fail with lanes drawing four times their
+# power. A revision that misses a target fails the whole target only at the
+# end, so that the other revision is still measured.
 targets:
 	mkdir -p $(TARGETS_BUILD)
+	rm -f $(TARGETS_BUILD)/failed
 	openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
 	  --lane-report $(LANE_BUILD)/signoff_full/report.json --work $(TARGETS_BUILD)/ir --threads $(THREADS)
 	if openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
@@ -132,20 +135,21 @@ targets:
 	openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
 	  --lane $(LANE_BUILD)/6_final.odb --top $(TOP_BUILD)/6_final.odb \
 	  --lane-report $(LANE_BUILD)/signoff_full/report.json --top-report $(TOP_BUILD)/signoff_full/report.json \
-	  --top-ir $(TARGETS_BUILD)/ir/drops.json --work $(TARGETS_BUILD)
+	  --top-ir $(TARGETS_BUILD)/ir/drops.json --work $(TARGETS_BUILD) || echo A0 >> $(TARGETS_BUILD)/failed
 	openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_B0_BUILD)/6_final.odb \
 	  --lane-report $(LANE_B0_BUILD)/signoff_full/report.json --work $(TARGETS_BUILD)/ir_b0 --threads $(THREADS)
 	openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
 	  --lane $(LANE_B0_BUILD)/6_final.odb --top $(TOP_B0_BUILD)/6_final.odb \
 	  --lane-views '$(LANE_B0_BUILD)/views/dfe_lane_{corner}.lib' \
 	  --lane-report $(LANE_B0_BUILD)/signoff_full/report.json --top-report $(TOP_B0_BUILD)/signoff_full/report.json \
-	  --top-ir $(TARGETS_BUILD)/ir_b0/drops.json --work $(TARGETS_BUILD)/b0
+	  --top-ir $(TARGETS_BUILD)/ir_b0/drops.json --work $(TARGETS_BUILD)/b0 || echo B0 >> $(TARGETS_BUILD)/failed
 	openroad -python -no_init -no_splash -exit tests/faults/reserved_track_wire.py $(TOP_BUILD)/6_final.odb \
 	  $(TARGETS_BUILD)/reserved_wire.odb reg_req
 	if openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
 	  --top $(TARGETS_BUILD)/reserved_wire.odb --lane $(LANE_BUILD)/6_final.odb --work $(TARGETS_BUILD)/fault \
 	  > $(TARGETS_BUILD)/reserved_wire.log; then echo "FAIL: targets passed a wire on a reserved track"; exit 1; fi
 	grep "FAIL  reserved M7 tracks .*reg_req at" $(TARGETS_BUILD)/reserved_wire.log
+	if [ -s $(TARGETS_BUILD)/failed ]; then echo "TARGETS FAIL in revisions: $$(cat $(TARGETS_BUILD)/failed)"; exit 1; fi
 
 # HAND-OFF
 # Every level in both revisions under build/handoff, built in signoff's order with the

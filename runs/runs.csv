@@ -141,3 +141,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 21h,dfe_top-b0,eco,-32.8,-68.5,-3.8,,0,4282.9,,first pass 13 and 18 ps at 497 boundary clock pins; 53 slow nets split; 207 cells; last pass 129 more (336 in all; 1.10%); both routed clean; setup lost on row 0 broadcast into lane 1 behind two hold buffers on the shared trunk
 21i,dfe_top-b0,signoff,-32.8,,-4.7,0,0,,,whole B0 run SIGNOFF FAIL on clocks with slack, electrical, ir and record open: setup -32.8 ps SS on 6 endpoints; hold -4.7 ps FF on 2; 4 pins over 100 ps (worst a clock leaf input 117.5 ps); port skew 47.9 ps; DRC; LVS; frozen and equiv pass
 21j,dfe_top,flat-timing,-61.0,-208.9,-4.7,,,,,B0 sessions by hand: func setup -61.0 ps SS (row 0 broadcast into lane 1); hold -4.7 ps FF func and shift; hold +11.0 ps SS; shift setup met
+22a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole runs again on the bench with the read-back tests (c0f61c6 and b19a552): SIGNOFF PASS 28; B0 SIGNOFF PASS 29; mutants 30 of 30 and 19 of 20
+22b,dfe_top,trim,11.6,0.0,-7.7,,0,4129.3,,first trim on run 21's routed top: 1650 hold buffers out charged at their own delay; routed: hold -7.7 ps FF and 205 pins over 150 ps behind delay cells and lane outputs; not kept
+22c,dfe_top,trim,11.2,0.0,2.0,,0,,,5_13_trim (e008869): 25 delay buffers ahead of early clock leaves and 7 leaves sized up (port skew within 30.7 ps in the flow); 919 of 5230 hold buffers out; lane clock pins at 39 ps setup uncertainty; 232 cells and 407 nets rerouted clean
+22d,dfe_top,trim_hold,8.0,0.0,3.6,,0,4195.7,30015,5_15_trim_hold (fad0874) on the trim's routed wires: hold -8.1 ps FF before; 86 hold buffers; 133 cells rerouted clean; final view func wns SS -0.8 ps hold FF +4.5 ps
+22e,dfe_top,signoff,-7.6,-7.6,4.5,0,0,4195.7,30015,whole run: SIGNOFF FAIL 26 passed; clocks failed on its stale pending row alone (port skew 30.0 ps passes); slack -7.6 ps SS on desc_valid[5] to lane 5's credit counter; record; ir open (tool row)
+22f,dfe_top,flat-timing,-7.6,-7.6,2.8,,,,,A0 sessions by hand: func setup -7.6 ps SS (desc_valid[5]); paths into lanes +10.6 ps; hold +2.8 ps FF and +9.6 ps SS; shift met
+22g,dfe_top-b0,eco,7.7,0.0,2.8,,0,4215.9,,both passes 200 cells (0.67%); 3 hold endpoints short before the first pass; 43 slow nets split; routed clean; flow view with 10 ps uncertainty
+22h,dfe_top-b0,signoff,0.6,0.0,3.0,0,0,4215.9,30198,whole B0 run: SIGNOFF FAIL 27 passed; slack failed only on run 21's stale pending row (slack alone then passed: setup +0.6 ps SS; hold +3.0 ps FF); port skew 30.1 ps; electrical open (clock leaf input 112.7 ps); ir (tool row); record (no row)
+22i,dfe_top,flat-timing,-2.2,-2.2,0.1,,,,,make flat-timing (all eight sessions): A0 as 22f; B0 func setup -2.2 ps SS (row 0 broadcast into lane 1 through a hold buffer at the row register); B0 hold +0.1 ps FF and +4.6 ps SS; shift met

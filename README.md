@@ -12,30 +12,34 @@ top (`dfe_top`).
 
 ![Routed engine top: eight lanes in two columns, the strips and channels between them](runs/img/dfe_top_route.png)
 
-*The routed engine top, 347 x 544 um, with its eight lanes (run 21).*
+*The routed engine top, 347 x 544 um, with its eight lanes (run 22).*
 
-The design is **not signed off**. Run 21 rebuilt every level from an empty
-build folder after a change to the register port: a request raised just
-before a short core reset is no longer performed after it, and a read
-acknowledged across a core reset keeps its word. The lane passes its whole
+The design is **not signed off**. Run 22 adds a trim to the top's routed
+database: it evens the port registers' clocks, takes out the hold buffers
+that the B0 margin does not need, and gives the lane inputs a setup margin
+for the derate that the lane's views lack. The lane passes its whole
 sign-off run, and so does its B0 ECO (SIGNOFF PASS with 28 and 29 checks).
-The top's whole A0 run ends SIGNOFF FAIL by 1.1 ps of setup on one port
-path and by 4.3 ps of port skew, with IR open on its `tool:` row. Flat timing across both levels meets hold at SS and FF and
-misses setup by 10.9 ps at SS on row 3's broadcast into lane 7, where the
-lane's timing view carries no derate on the lane's own clock tree. What is
-open is listed below and in `signoff/pending`.
+The top's whole A0 run now passes port skew and hold, and misses setup by
+7.6 ps at SS on one port path, with IR open on its `tool:` row and the
+record waiting for a passing run. Its B0 revision passes setup and hold
+in its whole run and stays open on one clock leaf input at 112.7 ps
+against 100 ps. Flat timing across both levels meets hold in both
+revisions and misses setup by 7.6 ps (A0, the same port path) and 2.2 ps
+(B0, row 0's broadcast into lane 1). The top's hold buffers take 10.49%
+of its cell area at A0 and 10.76% after B0, against 10%. What is open is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt from an empty build with the same figures in runs 19, 20 and 21 (8dc383a) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 06, 6e919e7; rebuilt from an empty build with the same figures in runs 19, 20 and 21 (8dc383a), and again on the current bench in run 22 |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
-| Top setup slack | >= 0 | whole run 21: -1.1 ps at SS in func on 1 of 8,494 endpoints (a descriptor input; the flow's view read +5.0 ps); shift met; run 20: met, +5.5 ps SS | 21, 04f8b12 |
-| Top hold slack | >= 0 with 5 ps uncertainty | whole run 21: met, +1.0 ps FF; shift met with scan_en now timed (flow's view +13.3 ps SS, +0.7 ps FF) | 21, 04f8b12 |
-| Lane clock pins ahead of top registers | lane insertion, 255 ps at SS and 168 ps at FF | run 19 after the fix stage: lead 269.2 ps at SS and 141.7 ps at FF; whole run 19 port skew passes (36.9 ps) | 19, 54095c7 |
+| Top setup slack | >= 0 | whole run 22: -7.6 ps at SS in func on 1 of 8,494 endpoints (`desc_valid[5]` into lane 5's credit counter; the flow's view read -0.8 ps); shift met (+664.1 ps) | 22, fad0874 |
+| Top hold slack | >= 0 with 5 ps uncertainty | whole run 22: met, +4.5 ps FF and +9.6 ps SS, in func and shift | 22, fad0874 |
+| Lane clock pins ahead of top registers | lane registers within 44.5 ps of the top's mean | `make targets` (run 22): worst -130.3 ps at SS and -70.9 ps at FF, at lane 0 | 22, fad0874 |
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 61738ce |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 61738ce |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
@@ -44,16 +48,16 @@ open is listed below and in `signoff/pending`.
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 20.5%, engine 18.0% routed (`make targets`, run 20); B0 on run 19: lane 16.5%, top 20.4%, engine 17.8% | 20, 28b1480 |
-| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 20) | 20, 28b1480 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 21.1%, engine 18.2% routed (A0 part of `make targets`, run 22) | 22, fad0874 |
+| Max data transition | 150 ps (A0) | lane and top electrical checks pass (whole runs 22) | 22, fad0874 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Top static IR drop | 2.0% per rail | project's own solver: VDD 0.88% at the lanes and 0.80% at the top's cells, VSS 1.19% and 1.44%; lane plus top 1.58% and 2.15%; signoff's check reads VDD 4.397% and VSS 2.763% at the lanes' single nodes (open as a `tool:` row) | 20, 28b1480 |
-| Hold buffers | at most 10% of cell area after B0 | A0 part of `make targets` (run 21): lane 1.68%, top 12.03% (5,230 `holdN` cells, over); run 20: top 9.35%; B0 (run 19): lane 4.09%, top 9.34% | 21, 04f8b12 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 19) | 19 |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.3% and 98.1% (whole runs 19) | 19 |
-| Top routing | no overflow, no violations | run 21: global route 0 overflow; every A0 detailed route 0 violations, DRC 0 in the whole run; the B0 first pass routed clean | 21, 04f8b12 |
-| Top sign-off | SIGNOFF PASS | whole run 21: SIGNOFF FAIL with 26 checks passed; slack (-1.1 ps), port skew (48.8 ps against 44.45 ps) and the record fail, IR open as a `tool:` row; run 20: SIGNOFF OPEN on IR alone | 21, 04f8b12 |
-| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 to 21): hold +5.0 ps FF; top ECO on run 21 touches 1.10% of its cells in two passes and routes clean; its whole run ends SIGNOFF FAIL on port skew (47.9 ps) with setup -32.8 ps at SS, hold -4.7 ps at FF and 4 pins over 100 ps (worst 117.5 ps, a clock leaf input) open in `signoff/pending` | 21, 3eae002 |
+| Top static IR drop | 2.0% per rail | project's own solver (run 22): VDD 0.88% at the lanes and 0.81% at the top's cells, VSS 1.19% and 1.51%; lane plus top 1.57% and 2.22%; signoff's check reads VDD 4.40% and VSS 2.77% at the lanes' single nodes (open as a `tool:` row) | 22, fad0874 |
+| Hold buffers | at most 10% of cell area after B0 | `make targets` (run 22): A0 lane 1.68%, top 10.49% (4,517 `holdN` cells); B0 lane 4.09%, top 10.76% (4,652 cells, over); run 21 A0: top 12.03% | 22, fad0874 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (whole runs 22) | 22 |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.6% and 98.2% (whole runs 22) | 22 |
+| Top routing | no overflow, no violations | run 22: every detailed route 0 violations, DRC 0 in the whole run; both B0 passes routed clean | 22, fad0874 |
+| Top sign-off | SIGNOFF PASS | whole run 22: SIGNOFF FAIL with 26 checks passed; slack (-7.6 ps) and the record open, IR open as a `tool:` row, clocks failed only on a stale `signoff/pending` row (port skew 30.0 ps against 44.45 ps passes) | 22, fad0874 |
+| B0 hold and transition | 10 ps, 100 ps | lane SIGNOFF PASS (runs 19 to 22): hold +5.0 ps FF; top ECO on run 22 touches 0.67% of its cells in two passes and routes clean; its whole run passes setup (+0.6 ps SS) and hold (+3.0 ps FF) and stays open on one clock leaf input at 112.7 ps | 22, fad0874 |
 
 ## What is closed and what is open
 
@@ -123,6 +127,14 @@ Closed:
 - The lane-input hold miss of run 20's flat timing (-0.9 ps at FF). The
   hold stage repairs the lane clock pins against 14 ps, and run 21's flat
   timing reads hold +1.0 ps at FF and +17.1 ps at SS.
+- The top's port skew (run 22). Run 21 read row 1's west strip 48.8 ps
+  early at SS against 44.45 ps. The trim puts a delay buffer ahead of each
+  early clock leaf and sizes up the late ones, and the whole run 22 reads
+  30.0 ps.
+- Flat setup into the lanes (run 21: -10.9 ps at SS into lane 7). The
+  lanes' views lack the early derate on the lane's own clock tree, so the
+  trim and the B0 passes repair setup with 12 ps more uncertainty at the
+  lane clock pins, and run 22's flat timing reads those paths at +10.6 ps.
 - The port paths of flat timing. In the flat netlist the SDC's helper
   referred the port delays to a lane register, and run 19 read setup
   10.5 ps worse on four port paths. Flat timing now takes the register
@@ -130,35 +142,44 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- Flat timing (`make flat-timing`, run 21) misses setup by 10.9 ps at SS
-  in func mode on five endpoints, row 3's broadcast bits into lane 7
-  (TNS -34.3 ps). The top's session with the lane's SS view reads them
-  met. The view's setup check at a lane input carries none of the 5%
-  early derate that flat timing applies to the lane's own 228 ps of clock
-  tree to the input register (11.4 ps). The same gap at FF was the hold
-  miss of run 20, which the hold stage now covers at the lane clock pins.
-  The setup side needs the same margin in the top's repair stages, and so
-  a rebuild of the top. Flat hold is met at SS and FF in both modes, and
-  shift setup is met.
-- The top's whole run 21 ends SIGNOFF FAIL. Setup misses by 1.1 ps at SS
-  on one descriptor input (`desc_data[130]` into lane 1's west register),
-  which the flow's session of three corners, whose port delays refer to
-  another register, read at +4.3 ps. The port skew reads 48.8 ps against
-  44.45 ps on 78 of 1,744 port registers (run 20: 36.9 ps). The record
-  fails because the register port change and the timed `scan_en` move the
-  cell count, area and endpoints from run 20's row; it is recorded again
-  once a whole run is worth keeping.
-- Run 21's top holds more hold buffers than the limit allows: 12.03% of
-  cell area (5,230 cells) against 10%, up from 9.35% on run 20, after the
-  lane clock pins were held to 14 ps and the fix stages repaired setup and
-  hold against each other. The flow's own count (9.59%) misses the hold
-  buffers inside the top's hierarchy. The lane clock pins sit up to
-  127.4 ps at SS from the top's registers against 44.5 ps (lane 0).
-- The top's B0 revision on run 21 changes 336 cells (1.10%) and routes
-  clean, but loses setup: -32.8 ps at SS in the flow's view and -61.0 ps
-  flat, on row 0's broadcast into lane 1 through two hold buffers that its
-  first pass put on the trunk shared with lane 0's branch. Flat hold at FF
-  misses by 4.7 ps on two descriptor inputs of lane 1.
+- The top's whole run 22 ends SIGNOFF FAIL. Setup misses by 7.6 ps at SS
+  on one port path, `desc_valid[5]` into lane 5's credit counter through
+  two hold buffers. The flow's sessions of three corners refer the port
+  delays to another register than sign-off's session at SS does, and read
+  the path at -0.8 ps. Flat timing (run 22, the A0 sessions by hand) reads
+  it as sign-off does, and meets every other setup path, those into the
+  lanes at +10.6 ps; it meets hold at FF (+2.8 ps) and SS (+9.6 ps). The
+  record fails because the register port change, the timed `scan_en` and
+  the trim move the cell count, area and endpoints from run 20's row; it is
+  recorded again once a whole run passes slack.
+- The top's hold buffers take 10.49% of its cell area (4,517 cells) at
+  A0, down from 12.03%, and 10.76% after B0, against 10%. The trim kept 2,781 for their
+  endpoints' hold budget at the B0 margin. They hold the descriptor inputs
+  and the lanes' result outputs, whose hold checks carry 5% of derate on
+  about 600 ps of clock latency at FF on each side, with no common clock
+  path between the port reference, the lane trunk and the register trunk.
+  A tree in which the two trunks share their buffers up to the rows would
+  take most of that derate out of the checks. It needs a rebuild from the
+  clock tree stage and was not tried. The flow's own count (8.86%) misses
+  the hold buffers inside the top's hierarchy.
+- The lane clock pins sit up to 130.3 ps at SS and 70.9 ps at FF from the
+  top's mean register arrival against 44.5 ps, at lane 0, whose pin is
+  about 80 ps ahead of the other lanes' at SS. Delay buffers that move the
+  lanes later at SS move them later at FF too, where the lane inputs' hold
+  has no margin, so this waits for the same clock tree rebuild.
+- The top's B0 revision on run 22's database changes 200 cells (0.67%)
+  and routes clean. Its whole run passes setup (+0.6 ps at SS), hold with
+  10 ps (+3.0 ps at FF), port skew, DRC, LVS, equivalence and the frozen
+  items. It ended SIGNOFF FAIL on slack only because the `signoff/pending`
+  row from run 21 no longer matched a miss; the row is gone, and a run of
+  the slack check alone then passed. It stays open on one pin over the
+  100 ps limit, a clock leaf input in the south strip at 112.7 ps at SS,
+  which the frozen clock tree keeps (the A0 trim's one-step resize of its
+  driver brought it down from 117.5 ps), on IR (the `tool:` row) and on
+  its record, which has no row yet. Flat timing of B0 misses setup by
+  2.2 ps at SS on row 0's broadcast into lane 1, through a hold buffer at
+  the row register that the branch to lane 0 needs, and meets hold at FF
+  (+0.1 ps) and SS (+4.6 ps).
 - Static IR drop of the top: signoff's check in the whole run 12 reads
   VDD 4.39% and VSS 2.76% against 2%, all of it at the lanes' own nodes.
   The check draws each lane's 57.65 mW at one node tied to the middle of
@@ -174,15 +195,6 @@ Open (each with its figure in `signoff/pending`):
   run 16's top it reads VDD 0.88% at the lanes and 0.89% at the top's
   cells, and VSS 1.19% and 1.50%, within the top's 2% share. Its top cells
   run at the solver's default activity, not the workload's.
-- The top's B0 revision (run 19). The ECO now makes a last pass on its
-  first pass's routed wires. Both passes change 185 of the top's 28,985
-  cells (0.64%, against 4%) and route clean. The whole B0 run passes 27
-  checks, among them DRC, LVS, clocks and the frozen items, and fails on
-  hold (-0.36 ps at FF on two descriptor inputs of lane 3, where the
-  flow's view read +2.6 ps) and on two pins at 100.7 and 100.1 ps against
-  the 100 ps limit, the inputs of buffers that the last pass added (run
-  17: four pins, worst 105.6 ps). The lane's B0 ECO touches 3.80% of its
-  cells, and its whole run ends SIGNOFF PASS (runs 09, 16 and 19).
 - Mutant 103 of the lane's draw and 97 of the top's draw survive, and no
   test at the engine's ports can kill them. Both are in the lane table
   port. Mutant 103 holds `other_read` at 0, which only a read naming the
@@ -260,6 +272,11 @@ run at 5). The lane to GDS and views took 19 minutes and its B0 about 30,
 each whole run about 25 minutes at 3 threads. The top took 4 hours 26
 minutes from synthesis to GDS, including a hold stage stopped and run again
 and the new last ECO stage, and its whole run 68 minutes.
+Run 22 added the trim stages to run 21's top: 27 minutes for the trim and
+25 for its hold repair at 12 threads, each mostly its detailed route. The
+top's whole A0 run then took 56 minutes and the B0 ECO 69, side by side,
+and the whole B0 run 48 minutes. CI on a clean clone at commit 126fd03,
+with 3 threads and an empty HOME, took 22 minutes on the same busy machine.
 `make dfe_lane-signoff` builds and signs off the lane alone: 32
 minutes of flow and 10 minutes of sign-off at 4 threads (run 16).
 
@@ -273,6 +290,8 @@ order (`flow/common/pin_order.py`) gives each signal pin's edge, its place
 along the edge counted from the west or south end, its layer and its centre
 in um, and it fails on a pin without a shape or off the die's edges, as it
 must on a lane copy with one pin's shape removed. A B0 SDC is copied with
-the text of the A0 file that it sources. The target has not been run yet,
-and the top's models and pin order were tried only on a placed top with
-estimated wires.
+the text of the A0 file that it sources. Run 22 ran the target on run
+21's routed databases and again on its own, after every level was built:
+the top's models took about 30 s a corner, and the whole target under 5
+minutes. Both revisions give the same pin order, and the pin order fails,
+as it must, on the lane copy without a pin shape.

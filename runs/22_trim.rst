@@ -124,9 +124,9 @@ The A0 part of ``make targets`` (run by hand) passes every target but two::
 
 The B0 part reads the top's hold buffers at 10.76% (4,652 cells) and the
 lane clock pins at -130.1 ps and -70.8 ps, and passes the rest.
-``make targets`` stopped at the A0 part's failure before the B0 part, which
-was then run by hand. The target now measures both revisions and fails at
-the end.
+``make targets`` first stopped at the A0 part's failure before the B0
+part, which was then run by hand. The target now measures both revisions
+and fails at the end.
 
 The trim kept 2,781 hold buffers for their endpoints' budget. They hold
 the descriptor inputs and the lanes' result outputs, whose hold checks carry
@@ -215,8 +215,9 @@ Not run or not finished
   ``make dfe_top-gds``. Each level's whole run, ``make flat-timing``,
   ``make targets`` and ``make handoff`` were called by hand.
 - ``make targets`` with the change that measures both revisions before it
-  fails was started at the end of the run; its result is not in this
-  record.
+  fails ran at the end of the run. It gave the figures above for both
+  revisions, passed its two fault cases, and ended ``TARGETS FAIL in
+  revisions: A0 B0``.
 - The record of neither top revision was written again, since neither
   whole run passes slack as it stands.
 - The clock tree was not rebuilt, so the lane clock pins and most of the

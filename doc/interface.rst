@@ -410,13 +410,15 @@ Core reset:
   after that edge is performed on the cleared registers. Within one
   ``core_clk`` cycle of that edge either outcome can occur. An access that
   was performed before the reset is not performed again.
-- The core domain starts serving requests again at most 9 ``reg_clk``
+- The core domain starts serving requests again at most 7 ``core_clk``
   cycles after ``core_rst_n`` rises, and a request that waited then takes its
   usual time.
-- A request counts as raised at the ``reg_clk`` edge that launches it. One
-  that was high during a register reset counts as raised at the second rising
-  edge of ``reg_clk`` after ``reg_rst_n`` rises, and where the core reset
-  ended while the port was still in reset, it is performed.
+- A request counts as raised when ``reg_req`` rises at the pin, whatever
+  the state of the register port. A request that is high when the port
+  leaves a register reset, held through it or raised during it, is taken as
+  a new access under the same rule. It is acknowledged without being
+  performed if a core reset had its last low ``core_clk`` edge after the
+  request was raised.
 
 Register reset:
 

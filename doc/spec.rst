@@ -227,17 +227,20 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   the third ``reg_clk`` edge. The ``reg_clk`` side raises its request to the
   core only while the synchronized acknowledge is low, so a stale
   acknowledge never completes a new access.
-- The register port counts its ``reg_clk`` edges in a 5-bit Gray code that
-  runs from 1 to 30 and is 0 only while the port is in reset. The core domain
-  synchronizes the count beside ``core_rst_n`` and keeps, as its mark, the
-  count seen with the last low sample of the reset. After the reset it sends
-  the mark to the port under a level handshake and serves no request until
-  the port answers. The port compares the mark with the edge at which its
-  pending request was raised, one edge before it took it. A request raised
-  at or before the mark is acknowledged by the port itself with a read word
-  of 0 and never reaches the core. A later one is passed on and performed.
-  The port drops a request one edge before it answers, so the core cannot
-  see the answer while the dropped request is still high.
+- The core domain synchronizes the ``reg_req`` pin by two flops of its own,
+  beside ``core_rst_n``, and keeps a stale flag. While the synchronized reset
+  is low the flag takes the synchronized ``reg_req``, and afterwards it clears
+  when ``reg_req`` is seen low. A request that the core domain finds with the
+  flag set was raised before the last low sample of the reset, so the core
+  acknowledges it with a read word of 0 and performs nothing. The flag is
+  cleared before any later request reaches the core, because the master
+  keeps ``reg_req`` low for at least one ``reg_clk`` period between
+  accesses.
+- The decision is made only in the core domain, from the pin's level, so it
+  needs no count or handshake across the crossing and no state of the
+  register port. A register reset on either side of the core reset therefore
+  leaves it unchanged, and an acknowledge for a stale request is given only
+  while the core domain is out of reset.
 - A core reset therefore returns the handshake to idle without a spurious
   access, even when it ends before a request raised ahead of it has crossed,
   and an access raised in the first cycle after it is served.

@@ -7,16 +7,13 @@ module dfe_reg_block #(
   input  logic                  sync_reset_n,    // core_rst_n after its synchronizer alone
   input  logic                  scan_en,
 
+  input  logic                  reg_req,
   input  logic                  request,
   input  logic                  held_write,
   input  logic [13:0]           held_index,
   input  logic [31:0]           held_wdata,
   output logic                  ack,
   output logic [31:0]           rdata,
-  input  logic [4:0]            edge_count,
-  output logic                  mark_valid,
-  output logic [4:0]            mark,
-  input  logic                  mark_done,
 
   output logic                  write_start,
   output logic                  write_config,
@@ -62,11 +59,11 @@ module dfe_reg_block #(
 
   state_t           state;
   logic             request_sync;
-  logic [4:0]       count_sync;
-  logic             mark_done_sync;
-  logic             serving;
+  logic             raised_sync;
+  logic             stale;
   logic             request_fell;
   logic             start;
+  logic             drop;
   logic             access_clk;
   logic             access_write;
   logic [13:0]      access_index;
@@ -111,49 +108,32 @@ module dfe_reg_block #(
     .data_out(request_sync)
   );
 
-  // CORE RESET MARK
-  // The reg_clk edge count is synchronized beside core_rst_n, and the mark
-  // keeps the count seen with its last low sample. After the reset the mark
-  // goes to the register port, which acknowledges a request raised before it
-  // without passing it on. Only after mark_done are requests served.
-  for (genvar b = 0; b < 5; b++) begin : g_count_sync
-    dfe_sync u_sync (
-      .clk     (core_clk),
-      .data_in (edge_count[b]),
-      .data_out(count_sync[b])
-    );
-  end
-
-  dfe_sync u_mark_done_sync (
+  // STALE REQUEST
+  // The reg_req pin is synchronized beside core_rst_n, so the core domain
+  // sees whether a request had been raised at the last low sample of its
+  // reset. Such a request is acknowledged with a read word of 0 and not
+  // performed. The flag clears only when reg_req falls, which the master does
+  // after the acknowledge, so it never marks a later request.
+  dfe_sync u_raised_sync (
     .clk     (core_clk),
-    .data_in (mark_done),
-    .data_out(mark_done_sync)
+    .data_in (reg_req),
+    .data_out(raised_sync)
   );
 
   always_ff @(posedge core_clk) begin
     if (!sync_reset_n) begin
-      mark <= count_sync;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      mark_valid <= 1'b0;
-      serving    <= 1'b0;
-    end else if (!serving) begin
-      if (!mark_valid && !mark_done_sync) begin
-        mark_valid <= 1'b1;
-      end else if (mark_valid && mark_done_sync) begin
-        mark_valid <= 1'b0;
-        serving    <= 1'b1;
-      end
+      stale <= raised_sync;
+    end else if (!raised_sync) begin
+      stale <= 1'b0;
     end
   end
 
   // ACCESS CAPTURE
   // Address and data are held in reg_clk while the request is high, so they
-  // are taken once on the synchronized rise.
-  assign start = (state == IDLE) & request_sync & serving;
+  // are taken once on the synchronized rise. Nothing is taken in reset, so
+  // that the read word of an acknowledge still crossing stays as it was.
+  assign start = core_reset_n & (state == IDLE) & request_sync & ~stale;
+  assign drop  = core_reset_n & (state == IDLE) & request_sync & stale;
 
   dfe_clock_gate u_access_gate (
     .clk      (core_clk),
@@ -182,6 +162,9 @@ module dfe_reg_block #(
           if (start) begin
             request_fell <= 1'b0;
             state        <= EXEC;
+          end else if (drop) begin
+            ack   <= 1'b1;
+            state <= DONE;
           end
         end
         EXEC: begin
@@ -416,13 +399,13 @@ module dfe_reg_block #(
   // takes hold still carries its word.
   dfe_clock_gate u_rdata_gate (
     .clk      (core_clk),
-    .enable   (read_access),
+    .enable   (read_access | drop),
     .scan_en  (scan_en),
     .gated_clk(rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    rdata <= read_value;
+    rdata <= drop ? '0 : read_value;
   end
 
 endmodule

@@ -35,10 +35,6 @@ module dfe_top #(
   logic [31:0]           held_wdata;
   logic                  core_ack;
   logic [31:0]           core_rdata;
-  logic [4:0]            edge_count;
-  logic                  mark_valid;
-  logic [4:0]            core_mark;
-  logic                  mark_done;
 
   // register block to command root
   logic                  write_start;
@@ -113,11 +109,7 @@ module dfe_top #(
     .held_index(held_index),
     .held_wdata(held_wdata),
     .core_ack  (core_ack),
-    .core_rdata(core_rdata),
-    .edge_count(edge_count),
-    .mark_valid(mark_valid),
-    .core_mark (core_mark),
-    .mark_done (mark_done)
+    .core_rdata(core_rdata)
   );
 
   dfe_reg_block #(
@@ -127,16 +119,13 @@ module dfe_top #(
     .core_reset_n  (core_reset_n),
     .sync_reset_n  (sync_reset_n),
     .scan_en       (scan_en),
+    .reg_req       (reg_req),
     .request       (request),
     .held_write    (held_write),
     .held_index    (held_index),
     .held_wdata    (held_wdata),
     .ack           (core_ack),
     .rdata         (core_rdata),
-    .edge_count    (edge_count),
-    .mark_valid    (mark_valid),
-    .mark          (core_mark),
-    .mark_done     (mark_done),
     .write_start   (write_start),
     .write_config  (write_config),
     .read_start    (read_start),

@@ -125,27 +125,9 @@ reason = "held in core_clk from before the acknowledge until the reg_clk side ta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port/edge_count*"]
-to = ["u_reg_block/g_count_sync*u_sync/stage1*"]
-reason = "Gray count of reg_clk edges, one bit changing per edge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_block/mark_valid*"]
-to = ["u_reg_port/u_mark_valid_sync/stage1*"]
-reason = "level from core_clk that qualifies the core reset mark"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_port/mark_done*"]
-to = ["u_reg_block/u_mark_done_sync/stage1*"]
-reason = "level from reg_clk that answers the core reset mark"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_block/mark"]
-to = ["u_reg_port/mark_copy*"]
-reason = "held in core_clk from before mark_valid rises and copied on its synchronized rise"
+from = ["reg_req"]
+to = ["u_reg_block/u_raised_sync/stage1*"]
+reason = "request pin sampled in core_clk beside core_rst_n, so that a request raised before a core reset ended is acknowledged without being performed"
 
 # The func SDC times only the hold of the chain inputs, so their paths into
 # the lanes count as crossings in that mode.

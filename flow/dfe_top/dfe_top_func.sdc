@@ -102,25 +102,29 @@ set_max_delay 889 -ignore_clock_latency -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
 
 # REGISTER PORT CROSSING
-set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D
-  u_reg_block/g_count_sync*u_sync/stage1*/D u_reg_block/u_mark_done_sync/stage1*/D}]
-set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D
-  u_reg_port/u_mark_valid_sync/stage1*/D u_reg_port/mark_copy*/D}]
+set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D}]
+set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D}]
 
 # The request crosses to core_clk through a two-flop synchronizer, and the
 # held write, index and data are taken on its synchronized rise, at least two
 # core cycles after they settle. One core period bounds the skew between them
-# and leaves the synchronizer its resolution time. The Gray edge count and
-# mark_done cross through synchronizers of their own under the same bound.
+# and leaves the synchronizer its resolution time.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to $to_core
 
+# The reg_req pin also reaches a synchronizer of the core domain, which
+# samples it beside core_rst_n to find a request raised before a core reset
+# ended. The bound adds one core period to the pin's input delay, so its wire
+# is held like the reset's.
+set raised_stage [get_pins u_reg_block/u_raised_sync/stage1*/D]
+set_max_delay 2889 -ignore_clock_latency -from [get_ports reg_req] -to $raised_stage
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_ports reg_req] -to $raised_stage
+
 # The acknowledge returns the same way. The read data that it qualifies is
 # held from before the acknowledge until the reg_clk side has captured it on
 # the acknowledge's synchronized rise, since a core reset leaves it alone.
-# The reset mark is held from before mark_valid rises and copied on the
-# synchronized rise of mark_valid.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $to_register_port
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $to_register_port

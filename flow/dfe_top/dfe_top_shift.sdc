@@ -79,15 +79,20 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 # REGISTER PORT CROSSING
 # No chain crosses between the clocks, but the functional crossing paths
 # remain in the netlist. They keep the functional bound.
-set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D
-  u_reg_block/g_count_sync*u_sync/stage1*/D u_reg_block/u_mark_done_sync/stage1*/D}]
-set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D
-  u_reg_port/u_mark_valid_sync/stage1*/D u_reg_port/mark_copy*/D}]
+set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D}]
+set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D}]
 
 # The request and the held access cross to core_clk, bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks reg_clk] -to $to_core
+
+# The reg_req pin reaches the core domain's synchronizer within one core
+# period of the tester's input delay.
+set raised_stage [get_pins u_reg_block/u_raised_sync/stage1*/D]
+set_max_delay [expr {$tester + 889}] -ignore_clock_latency -from [get_ports reg_req] -to $raised_stage
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_ports reg_req] -to $raised_stage
 
 # The acknowledge and the read data cross back to reg_clk, bounded the same way.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $to_register_port

@@ -19,10 +19,12 @@ proc fail {message} {
   exit 1
 }
 
+source flow/dfe_top/reference.tcl
+
 # INPUTS
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libraries {}
-foreach vt {L SL} {
+foreach vt {L SL R} {
   foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
     lassign [split $group _] name date
     lappend libraries $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_$date.lib.gz
@@ -86,23 +88,9 @@ puts "linked dfe_top: [llength $lanes] lanes, $leaves cells"
 # 10.5 ps worse on four port paths. The register of the top's session is
 # written in instead.
 if {$references ne ""} {
-  # The B0 SDC sources the A0 one, which holds the helper calls
-  set text [exec cat $sdc]
-  set a0_sdc flow/dfe_top/dfe_top_$mode.sdc
-  set text [string map [list "source $a0_sdc" [exec cat $a0_sdc]] $text]
-  set calls [regexp -all {\[at_mean_arrival \w+\]} $text]
-  set reference [exec cat $references]
-  dict for {clock pin} $reference {
-    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  if {[catch {referred_sdc $sdc $references [file rootname $references].sdc} sdc]} {
+    fail $sdc
   }
-  if {$calls == 0 || [regexp {\[at_mean_arrival \w+\]} $text]} {
-    fail "$references does not name a register for every at_mean_arrival in $sdc"
-  }
-  set sdc [file rootname $references].sdc
-  set file [open $sdc w]
-  puts $file $text
-  close $file
-  puts "port delays referred to [join [dict values $reference] {, }]"
 }
 set ::clock_tree_built 1
 read_sdc $sdc

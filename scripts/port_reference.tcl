@@ -7,13 +7,15 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set top $::env(TOP_BUILD)
 set output $::env(OUTPUT)
-open_design $top/6_final.odb
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$top/6_final.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$top/6_final.spef"}]
+open_design $database
 
 set ::clock_tree_built 1
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]
 read_sdc flow/dfe_top/dfe_top[dict get {a0 "" b0 _b0} $revision]_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $top/6_final.spef
+read_spef -corner $corner $spef
 
 set references {}
 foreach clock {core_clk reg_clk} {

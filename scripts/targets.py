@@ -372,7 +372,7 @@ foreach cell [get_cells -quiet -filter "ref_name == dfe_lane" *] {
 
 def kit_liberty(corner):
     files = []
-    for vt in ("L", "SL"):
+    for vt in ("L", "SL", "R"):
         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120")):
             files.append(f"{PLATFORM}/lib/NLDM/asap7sc7p5t_{group}_{vt}VT_{corner}_nldm_{date}.lib.gz")
         files.append(f"{PLATFORM}/lib/NLDM/asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib")

@@ -3,7 +3,7 @@ TOP_B0_START := $(TOP_B0_BUILD)/a0
 TOP_B0_SDC   := flow/dfe_top/dfe_top_b0_func.sdc flow/dfe_top/dfe_top_b0_shift.sdc
 LANE_B0_VIEWS := $(LANE_B0_BUILD)/views
 LANE_B0_VIEW_FILES = $(LANE_B0_VIEWS)/dfe_lane.lef $(foreach corner,SS TT FF,$(LANE_B0_VIEWS)/dfe_lane_$(corner).lib)
-TOP_B0_ENV = DESIGN=dfe_top BUILD=$(TOP_B0_BUILD) \
+TOP_B0_ENV = DESIGN=dfe_top BUILD=$(TOP_B0_BUILD) 'VTS=$(TOP_VTS)' \
   MACRO_LEFS=$(LANE_B0_VIEWS)/dfe_lane.lef \
   'MACRO_LIBS=$(LANE_B0_VIEWS)/dfe_lane_{corner}.lib'
 
@@ -23,14 +23,14 @@ $(TOP_B0_START)/%: dfe_top-final
 # its repair estimates the wires that it changes
 dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lane-b0-views
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
 	  --outputs $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --env $(TOP_B0_ENV) START=$(TOP_B0_START) \
 	  -- $(OPENROAD) flow/dfe_top/b0_eco.tcl
 	@grep -E "^(before|nets over|slow nets|disturbed|nets rerouted|Routing violations)" $(TOP_B0_BUILD)/logs/b0_eco.log
 	@$(STAGE) b0_last --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_last.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_last.tcl flow/dfe_top/cells.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	    $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
 	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \
@@ -42,7 +42,7 @@ dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lan
 dfe_top-b0-timing: dfe_top-b0-eco
 	@for mode in b0_func b0_shift; do \
 	  $(STAGE) 6_timing_$$mode --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	      flow/dfe_top/dfe_top_$$mode.sdc $(TOP_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.spef \
 	    --outputs $(TOP_B0_BUILD)/reports/6_final_timing_$$mode.rpt \
 	    --env $(TOP_B0_ENV) MODE=$$mode \

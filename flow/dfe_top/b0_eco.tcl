@@ -1,4 +1,4 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/wire_split.tcl
@@ -8,6 +8,7 @@ source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 set start $::env(START)
 open_design $start/6_final.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 
 # B0 CONSTRAINTS ON THE A0 LAYOUT
@@ -91,7 +92,6 @@ if {[dict size $leftover] > 0} {
 # ports and lane outputs the uncertainty is 3 ps larger, and at the lane clock
 # pins 8 ps larger, for the lane tree's missing derate.
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -setup_margin 5
 set_dont_use $delay_cells

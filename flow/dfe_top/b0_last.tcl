@@ -1,4 +1,4 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
@@ -6,6 +6,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/b0_eco.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
@@ -92,7 +93,6 @@ if {[sta::worst_slack -max] < 5} {
 # lane clock pins
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 if {[sta::worst_slack -min] < 0} {
-  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 2 -setup_margin 5
   set_dont_use $delay_cells

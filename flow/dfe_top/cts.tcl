@@ -1,7 +1,8 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 set build $::env(BUILD)
 open_design $build/3_5_stitch.odb
+source flow/dfe_top/cells.tcl
 read_sdc flow/dfe_top/dfe_top_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -50,6 +51,19 @@ set root_y [expr {[$port_box yMax] + 2 * $dbu}]
 foreach lane $lanes {
   [$lane findITerm core_clk] disconnect
 }
+
+# The south strip's registers sit west of the centre, so its two taps split
+# them at their median. With the centre as the split, one tap took all 318
+# and its tree had a 160 um leaf net, which read 117.5 ps at SS (run 22).
+set south_xs {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  lassign [centre $inst] x y
+  if {$y < $south_top && ![string match ICG* [[$inst getMaster] getName]]} { lappend south_xs $x }
+}
+set south_split [lindex [lsort -real $south_xs] [expr {[llength $south_xs] / 2}]]
+
 set taps {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -57,7 +71,7 @@ foreach iterm [$clock_net getITerms] {
   lassign [centre $inst] x y
   set gate [string match ICG* [[$inst getMaster] getName]]
   if {$y < $south_top} {
-    set tap [expr {$gate ? "south_gated" : ($x < $centre_x ? "south_west" : "south_east")}]
+    set tap [expr {$gate ? "south_gated" : ($x < $south_split ? "south_west" : "south_east")}]
   } else {
     set row 0
     for {set candidate 1} {$candidate < 4} {incr candidate} {
@@ -335,12 +349,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
-# Most hold repair sits on the descriptor inputs, whose minimum delay of 0 ps
-# meets about 480 ps of clock latency with 5% derates on both sides. The
-# platform bars the HB delay cells with its other fractional sizes, but at FF
-# they give nearly twice the delay of a BUFx2 for their area, so hold repair
-# may use them.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+# Hold repair with the delay cells of cells.tcl
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2
 set_dont_use $delay_cells

@@ -3,6 +3,7 @@ source flow/dfe_top/lanes.tcl
 set build $::env(BUILD)
 
 open_design $build/3_2_repair.odb
+source flow/dfe_top/cells.tcl
 read_sdc flow/dfe_top/dfe_top_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 unset_case_analysis [get_ports scan_en]

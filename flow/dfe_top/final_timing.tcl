@@ -1,4 +1,4 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 set build $::env(BUILD)
 set mode $::env(MODE)

@@ -1,4 +1,4 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/clock_balance.tcl
@@ -9,6 +9,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_2_route.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -169,7 +170,6 @@ repair_design -slew_margin 35 -cap_margin 10
 # stopped it at once with GRT-0703 on this routed top
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 8
 set_dont_use $delay_cells

@@ -1,8 +1,9 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/lanes.tcl
 set build $::env(BUILD)
 open_design $build/5_0_balance.odb
+source flow/dfe_top/cells.tcl
 set ::clock_tree_built 1
 read_sdc flow/dfe_top/dfe_top_func.sdc
 
@@ -28,7 +29,6 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Hold repair may use the HB delay cells, as after the clock tree
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2
 set_dont_use $delay_cells

@@ -1,10 +1,11 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_9_hold.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
@@ -62,7 +63,6 @@ if {[sta::worst_slack -max] < 10} {
 
 # HOLD
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -setup_margin 20
 set_dont_use $delay_cells

@@ -1,4 +1,4 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/wire_split.tcl
@@ -9,6 +9,7 @@ source flow/dfe_top/port_skew.tcl
 set build $::env(BUILD)
 set stage $::env(REPAIR_STAGE)
 open_design $::env(REPAIR_START)
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
@@ -103,7 +104,6 @@ if {[sta::worst_slack -max] < 5.0} {
 # HOLD
 # 5 ps past the A0 uncertainty, with the HB delay cells freed as in the fix
 # stage. The B0 ECO takes the rest of its 10 ps.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells

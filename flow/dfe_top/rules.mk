@@ -4,7 +4,9 @@ TOP_RTL    = $(shell python3 -c "import json, sys; print(' '.join(json.load(open
 LANE_VIEWS ?= $(LANE_BUILD)/views
 LANE_VIEW_FILES = $(LANE_VIEWS)/dfe_lane.lef $(foreach corner,SS TT FF,$(LANE_VIEWS)/dfe_lane_$(corner).lib)
 
-TOP_ENV = DESIGN=dfe_top BUILD=$(TOP_BUILD) \
+# The RVT library serves the hold repair's delay cells alone (cells.tcl)
+TOP_VTS := L SL R
+TOP_ENV = DESIGN=dfe_top BUILD=$(TOP_BUILD) 'VTS=$(TOP_VTS)' \
   MACRO_LEFS=$(LANE_VIEWS)/dfe_lane.lef \
   'MACRO_LIBS=$(LANE_VIEWS)/dfe_lane_{corner}.lib'
 top_stage = $(STAGE) $(1) --build $(TOP_BUILD) $(STAGE_FAILS) --env $(TOP_ENV)
@@ -86,11 +88,11 @@ dfe_top-place: dfe_top-scan
 	  --outputs $(TOP_BUILD)/3_1_global_place.odb \
 	  -- $(OPENROAD) flow/dfe_top/global_place.tcl
 	$(call top_stage,3_2_repair) \
-	  --inputs flow/dfe_top/repair.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_1_global_place.odb \
+	  --inputs flow/dfe_top/repair.tcl flow/dfe_top/cells.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_1_global_place.odb \
 	  --outputs $(TOP_BUILD)/3_2_repair.odb \
 	  -- $(OPENROAD) flow/dfe_top/repair.tcl
 	$(call top_stage,3_3_detail_place) \
-	  --inputs flow/dfe_top/detail_place.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_2_repair.odb \
+	  --inputs flow/dfe_top/detail_place.tcl flow/dfe_top/cells.tcl flow/dfe_top/lanes.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_2_repair.odb \
 	  --outputs $(TOP_BUILD)/3_3_detail_place.odb \
 	  -- $(OPENROAD) flow/dfe_top/detail_place.tcl
 	$(call top_stage,3_4_timing) \
@@ -102,7 +104,7 @@ dfe_top-place: dfe_top-scan
 # SCAN CHAINS
 dfe_top-stitch: dfe_top-place
 	$(call top_stage,3_5_stitch) \
-	  --inputs flow/dfe_top/stitch.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_3_detail_place.odb \
+	  --inputs flow/dfe_top/stitch.tcl flow/dfe_top/cells.tcl flow/common/open.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/3_3_detail_place.odb \
 	  --outputs $(TOP_BUILD)/3_5_stitch.odb $(TOP_BUILD)/scan_chains.json \
 	  -- $(OPENROAD) flow/dfe_top/stitch.tcl
 	grep -E "^(Scan flops|Synchronizer|Chain)" $(TOP_BUILD)/logs/3_5_stitch.log
@@ -110,7 +112,7 @@ dfe_top-stitch: dfe_top-place
 # CLOCK TREE
 dfe_top-cts: dfe_top-stitch
 	$(call top_stage,4_cts) \
-	  --inputs flow/dfe_top/cts.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/cts.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/3_5_stitch.odb \
 	  --outputs $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/reports/4_cts_lane_lead.rpt $(TOP_BUILD)/reports/4_cts_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/cts.tcl
@@ -120,13 +122,13 @@ dfe_top-cts: dfe_top-stitch
 # Global routing is judged before detailed routing starts: the stage fails on overflow.
 dfe_top-grt: dfe_top-cts
 	$(call top_stage,5_0_balance) \
-	  --inputs flow/dfe_top/balance.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/balance.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/4_cts.odb \
 	  --outputs $(TOP_BUILD)/5_0_balance.odb \
 	  -- $(OPENROAD) flow/dfe_top/balance.tcl
 	grep -E "^clock balance" $(TOP_BUILD)/logs/5_0_balance.log
 	$(call top_stage,5_1_grt) \
-	  --inputs flow/dfe_top/grt.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) \
+	  --inputs flow/dfe_top/grt.tcl flow/dfe_top/cells.tcl flow/dfe_top/lanes.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) \
 	    $(LANE_VIEW_FILES) $(TOP_BUILD)/5_0_balance.odb \
 	  --outputs $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/reports/5_1_grt_timing.rpt \
 	  -- $(OPENROAD) flow/dfe_top/grt.tcl
@@ -150,21 +152,23 @@ dfe_top-route: dfe_top-grt
 # A trim on its extracted wires evens the port registers' clocks, takes out
 # the hold buffers that B0's hold margin does not need, and sizes setup with
 # a margin at the lane clock pins, and hold is repaired once more on the
-# trim's routed wires.
+# trim's routed wires. Both size setup with the port delays referred to the
+# register that a session of SS alone picks, as sign-off's does, which a
+# stage of its own finds first.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
 	  --outputs $(TOP_BUILD)/5_3_routed.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_4_fix) \
-	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
+	  --inputs flow/dfe_top/fix.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/clock.tcl flow/dfe_top/clock_balance.tcl flow/dfe_top/clock_split.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_routed.spef \
 	  --outputs $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef $(TOP_BUILD)/reports/5_4_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/fix.tcl
 	grep -E "^(before|extracted clock|tap |lane |clock load|clock leaf|slow clock|clock balance|cells added|nets rerouted|Routing violations|balanced clock)" $(TOP_BUILD)/logs/5_4_fix.log
 	$(call top_stage,5_5_repair) \
-	  --inputs flow/dfe_top/extracted_repair.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef \
+	  --inputs flow/dfe_top/extracted_repair.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef \
 	  --outputs $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/reports/5_5_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/extracted_repair.tcl
 	grep -E "^(before|nets over|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_5_repair.log
@@ -174,8 +178,8 @@ dfe_top-fix: dfe_top-route
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_7_last_repair) REPAIR_STAGE=5_7 REPAIR_START=$(TOP_BUILD)/5_5_repair.odb \
 	    REPAIR_SPEF=$(TOP_BUILD)/5_6_repaired.spef REPAIR_OUT=$(TOP_BUILD)/5_7_last_repair.odb \
-	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/5_6_repaired.spef \
+	  --inputs flow/dfe_top/last_repair.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_5_repair.odb $(TOP_BUILD)/5_6_repaired.spef \
 	  --outputs $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/reports/5_7_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_repair.tcl
 	grep -E "^(before|after|port skew|clock drivers|nets over|slow nets|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_7_last_repair.log
@@ -184,8 +188,8 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_8_final_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_9_hold) \
-	  --inputs flow/dfe_top/hold_eco.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/5_8_final_wires.spef \
+	  --inputs flow/dfe_top/hold_eco.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/5_8_final_wires.spef \
 	  --outputs $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/reports/5_9_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/hold_eco.tcl
 	grep -E "^(before|after|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_9_hold.log
@@ -194,8 +198,8 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_10_hold_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_11_last_eco) \
-	  --inputs flow/dfe_top/last_eco.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/5_10_hold_wires.spef \
+	  --inputs flow/dfe_top/last_eco.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/5_10_hold_wires.spef \
 	  --outputs $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/reports/5_11_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_eco.tcl
 	grep -E "^(before|after|scan_en|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_11_last_eco.log
@@ -203,22 +207,32 @@ dfe_top-fix: dfe_top-route
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb \
 	  --outputs $(TOP_BUILD)/5_12_eco_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_12_reference) MODE=func CORNER=SS TIMING_CORNERS=SS TOP_BUILD=$(TOP_BUILD) \
+	    DATABASE=$(TOP_BUILD)/5_11_last_eco.odb SPEF=$(TOP_BUILD)/5_12_eco_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_12_reference.tcl \
+	  --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
+	  --outputs $(TOP_BUILD)/reports/5_12_reference.tcl \
+	  -- $(OPENROAD) scripts/port_reference.tcl
 	$(call top_stage,5_13_trim) \
-	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
+	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_12_reference.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
 	  --outputs $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/reports/5_13_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim.tcl
-	grep -E "^(before|after|port skew|clock slew|clock drivers|hold buffers|nets joined|lane clock|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_13_trim.log
+	grep -E "^(before|after|port skew|clock slew|clock drivers|hold buffers|nets joined|lane clock|setup at|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_13_trim.log
 	$(call top_stage,5_14_extract) ROUTED_ODB=$(TOP_BUILD)/5_13_trim.odb ROUTED_SPEF=$(TOP_BUILD)/5_14_trim_wires.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb \
 	  --outputs $(TOP_BUILD)/5_14_trim_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
+	$(call top_stage,5_14_reference) MODE=func CORNER=SS TIMING_CORNERS=SS TOP_BUILD=$(TOP_BUILD) \
+	    DATABASE=$(TOP_BUILD)/5_13_trim.odb SPEF=$(TOP_BUILD)/5_14_trim_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_14_reference.tcl \
+	  --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
+	  --outputs $(TOP_BUILD)/reports/5_14_reference.tcl \
+	  -- $(OPENROAD) scripts/port_reference.tcl
 	$(call top_stage,5_15_trim_hold) \
-	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
-	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
+	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_14_reference.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
 	  --outputs $(TOP_BUILD)/5_15_trim_hold.odb $(TOP_BUILD)/reports/5_15_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim_hold.tcl
-	grep -E "^(before|after|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_15_trim_hold.log
+	grep -E "^(before|after|setup at|cells added|nets rerouted|Routing violations)" $(TOP_BUILD)/logs/5_15_trim_hold.log
 
 # FINAL DATABASE, GDS AND TIMING
 dfe_top-final: dfe_top-fix
@@ -228,7 +242,7 @@ dfe_top-final: dfe_top-fix
 	  -- $(OPENROAD) flow/dfe_top/final.tcl
 	for mode in func shift; do \
 	  $(call top_stage,6_timing_$$mode) MODE=$$mode \
-	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl \
+	    --inputs flow/dfe_top/final_timing.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	      flow/dfe_top/dfe_top_$$mode.sdc $(LANE_VIEW_FILES) $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef \
 	    --outputs $(TOP_BUILD)/reports/6_final_timing_$$mode.rpt \
 	    -- $(OPENROAD) flow/dfe_top/final_timing.tcl || exit 1; \
@@ -238,9 +252,9 @@ dfe_top-final: dfe_top-fix
 # The lane enters the stream as its own GDS, and its fakeram cells stay empty, as
 # GDS_ALLOW_EMPTY lets the platform's merge script do.
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,$(TOP_VTS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(CURDIR)/$(LANE_VIEWS)/dfe_lane.lef
-TOP_GDS_INPUTS = $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+TOP_GDS_INPUTS = $(foreach vt,$(TOP_VTS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(LANE_BUILD)/6_final.gds
 
 $(TOP_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(LANE_VIEW_FILES)

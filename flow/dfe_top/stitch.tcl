@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 set build $::env(BUILD)
 open_design $build/3_3_detail_place.odb
+source flow/dfe_top/cells.tcl
 read_sdc flow/dfe_top/dfe_top_func.sdc
 
 set block [ord::get_db_block]

@@ -1,12 +1,14 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/port_skew.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/reference.tcl
 set build $::env(BUILD)
 open_design $build/5_11_last_eco.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -351,19 +353,25 @@ summary "after trim"
 
 # TRANSITION
 # B0 holds data and clock pins to 100 ps and freezes the clock tree, and run
-# 21's B0 run read a clock leaf's input at 117.5 ps. Clock drivers whose loads
-# exceed 95 ps at SS are sized up once here, and data nets are repaired to 95 ps.
-set resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set driver [[$net getFirstOutput] getInst]
+# 22's B0 run read a clock leaf's input at 112.7 ps after one size step here.
+# Clock drivers are sized up step by step until their loads are within 90 ps
+# at SS, and data nets are repaired to 95 ps.
+proc clock_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$worst <= 95} continue
+  return $worst
+}
+
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  set worst [clock_load_slew $net]
+  if {$worst <= 90} continue
   set cell [get_cells [$driver getName]]
   set master [get_property $cell ref_name]
   if {![regexp {^(BUF|ICG)x([0-9]+f?)_ASAP7_75t_(S?L)$} $master -> family size vt]} {
@@ -371,14 +379,21 @@ foreach net [$block getNets] {
     continue
   }
   set sizes [dict get $clock_sizes $family]
-  set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
-  if {$next eq ""} {
+  set first $master
+  set before $worst
+  while {$worst > 90} {
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $size] + 1}]]
+    if {$next eq ""} break
+    replace_cell $cell ${family}x${next}_ASAP7_75t_$vt
+    set size $next
+    set worst [clock_load_slew $net]
+  }
+  if {[get_property $cell ref_name] eq $first} {
     puts "clock slew: [$net getName] at [format %.1f $worst] ps, driver [$driver getName] is the largest"
     continue
   }
-  replace_cell $cell ${family}x${next}_ASAP7_75t_$vt
   incr resized
-  puts "clock slew: [$net getName] at [format %.1f $worst] ps, driver [$driver getName] from $master to ${family}x${next}_ASAP7_75t_$vt"
+  puts "clock slew: [$net getName] from [format %.1f $before] to [format %.1f $worst] ps, driver [$driver getName] from $first to [get_property $cell ref_name]"
 }
 puts "clock drivers sized up for transition: $resized"
 estimate_parasitics -placement
@@ -392,18 +407,25 @@ set_max_transition 150 [current_design]
 # own clock tree to its input registers, 11.4 ps at SS on its 228 ps (run
 # 21's flat timing read row 3's broadcast into lane 7 at -10.9 ps where the
 # flow read +5.0 ps). The lane clock pins carry 12 ps more setup uncertainty
-# here, and gates are sized with a 10 ps margin for the new wires.
+# here, and gates are sized with a 10 ps margin for the new wires. The port
+# delays are referred as sign-off's SS session refers them (reference.tcl),
+# and the helper's SDC is read again for hold.
+read_session_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_12_reference.tcl \
+  $build/reports/5_13_setup.sdc] $build/5_12_eco_wires.spef
 set_clock_uncertainty -setup 39 $lane_clock_pins
 summary "lane clock pins at 39 ps"
 if {[sta::worst_slack -max] < 10} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
+summary "setup at the SS reference"
+read_session_sdc flow/dfe_top/dfe_top_func.sdc $build/5_12_eco_wires.spef
 
 # HOLD
+# The helper's reference read the worst port path 6.8 ps better at SS than
+# sign-off's in run 22, so hold repair keeps 17 ps of setup.
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 2 -setup_margin 10
+repair_timing -hold -hold_margin 2 -setup_margin 17
 set_dont_use $delay_cells
 summary after
 

@@ -1,10 +1,12 @@
-source flow/common/open_corners.tcl
+source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/reference.tcl
 set build $::env(BUILD)
 open_design $build/5_13_trim.odb
+source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
@@ -30,16 +32,24 @@ puts [format "before: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 
 # SETUP
-if {[sta::worst_slack -max] < 5} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+# At the port delays' SS reference, as in the trim. Run 22's hold buffers
+# here cost a descriptor input 8.8 ps on their routed wires, so gates are
+# sized with a 10 ps margin.
+read_session_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_14_reference.tcl \
+  $build/reports/5_15_setup.sdc] $build/5_14_trim_wires.spef
+puts [format "setup at the SS reference: %.1f ps" [sta::worst_slack -max]]
+if {[sta::worst_slack -max] < 10} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
+puts [format "after setup sizing: %.1f ps" [sta::worst_slack -max]]
+read_session_sdc flow/dfe_top/dfe_top_func.sdc $build/5_14_trim_wires.spef
 
 # HOLD
-# 4 ps past the uncertainty covers the estimate of a new cell's wires
+# 4 ps past the uncertainty covers the estimate of a new cell's wires, and
+# the setup margin covers the helper's reference as in the trim
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4 -setup_margin 5
+repair_timing -hold -hold_margin 4 -setup_margin 17
 set_dont_use $delay_cells
 puts [format "after: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::endpoint_violation_count max] \

@@ -101,7 +101,7 @@ flat-timing:
 	  set -- $$session; \
 	  if [ $$1 = b0 ]; then top=$(TOP_B0_BUILD); views=$(LANE_B0_VIEWS); else top=$(TOP_BUILD); views=$(LANE_VIEWS); fi; \
 	  name=$$1_$$2_$$3; \
-	  REVISION=$$1 MODE=$$2 CORNER=$$3 TIMING_CORNERS=$$3 TOP_BUILD=$$top OUTPUT=$(TARGETS_BUILD)/reference_$$name.tcl \
+	  VTS="$(TOP_VTS)" REVISION=$$1 MODE=$$2 CORNER=$$3 TIMING_CORNERS=$$3 TOP_BUILD=$$top OUTPUT=$(TARGETS_BUILD)/reference_$$name.tcl \
 	    MACRO_LEFS=$$views/dfe_lane.lef MACRO_LIBS="$$views/dfe_lane_{corner}.lib" \
 	    $(OPENROAD) scripts/port_reference.tcl > $(TARGETS_BUILD)/reference_$$name.log \
 	    || { tail -20 $(TARGETS_BUILD)/reference_$$name.log; exit 1; }; \
@@ -126,9 +126,9 @@ flat-timing:
 targets:
 	mkdir -p $(TARGETS_BUILD)
 	rm -f $(TARGETS_BUILD)/failed
-	openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
+	VTS="$(TOP_VTS)" openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
 	  --lane-report $(LANE_BUILD)/signoff_full/report.json --work $(TARGETS_BUILD)/ir --threads $(THREADS)
-	if openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
+	if VTS="$(TOP_VTS)" openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_BUILD)/6_final.odb \
 	  --lane-mw 230 --work $(TARGETS_BUILD)/ir_fault --threads $(THREADS) > $(TARGETS_BUILD)/ir_fault.log; then \
 	  echo "FAIL: the IR stand-in passed lanes at 230 mW"; exit 1; fi
 	grep "FAIL  top VDD drop at the lanes" $(TARGETS_BUILD)/ir_fault.log
@@ -136,7 +136,7 @@ targets:
 	  --lane $(LANE_BUILD)/6_final.odb --top $(TOP_BUILD)/6_final.odb \
 	  --lane-report $(LANE_BUILD)/signoff_full/report.json --top-report $(TOP_BUILD)/signoff_full/report.json \
 	  --top-ir $(TARGETS_BUILD)/ir/drops.json --work $(TARGETS_BUILD) || echo A0 >> $(TARGETS_BUILD)/failed
-	openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_B0_BUILD)/6_final.odb \
+	VTS="$(TOP_VTS)" openroad -python -no_init -no_splash -exit scripts/lane_feed_ir.py --top $(TOP_B0_BUILD)/6_final.odb \
 	  --lane-report $(LANE_B0_BUILD)/signoff_full/report.json --work $(TARGETS_BUILD)/ir_b0 --threads $(THREADS)
 	openroad -python -no_init -no_splash -exit -threads $(THREADS) scripts/targets.py \
 	  --lane $(LANE_B0_BUILD)/6_final.odb --top $(TOP_B0_BUILD)/6_final.odb \
@@ -170,7 +170,7 @@ handoff:
 	      --inputs flow/dfe_top/abstract.tcl flow/common/open.tcl flow/dfe_top/dfe_top_view.sdc \
 	        $$2/dfe_lane.lef $$2/dfe_lane_$$corner.lib $$1/6_final.odb $$1/6_final.spef \
 	      --outputs $$1/views/dfe_top_$$corner.lib $$([ $$corner = SS ] && echo $$1/views/dfe_top.lef) \
-	      --env DESIGN=dfe_top BUILD=$$1 MACRO_LEFS=$$2/dfe_lane.lef "MACRO_LIBS=$$2/dfe_lane_{corner}.lib" TIMING_CORNER=$$corner \
+	      --env DESIGN=dfe_top BUILD=$$1 "VTS=$(TOP_VTS)" MACRO_LEFS=$$2/dfe_lane.lef "MACRO_LIBS=$$2/dfe_lane_{corner}.lib" TIMING_CORNER=$$corner \
 	      -- $(OPENROAD) flow/dfe_top/abstract.tcl || exit 1; \
 	  done; \
 	done

@@ -4,6 +4,7 @@ source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/reference.tcl
 set build $::env(BUILD)
 open_design $build/b0_eco.odb
 source flow/dfe_top/cells.tcl
@@ -82,10 +83,15 @@ if {[dict size $leftover] > 0} {
 
 # SETUP
 # Gates only, on the routed wires of the first pass, where its hold cells
-# took the setup margin
+# took the setup margin, with the port delays at their SS reference as in
+# the A0 trim
+read_session_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_reference.tcl \
+  $build/reports/b0_last_setup.sdc] $build/b0_eco.spef
+puts [format "setup at the SS reference: %.1f ps" [sta::worst_slack -max]]
 if {[sta::worst_slack -max] < 5} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
+read_session_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/b0_eco.spef
 
 # HOLD
 # Only where the routed wires left an endpoint short of the 10 ps
@@ -94,7 +100,7 @@ if {[sta::worst_slack -max] < 5} {
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 if {[sta::worst_slack -min] < 0} {
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 2 -setup_margin 5
+  repair_timing -hold -hold_margin 2 -setup_margin 12
   set_dont_use $delay_cells
 }
 puts [format "after: setup %.1f ps, hold %.1f ps, hold endpoints over %d" \

@@ -1055,6 +1055,7 @@ module dfe_tb;
   // REGISTER CLOCK MONITOR
   logic reg_ack_seen;
   real  ack_seen_ns;   // reg_clk edge at which the master last took reg_ack high
+  int   late_ack_count;   // acknowledges that rose too far into a core reset
 
   always @(posedge reg_clk) begin : register_side
     if (!reg_rst_n)
@@ -1073,8 +1074,10 @@ module dfe_tb;
         fail("reg_ack rose without a request");
       // An acknowledge that the core raised just before its reset took hold is still crossing, and it can
       // reach reg_ack at the third reg_clk edge counted here.
-      if (core_reset_reg_edges >= 4)
+      if (core_reset_reg_edges >= 4) begin
         fail("reg_ack given while the core domain is in reset");
+        late_ack_count++;
+      end
     end
     reg_ack_seen = reg_ack;
   end
@@ -2542,6 +2545,9 @@ module dfe_tb;
 
     // Short resets against a request raised before or after them
     run_reset_meets_access();
+
+    // Two core resets around one access
+    run_double_reset();
   endtask
 
   // TABLE WRITE CUT BY A CORE RESET
@@ -3182,6 +3188,190 @@ module dfe_tb;
     traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
   endtask
 
+  // TWO CORE RESETS AROUND ONE ACCESS
+  function automatic int symbol_count(input string text, input byte symbol);
+    int count = 0;
+    /*verilator unroll_disable*/
+    for (int index = 0; index < text.len(); index++)
+      if (text[index] == symbol)
+        count++;
+    return count;
+  endfunction
+
+  // Write of STAGE_1 raised at r0, the first reg_clk edge more than a core cycle after reset A of 1.1 core
+  // cycles, so it is served after A. Reset B falls before the write can be acknowledged. Whether the write
+  // was performed ahead of B or is acknowledged after it without being performed, STAGE_1 then reads 0.
+  task automatic write_between_resets(input real fall_periods, input real low_cycles, output byte outcome);
+    logic [31:0] marker = 32'(random64(TEST_STREAM)) | 32'h1;
+    logic [31:0] value;
+    real         raised_ns;
+    real         second_fall_ns;
+
+    phase_label = $sformatf("write of STAGE_1 after a 1.1-cycle core reset, second core reset falling %0.3f reg_clk periods after r0 and low %0.1f core cycles, reg_clk %0.2f ns",
+                            fall_periods, low_cycles, reg_period_ns);
+
+    // Reset A ends a core cycle and 150 ps ahead of r0
+    @(posedge reg_clk);
+    #(reg_period_ns - 2.1 * period_ns - 0.15);
+    clear_core_edge();
+    enter_core_reset();
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b1, ADDR_STAGE + 16'd4, marker, side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    #(1.1 * period_ns);
+    leave_core_reset_idle();
+    @(posedge reg_req);
+    request_ns = $realtime;
+    raised_ns = request_ns - DRIVE_HOLD_NS;
+    if (raised_ns - core_rise_ns < period_ns || raised_ns - core_rise_ns > period_ns + reg_period_ns)
+      fail($sformatf("reg_req raised %0.3f ns after core_rst_n rose, expected at the first reg_clk edge a core cycle later",
+                     raised_ns - core_rise_ns));
+
+    // Reset B
+    #(fall_periods * reg_period_ns - DRIVE_HOLD_NS);
+    clear_core_edge();
+    enter_core_reset();
+    second_fall_ns = core_fall_ns;
+    #(low_cycles * period_ns);
+    leave_core_reset_idle();
+    wait (side_access_done);
+
+    // The check read waits two periods after B, because a read that meets the end of a reset may be taken
+    // as stale and return 0
+    while ($realtime - core_rise_ns < 2.0 * reg_period_ns)
+      @(posedge reg_clk);
+    reg_read(ADDR_STAGE + 16'd4, value);
+    sw_stage[1] = value;
+    if (value !== 32'd0) begin
+      fail($sformatf("STAGE_1 reads %h after the second core reset, expected 00000000", value));
+      outcome = "x";
+    end else if (ack_seen_ns < second_fall_ns) begin
+      outcome = "b";
+    end else if (ack_seen_ns <= core_rise_ns) begin
+      outcome = "d";
+    end else begin
+      outcome = "a";
+    end
+  endtask
+
+  // Read of ID raised at r0, with reset A low for one core cycle from 50 ps after r0. The one core edge
+  // inside A comes 0.3 to 0.7 ns after r0, after reg_req has risen, so the read may be served or taken as
+  // stale. Reset B falls fall_periods after A ends and holds for six reg_clk periods. An acknowledge after
+  // B returns 0, because the read was raised long before B's last low edge.
+  task automatic read_between_resets(input real fall_periods, output byte outcome);
+    logic [31:0] value;
+    real         phase_ns;
+    real         first_rise_ns;
+    real         second_fall_ns;
+    int          late_before;
+
+    phase_label = $sformatf("read of ID over a one-cycle core reset, second core reset falling %0.3f reg_clk periods after the first ends, reg_clk %0.2f ns",
+                            fall_periods, reg_period_ns);
+    while ($realtime - core_rise_ns < 4.0 * reg_period_ns)
+      @(posedge reg_clk);
+    wait_request_phase(0.3, 0.7, phase_ns);
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b0, ADDR_ID, 32'(random64(TEST_STREAM)), side_access_value);
+        side_access_done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+      end
+    join_none
+
+    // Reset A
+    @(posedge reg_clk);
+    #(RESET_LAG_NS);
+    enter_core_reset();
+    #(period_ns);
+    leave_core_reset_idle();
+    first_rise_ns = core_rise_ns;
+    if (last_low_edge_ns < core_fall_ns || last_low_edge_ns <= request_ns)
+      fail($sformatf("last low core_clk edge %0.3f ns after reg_req rose, expected inside the first reset and after the request",
+                     last_low_edge_ns - request_ns));
+
+    // Reset B
+    #(fall_periods * reg_period_ns);
+    clear_core_edge();
+    enter_core_reset();
+    second_fall_ns = core_fall_ns;
+    late_before = late_ack_count;
+    #(6.0 * reg_period_ns);
+    leave_core_reset_idle();
+    wait (side_access_done);
+    value = side_access_value;
+
+    // The monitor has already failed an acknowledge that rose too far into B
+    if (late_ack_count != late_before) begin
+      outcome = "x";
+    end else if (ack_seen_ns > core_rise_ns) begin
+      if (value !== 32'd0)
+        fail($sformatf("returned %h after the second core reset, expected 00000000", value));
+      outcome = value === 32'd0 ? "a" : "x";
+    end else if (value !== 32'd0 && value !== ID_VALUE) begin
+      fail($sformatf("returned %h, expected 00000000 or %h", value, ID_VALUE));
+      outcome = "x";
+    end else if (ack_seen_ns < second_fall_ns) begin
+      outcome = value === ID_VALUE ? "B" : "b";
+    end else begin
+      outcome = value === ID_VALUE ? "D" : "d";
+    end
+  endtask
+
+  task automatic run_double_reset();
+    string outcomes;
+    byte   outcome;
+    real   fall_periods;
+
+    lanes_idle();
+
+    // Write raised between two short resets
+    set_reg_period(5.57);
+    outcomes = "";
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 64; point++) begin
+      fall_periods = 2.7 + 1.5 * real'(point) / 63.0;
+      write_between_resets(fall_periods, 1.3 + 0.1 * real'(point % 8), outcome);
+      outcomes = {outcomes, string'(outcome)};
+    end
+    phase_label = "";
+    $display("write of STAGE_1 between two short core resets, the second falling 2.700 to 4.200 periods after r0, reg_clk 5.57 ns: %s",
+             outcomes);
+    $display("  acknowledged before the second reset at %0d, during it at %0d, after it at %0d, STAGE_1 not cleared at %0d",
+             symbol_count(outcomes, "b"), symbol_count(outcomes, "d"), symbol_count(outcomes, "a"),
+             symbol_count(outcomes, "x"));
+
+    // Read raised before a one-cycle reset, with a long reset after it
+    set_reg_period(5.39);
+    outcomes = "";
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 40; point++) begin
+      fall_periods = 1.3 + 3.5 * real'(point) / 39.0;
+      read_between_resets(fall_periods, outcome);
+      outcomes = {outcomes, string'(outcome)};
+    end
+    phase_label = "";
+    $display("read of ID over a one-cycle core reset, a 6-period core reset falling 1.300 to 4.800 periods after it, reg_clk 5.39 ns: %s",
+             outcomes);
+    $display("  acknowledged before the second reset at %0d, during it at %0d, after it at %0d, with the ID at %0d, wrong at %0d",
+             symbol_count(outcomes, "b") + symbol_count(outcomes, "B"), symbol_count(outcomes, "d")
+             + symbol_count(outcomes, "D"), symbol_count(outcomes, "a"), symbol_count(outcomes, "B")
+             + symbol_count(outcomes, "D"), symbol_count(outcomes, "x"));
+
+    // Lookups after the resets
+    set_reg_period(5.0);
+    core_cycles(20);
+    start_traffic(PROFILE_MIXED, 5);
+    traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
+  endtask
+
   // REGISTER RESET IN EACH HANDSHAKE PHASE
   task automatic run_reg_reset();
     string        phase_names [4] = '{"request up", "core performing", "acknowledge up", "request down"};
@@ -3277,6 +3467,189 @@ module dfe_tb;
       core_cycles(100 + pick(100));
     end
     reg_expect(ADDR_CONTROL, 32'd1, '1, "CONTROL kept through register reset");
+
+    // Register reset with a core reset inside it
+    run_reg_reset_meets_core_reset();
+  endtask
+
+  // REGISTER RESET MEETS A CORE RESET
+  localparam real REG_EDGE_GAP_NS = 0.3;   // reg_rst_n changes this long before or after a reg_clk edge
+
+  task automatic enter_reg_reset();
+    reg_rst_n = 1'b0;
+    reg_fall_edges = 0;
+    reg_reset_grace = 1'b1;
+  endtask
+
+  task automatic leave_reg_reset();
+    reg_rst_n = 1'b1;
+    reg_reset_grace = 1'b0;
+  endtask
+
+  // Access raised at r3, the first reg_clk edge after a register reset held over r1 and r2 only. A core
+  // reset of 1 to 3 cycles falls after r2 and rises more than a core cycle before r3, so the access is
+  // performed on the cleared registers. The port has been out of its previous reset for cycles_out cycles
+  // when the reset falls.
+  task automatic access_after_both_resets(input int access, input int cycles_out, output byte outcome);
+    logic [31:0] marker = 32'(random64(TEST_STREAM)) | 32'h1;
+    logic [31:0] value;
+    int          pulse = 1 + cycles_out % 3;
+
+    phase_label = $sformatf("%s at the first reg_clk edge after a two-edge register reset, %0d cycles after the last one, core_rst_n low %s inside it, reg_clk %0.2f ns",
+                            access_name(access, 0, 0), cycles_out, cycle_count(pulse), reg_period_ns);
+
+    // Previous register reset
+    @(posedge reg_clk);
+    #(reg_period_ns - REG_EDGE_GAP_NS);
+    enter_reg_reset();
+    repeat (2) @(posedge reg_clk);
+    #(REG_EDGE_GAP_NS);
+    leave_reg_reset();
+    repeat (cycles_out - 1) @(posedge reg_clk);
+    #(reg_period_ns - REG_EDGE_GAP_NS);
+
+    // Register reset over r1 and r2, core reset after r2
+    enter_reg_reset();
+    repeat (2) @(posedge reg_clk);
+    #(REG_EDGE_GAP_NS);
+    leave_reg_reset();
+    side_access_done = 1'b0;
+    fork
+      begin
+        if (access == ACCESS_ID_READ)
+          reg_access(1'b0, ADDR_ID, marker, side_access_value);
+        else
+          reg_access(1'b1, ADDR_STAGE + 16'd4, marker, side_access_value);
+        side_access_done = 1'b1;
+      end
+      begin
+        @(posedge reg_req);
+        request_ns = $realtime;
+      end
+    join_none
+    #0.2;
+    clear_core_edge();
+    enter_core_reset();
+    #(pulse * period_ns);
+    leave_core_reset_idle();
+    wait (side_access_done);
+    if (request_ns - last_low_edge_ns < period_ns + 0.1 || request_ns - core_rise_ns > reg_period_ns)
+      fail($sformatf("reg_req raised %0.3f ns after core_rst_n rose and %0.3f ns after its last low edge",
+                     request_ns - core_rise_ns, request_ns - last_low_edge_ns));
+
+    // Performed
+    if (access == ACCESS_ID_READ) begin
+      value = side_access_value;
+      if (value !== ID_VALUE)
+        fail($sformatf("returned %h, expected %h", value, ID_VALUE));
+      outcome = value === ID_VALUE ? "P" : "x";
+    end else begin
+      reg_read(ADDR_STAGE + 16'd4, value);
+      sw_stage[1] = value;
+      if (value !== marker)
+        fail($sformatf("STAGE_1 reads %h, expected %h", value, marker));
+      outcome = value === marker ? "P" : "x";
+    end
+  endtask
+
+  // Access raised at the first reg_clk edge after a register reset of three periods. core_rst_n falls
+  // with reg_rst_n and rises rise_periods after that edge, so the request was raised more than a core cycle
+  // before the core reset's last low edge. It is acknowledged after core_rst_n rises without being
+  // performed, and a read returns 0.
+  task automatic request_through_reg_reset(input int access, input real rise_periods, output byte outcome);
+    logic [31:0] marker = 32'(random64(TEST_STREAM)) | 32'h1;
+    logic [31:0] value;
+
+    phase_label = $sformatf("%s at the first reg_clk edge after a three-period register reset, core_rst_n falling with reg_rst_n and rising %0.3f periods after that edge, reg_clk %0.2f ns",
+                            access_name(access, 0, 0), rise_periods, reg_period_ns);
+
+    @(posedge reg_clk);
+    #(REG_EDGE_GAP_NS);
+    enter_reg_reset();
+    clear_core_edge();
+    enter_core_reset();
+    repeat (3) @(posedge reg_clk);
+    #(REG_EDGE_GAP_NS);
+    leave_reg_reset();
+    side_access_done = 1'b0;
+    fork
+      begin
+        if (access == ACCESS_ID_READ)
+          reg_access(1'b0, ADDR_ID, marker, side_access_value);
+        else
+          reg_access(1'b1, ADDR_STAGE + 16'd4, marker, side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+    request_ns = $realtime;
+    #(rise_periods * reg_period_ns - DRIVE_HOLD_NS);
+    clear_core_edge();
+    leave_core_reset_idle();
+    wait (side_access_done);
+    if (last_low_edge_ns - request_ns < period_ns + 0.1)
+      fail($sformatf("last low core_clk edge only %0.3f ns after reg_req rose", last_low_edge_ns - request_ns));
+    if (ack_seen_ns < core_rise_ns)
+      fail($sformatf("reg_ack seen %0.3f ns before core_rst_n rose, with no access in flight",
+                     core_rise_ns - ack_seen_ns));
+
+    // Not performed
+    if (access == ACCESS_ID_READ) begin
+      value = side_access_value;
+      if (value !== 32'd0)
+        fail($sformatf("returned %h, expected 00000000 for a request acknowledged without being performed", value));
+    end else begin
+      while ($realtime - core_rise_ns < 2.0 * reg_period_ns)
+        @(posedge reg_clk);
+      reg_read(ADDR_STAGE + 16'd4, value);
+      sw_stage[1] = value;
+      if (value !== 32'd0)
+        fail($sformatf("STAGE_1 reads %h, expected 00000000 for a write acknowledged without being performed", value));
+    end
+    outcome = value === 32'd0 ? "0" : "x";
+  endtask
+
+  task automatic run_reg_reset_meets_core_reset();
+    int    accesses [2] = '{ACCESS_STAGE_WRITE, ACCESS_ID_READ};
+    string outcomes;
+    byte   outcome;
+
+    lanes_idle();
+
+    // Access in the first cycle after both resets
+    set_reg_period(5.12);
+    /*verilator unroll_disable*/
+    foreach (accesses[index]) begin
+      outcomes = "";
+      /*verilator unroll_disable*/
+      for (int cycles_out = 3; cycles_out <= 66; cycles_out++) begin
+        access_after_both_resets(accesses[index], cycles_out, outcome);
+        outcomes = {outcomes, string'(outcome)};
+      end
+      phase_label = "";
+      $display("%s at the first reg_clk edge after a two-edge register reset with a core reset inside, 3 to 66 cycles after the last one, reg_clk 5.12 ns: %s: performed at %0d, lost at %0d",
+               access_name(accesses[index], 0, 0), outcomes, symbol_count(outcomes, "P"), symbol_count(outcomes, "x"));
+    end
+
+    // Request raised after a register reset and before the last low edge of a core reset
+    set_reg_period(5.0);
+    /*verilator unroll_disable*/
+    foreach (accesses[index]) begin
+      outcomes = "";
+      /*verilator unroll_disable*/
+      for (int point = 0; point < 24; point++) begin
+        request_through_reg_reset(accesses[index], 1.2 + 0.6 * real'(point) / 23.0, outcome);
+        outcomes = {outcomes, string'(outcome)};
+      end
+      phase_label = "";
+      $display("%s at the first reg_clk edge after a three-period register reset, core_rst_n rising 1.200 to 1.800 periods after it, reg_clk 5.0 ns: %s: not performed at %0d, performed at %0d",
+               access_name(accesses[index], 0, 0), outcomes, symbol_count(outcomes, "0"), symbol_count(outcomes, "x"));
+    end
+
+    // Lookups after the resets
+    core_cycles(20);
+    start_traffic(PROFILE_MIXED, 0);
+    traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
   endtask
 
   // SUSTAINED WORKLOAD AT THE MINIMUM CREDIT GRANT
@@ -3355,6 +3728,7 @@ module dfe_tb;
     reg_reset_grace = 1'b1;
     core_reset_reg_edges = 0;
     ack_seen_ns = 0.0;
+    late_ack_count = 0;
     ack_tracked = 1'b0;
     ack_for_read = 1'b0;
     ack_rdata = '0;

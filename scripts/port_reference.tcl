@@ -27,6 +27,7 @@ foreach clock {core_clk reg_clk} {
   dict set references $clock $pin
   puts "$mode $corner $clock reference $pin"
 }
+file mkdir [file dirname $output]
 set file [open $output w]
 puts $file $references
 close $file

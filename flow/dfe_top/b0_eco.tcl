@@ -5,6 +5,7 @@ source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/reference.tcl
 set build $::env(BUILD)
 set start $::env(START)
 open_design $start/6_final.odb
@@ -12,9 +13,11 @@ source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 
 # B0 CONSTRAINTS ON THE A0 LAYOUT
-# The lanes enter as their B0 views
+# The lanes enter as their B0 views. The port delays refer to the register
+# that a session of FF alone picks, since this pass repairs hold
+# (reference.tcl).
 set ::clock_tree_built 1
-read_sdc flow/dfe_top/dfe_top_b0_func.sdc
+read_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_start_reference_FF.tcl $build/reports/b0_eco_hold.sdc]
 set_propagated_clock [all_clocks]
 # The lane clock pins carry the A0 trim's 12 ps of extra setup uncertainty,
 # for the early derate on the lane's own clock tree that its views lack, so

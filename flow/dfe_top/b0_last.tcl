@@ -11,8 +11,12 @@ source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
+# Port delays at the FF session's register for hold and the SS session's
+# for setup, as in the A0 trim
 set ::clock_tree_built 1
-read_sdc flow/dfe_top/dfe_top_b0_func.sdc
+set hold_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_reference_FF.tcl $build/reports/b0_last_hold.sdc]
+set setup_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_reference_SS.tcl $build/reports/b0_last_setup.sdc]
+read_sdc $hold_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 # The lane clock pins carry the A0 trim's 12 ps of extra setup uncertainty,
@@ -83,15 +87,13 @@ if {[dict size $leftover] > 0} {
 
 # SETUP
 # Gates only, on the routed wires of the first pass, where its hold cells
-# took the setup margin, with the port delays at their SS reference as in
-# the A0 trim
-read_session_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_reference.tcl \
-  $build/reports/b0_last_setup.sdc] $build/b0_eco.spef
+# took the setup margin
+read_session_sdc $setup_sdc $build/b0_eco.spef
 puts [format "setup at the SS reference: %.1f ps" [sta::worst_slack -max]]
 if {[sta::worst_slack -max] < 5} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
-read_session_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/b0_eco.spef
+read_session_sdc $hold_sdc $build/b0_eco.spef
 
 # HOLD
 # Only where the routed wires left an endpoint short of the 10 ps

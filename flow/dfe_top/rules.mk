@@ -152,9 +152,10 @@ dfe_top-route: dfe_top-grt
 # A trim on its extracted wires evens the port registers' clocks, takes out
 # the hold buffers that B0's hold margin does not need, and sizes setup with
 # a margin at the lane clock pins, and hold is repaired once more on the
-# trim's routed wires. Both size setup with the port delays referred to the
-# register that a session of SS alone picks, as sign-off's does, which a
-# stage of its own finds first.
+# trim's routed wires. Both judge hold with the port delays referred to the
+# register that a session of FF alone picks, and setup with the one that a
+# session of SS alone picks, as sign-off's sessions do. Stages of their own
+# find the two registers first.
 dfe_top-fix: dfe_top-route
 	$(call top_stage,5_3_extract) ROUTED_ODB=$(TOP_BUILD)/5_2_route.odb ROUTED_SPEF=$(TOP_BUILD)/5_3_routed.spef \
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_2_route.odb \
@@ -207,13 +208,15 @@ dfe_top-fix: dfe_top-route
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb \
 	  --outputs $(TOP_BUILD)/5_12_eco_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
-	$(call top_stage,5_12_reference) MODE=func CORNER=SS TIMING_CORNERS=SS TOP_BUILD=$(TOP_BUILD) \
-	    DATABASE=$(TOP_BUILD)/5_11_last_eco.odb SPEF=$(TOP_BUILD)/5_12_eco_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_12_reference.tcl \
-	  --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
-	  --outputs $(TOP_BUILD)/reports/5_12_reference.tcl \
-	  -- $(OPENROAD) scripts/port_reference.tcl
+	for corner in SS FF; do \
+	  $(call top_stage,5_12_reference_$$corner) MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_BUILD) \
+	      DATABASE=$(TOP_BUILD)/5_11_last_eco.odb SPEF=$(TOP_BUILD)/5_12_eco_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_12_reference_$$corner.tcl \
+	    --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
+	    --outputs $(TOP_BUILD)/reports/5_12_reference_$$corner.tcl \
+	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
+	done
 	$(call top_stage,5_13_trim) \
-	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_12_reference.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_12_reference_SS.tcl $(TOP_BUILD)/reports/5_12_reference_FF.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
 	  --outputs $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/reports/5_13_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim.tcl
@@ -222,13 +225,15 @@ dfe_top-fix: dfe_top-route
 	  --inputs flow/dfe_top/extract.tcl flow/dfe_top/net_names.tcl flow/common/open.tcl $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb \
 	  --outputs $(TOP_BUILD)/5_14_trim_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
-	$(call top_stage,5_14_reference) MODE=func CORNER=SS TIMING_CORNERS=SS TOP_BUILD=$(TOP_BUILD) \
-	    DATABASE=$(TOP_BUILD)/5_13_trim.odb SPEF=$(TOP_BUILD)/5_14_trim_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_14_reference.tcl \
-	  --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
-	  --outputs $(TOP_BUILD)/reports/5_14_reference.tcl \
-	  -- $(OPENROAD) scripts/port_reference.tcl
+	for corner in SS FF; do \
+	  $(call top_stage,5_14_reference_$$corner) MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_BUILD) \
+	      DATABASE=$(TOP_BUILD)/5_13_trim.odb SPEF=$(TOP_BUILD)/5_14_trim_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_14_reference_$$corner.tcl \
+	    --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
+	    --outputs $(TOP_BUILD)/reports/5_14_reference_$$corner.tcl \
+	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
+	done
 	$(call top_stage,5_15_trim_hold) \
-	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_14_reference.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_14_reference_SS.tcl $(TOP_BUILD)/reports/5_14_reference_FF.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
 	  --outputs $(TOP_BUILD)/5_15_trim_hold.odb $(TOP_BUILD)/reports/5_15_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim_hold.tcl

@@ -13,8 +13,13 @@ set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# Hold is judged with the port delays referred to the register that a
+# session of FF alone picks, as sign-off's FF session refers them, and setup
+# below with the SS session's register (reference.tcl)
 set ::clock_tree_built 1
-read_sdc flow/dfe_top/dfe_top_func.sdc
+set hold_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_12_reference_FF.tcl $build/reports/5_13_hold.sdc]
+set setup_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_12_reference_SS.tcl $build/reports/5_13_setup.sdc]
+read_sdc $hold_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
@@ -408,21 +413,20 @@ set_max_transition 150 [current_design]
 # 21's flat timing read row 3's broadcast into lane 7 at -10.9 ps where the
 # flow read +5.0 ps). The lane clock pins carry 12 ps more setup uncertainty
 # here, and gates are sized with a 10 ps margin for the new wires. The port
-# delays are referred as sign-off's SS session refers them (reference.tcl),
-# and the helper's SDC is read again for hold.
-read_session_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_12_reference.tcl \
-  $build/reports/5_13_setup.sdc] $build/5_12_eco_wires.spef
+# delays are referred to the SS session's register here.
+read_session_sdc $setup_sdc $build/5_12_eco_wires.spef
 set_clock_uncertainty -setup 39 $lane_clock_pins
 summary "lane clock pins at 39 ps"
 if {[sta::worst_slack -max] < 10} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
 summary "setup at the SS reference"
-read_session_sdc flow/dfe_top/dfe_top_func.sdc $build/5_12_eco_wires.spef
+read_session_sdc $hold_sdc $build/5_12_eco_wires.spef
 
 # HOLD
-# The helper's reference read the worst port path 6.8 ps better at SS than
-# sign-off's in run 22, so hold repair keeps 17 ps of setup.
+# The FF reference reads port setup at SS apart from sign-off's SS
+# reference (the helper's two-corner choice read run 22's worst port path
+# 6.8 ps better), so hold repair keeps 17 ps of setup.
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -setup_margin 17

@@ -10,8 +10,12 @@ source flow/dfe_top/cells.tcl
 set block [ord::get_db_block]
 puts "nets renamed apart from instances: [rename_nets_apart]"
 
+# Port delays at the FF session's register for hold and the SS session's
+# for setup, as in the trim
 set ::clock_tree_built 1
-read_sdc flow/dfe_top/dfe_top_func.sdc
+set hold_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_14_reference_FF.tcl $build/reports/5_15_hold.sdc]
+set setup_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_14_reference_SS.tcl $build/reports/5_15_setup.sdc]
+read_sdc $hold_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
@@ -32,21 +36,19 @@ puts [format "before: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 
 # SETUP
-# At the port delays' SS reference, as in the trim. Run 22's hold buffers
-# here cost a descriptor input 8.8 ps on their routed wires, so gates are
-# sized with a 10 ps margin.
-read_session_sdc [referred_sdc flow/dfe_top/dfe_top_func.sdc $build/reports/5_14_reference.tcl \
-  $build/reports/5_15_setup.sdc] $build/5_14_trim_wires.spef
+# Run 22's hold buffers here cost a descriptor input 8.8 ps on their routed
+# wires, so gates are sized with a 10 ps margin.
+read_session_sdc $setup_sdc $build/5_14_trim_wires.spef
 puts [format "setup at the SS reference: %.1f ps" [sta::worst_slack -max]]
 if {[sta::worst_slack -max] < 10} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
 puts [format "after setup sizing: %.1f ps" [sta::worst_slack -max]]
-read_session_sdc flow/dfe_top/dfe_top_func.sdc $build/5_14_trim_wires.spef
+read_session_sdc $hold_sdc $build/5_14_trim_wires.spef
 
 # HOLD
 # 4 ps past the uncertainty covers the estimate of a new cell's wires, and
-# the setup margin covers the helper's reference as in the trim
+# the setup margin covers the FF reference's reading of setup, as in the trim
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 4 -setup_margin 17

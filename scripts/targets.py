@@ -77,7 +77,8 @@ def is_routed(block):
 
 def cell_census(block):
     # Logic cells are every standard cell but fill, taps, end caps and antenna diodes.
-    # Hold buffers are the cells that repair_timing -hold names holdN.
+    # Hold buffers are the cells that repair_timing -hold names holdN, the delay cells that the
+    # top's last hold stages put ahead of D pins, and the delay cells on the top's scan_en.
     census = {"cells": 0, "slvt": 0, "area": 0.0, "hold": 0, "hold_area": 0.0}
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -88,7 +89,7 @@ def cell_census(block):
         census["area"] += area
         if master.getName().endswith("_ASAP7_75t_SL"):
             census["slvt"] += 1
-        if re.fullmatch(r"hold\d+", inst.getName().rsplit("/", 1)[-1]):
+        if re.fullmatch(r"hold\d+|(b0_|b0_last_)?hold_delay_\d+_\d+|scan_enable_delay_\d+", inst.getName().rsplit("/", 1)[-1]):
             census["hold"] += 1
             census["hold_area"] += area
     return census

@@ -6,6 +6,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
+source flow/dfe_top/hold_delay.tcl
 set build $::env(BUILD)
 set start $::env(START)
 open_design $start/6_final.odb
@@ -98,6 +99,10 @@ puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncert
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -setup_margin 5
 set_dont_use $delay_cells
+for {set round 0} {$round < 3 && [delay_hold_misses b0_hold_delay_$round 3 5] > 0} {incr round} {
+  estimate_parasitics -placement
+  read_extracted $start/6_final.spef
+}
 
 eco_legalize
 

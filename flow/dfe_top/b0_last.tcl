@@ -5,6 +5,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
+source flow/dfe_top/hold_delay.tcl
 set build $::env(BUILD)
 open_design $build/b0_eco.odb
 source flow/dfe_top/cells.tcl
@@ -104,6 +105,10 @@ if {[sta::worst_slack -min] < 0} {
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 2 -setup_margin 12
   set_dont_use $delay_cells
+  for {set round 0} {$round < 3 && [delay_hold_misses b0_last_hold_delay_$round 2 12] > 0} {incr round} {
+    estimate_parasitics -placement
+    read_extracted $build/b0_eco.spef
+  }
 }
 puts [format "after: setup %.1f ps, hold %.1f ps, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count min]]

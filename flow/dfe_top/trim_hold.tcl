@@ -4,6 +4,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
+source flow/dfe_top/hold_delay.tcl
 set build $::env(BUILD)
 open_design $build/5_13_trim.odb
 source flow/dfe_top/cells.tcl
@@ -53,6 +54,10 @@ puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncerta
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 4 -setup_margin 17
 set_dont_use $delay_cells
+for {set round 0} {$round < 3 && [delay_hold_misses hold_delay_$round 4 17] > 0} {incr round} {
+  estimate_parasitics -placement
+  read_extracted $build/5_14_trim_wires.spef
+}
 puts [format "after: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]

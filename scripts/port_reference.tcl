@@ -3,6 +3,7 @@
 # their views: the budgets belong to the top's clock at the hand-off. Flat
 # timing reads the same SDC with this register written in.
 source flow/common/open_corners.tcl
+source flow/dfe_top/net_names.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set top $::env(TOP_BUILD)
@@ -10,6 +11,9 @@ set output $::env(OUTPUT)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$top/6_final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$top/6_final.spef"}]
 open_design $database
+# A stage's database can still give a net its instance's name, which the
+# stage's extraction wrote apart
+rename_nets_apart
 
 set ::clock_tree_built 1
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "a0"}]

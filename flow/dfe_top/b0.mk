@@ -23,7 +23,7 @@ $(TOP_B0_START)/%: dfe_top-final
 # its repair estimates the wires that it changes
 dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lane-b0-views
 	@$(STAGE) b0_start_reference_FF --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
+	  --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
 	    $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
 	  --outputs $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl \
 	  --env $(TOP_B0_ENV) REVISION=b0 MODE=func CORNER=FF TIMING_CORNERS=FF TOP_BUILD=$(TOP_B0_BUILD) \
@@ -38,7 +38,7 @@ dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lan
 	@grep -E "^(before|nets over|slow nets|disturbed|nets rerouted|Routing violations)" $(TOP_B0_BUILD)/logs/b0_eco.log
 	@for corner in SS FF; do \
 	  $(STAGE) b0_reference_$$corner --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	    --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
+	    --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
 	      $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef \
 	    --outputs $(TOP_B0_BUILD)/reports/b0_reference_$$corner.tcl \
 	    --env $(TOP_B0_ENV) REVISION=b0 MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_B0_BUILD) \

@@ -211,7 +211,7 @@ dfe_top-fix: dfe_top-route
 	for corner in SS FF; do \
 	  $(call top_stage,5_12_reference_$$corner) MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_BUILD) \
 	      DATABASE=$(TOP_BUILD)/5_11_last_eco.odb SPEF=$(TOP_BUILD)/5_12_eco_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_12_reference_$$corner.tcl \
-	    --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
+	    --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
 	    --outputs $(TOP_BUILD)/reports/5_12_reference_$$corner.tcl \
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done
@@ -228,7 +228,7 @@ dfe_top-fix: dfe_top-route
 	for corner in SS FF; do \
 	  $(call top_stage,5_14_reference_$$corner) MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_BUILD) \
 	      DATABASE=$(TOP_BUILD)/5_13_trim.odb SPEF=$(TOP_BUILD)/5_14_trim_wires.spef OUTPUT=$(TOP_BUILD)/reports/5_14_reference_$$corner.tcl \
-	    --inputs scripts/port_reference.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
+	    --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
 	    --outputs $(TOP_BUILD)/reports/5_14_reference_$$corner.tcl \
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done

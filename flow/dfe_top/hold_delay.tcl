@@ -4,8 +4,10 @@
 # (RSZ-0064), where their paths kept over 180 ps of setup at SS. Such a
 # register input gets a chain of LVT delay cells right ahead of its D pin,
 # so that the chain drives one short wire. A cell gives at least 25 ps at FF
-# there and takes at most 55 ps at SS. The chain aims at hold_margin of hold
-# and leaves setup_margin of setup. Returns the number of cells added.
+# there, and is charged 120 ps of setup at SS: the first such chains read
+# 82 to 115 ps a cell at SS on their routed wires, behind the slow edge of
+# a port's input buffer. The chain aims at hold_margin of hold and leaves
+# setup_margin of setup. Returns the number of cells added.
 proc delay_hold_misses {prefix hold_margin setup_margin} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
@@ -26,7 +28,7 @@ proc delay_hold_misses {prefix hold_margin setup_margin} {
       continue
     }
     set count [expr {int(ceil(($hold_margin - $hold) / 25.0))}]
-    while {$count > 0 && $setup - 55.0 * $count < $setup_margin} {
+    while {$count > 0 && $setup - 120.0 * $count < $setup_margin} {
       incr count -1
     }
     if {$count == 0} {

@@ -150,3 +150,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 22g,dfe_top-b0,eco,7.7,0.0,2.8,,0,4215.9,,both passes 200 cells (0.67%); 3 hold endpoints short before the first pass; 43 slow nets split; routed clean; flow view with 10 ps uncertainty
 22h,dfe_top-b0,signoff,0.6,0.0,3.0,0,0,4215.9,30198,whole B0 run: SIGNOFF FAIL 27 passed; slack failed only on run 21's stale pending row (slack alone then passed: setup +0.6 ps SS; hold +3.0 ps FF); port skew 30.1 ps; electrical open (clock leaf input 112.7 ps); ir (tool row); record (no row)
 22i,dfe_top,flat-timing,-2.2,-2.2,0.1,,,,,make flat-timing (all eight sessions): A0 as 22f; B0 func setup -2.2 ps SS (row 0 broadcast into lane 1 through a hold buffer at the row register); B0 hold +0.1 ps FF and +4.6 ps SS; shift met
+25a,dfe_top,synth,,,,,,,8556,register port change (d89d704): stale requests told from the reg_req pin in the core domain; 8556 top cells of its own (run 21: 8878)
+25b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,lane stages skipped on their content; whole runs on the bench with the four reset sweeps (38506ac): SIGNOFF PASS 28; B0 SIGNOFF PASS 29; mutants 30 of 30 and 19 of 20
+25c,dfe_top,cts,7.3,0.0,2.1,,,,,rebuilt from synthesis with RVT HB4 delay cells and the south taps split at their median (1673af7): 1821 HB4xp67_ASAP7_75t_R hold cells and no LVT one
+25d,dfe_top,grt,10.1,0.0,2.0,0,,3719.0,,1861 hold buffers (5.11%); run 21: 2428
+25e,dfe_top,route,,,,,0,,,detailed route clean in 12 minutes
+25f,dfe_top,hold,3.5,,-23.5,,0,,,5_9: hold repair inserted nothing for 21 descriptor inputs of lanes 1 and 3 (RSZ-0064); 5_11 ended at hold -23.6 ps
+25g,dfe_top,trim,11.1,,-42.0,,0,,,5_13 at the FF session's port reference (3c6ae8b): 472 of 3265 hold buffers out; hold -42.0 ps on 63 endpoints left
+25h,dfe_top,trim_hold,-60.7,,4.3,,0,,,first 5_15 with delay cells ahead of short D pins charged 55 ps at SS: final view setup -60.7 ps through three of them (82 to 115 ps each); not kept
+25i,dfe_top,trim_hold,-50.6,-1451.2,4.3,,0,4218.9,,5_15 with 120 ps a cell (3be4146): 55 delay cells; routed clean; final view func wns SS -50.6 ps hold FF 4.3 ps
+25j,dfe_top,signoff,-41.1,-1020,-0.4,,,,,slack clocks and electrical alone: setup -41.1 ps SS on 42 endpoints (desc_data[20] through three RVT hold cells); hold -0.42 ps FF on 2; clocks pass (port skew 42.3 ps); electrical pass
+25k,dfe_top,targets,,,,,,,,A0 part of scripts/targets.py by hand: top hold buffers 7.67% (3171 cells); lane clock pins worst -18.9 ps SS and +17.3 ps FF; SLVT engine 18.1%; IR not measured (solver not rerun)

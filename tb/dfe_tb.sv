@@ -2548,6 +2548,9 @@ module dfe_tb;
 
     // Two core resets around one access
     run_double_reset();
+
+    // Reads acknowledged just ahead of a short core reset
+    run_read_meets_short_reset();
   endtask
 
   // TABLE WRITE CUT BY A CORE RESET
@@ -2590,11 +2593,14 @@ module dfe_tb;
     return 1'b1;
   endfunction
 
+  // MAC entries are left invalid, so that no key points at an alias row that was never written
   function automatic logic [127:0] sweep_data(input int code);
     case (code)
       TABLE_EVI:     return 128'(random_evi_entry(1'b1));
+      TABLE_ESI:     return random_esi_row(pick(100) < 85);
       TABLE_SEGMENT: return random_segment_row(pick(100) < 85);
       TABLE_GROUP:   return random_group_row();
+      TABLE_MAC:     return random128(TEST_STREAM) & {1'b0, {63{1'b1}}, 1'b0, {63{1'b1}}};
       default:       return random_alias_row(1 + pick(8));
     endcase
   endfunction
@@ -3372,6 +3378,113 @@ module dfe_tb;
     traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
   endtask
 
+  // READ ACKNOWLEDGED AHEAD OF A SHORT CORE RESET
+  localparam real ACK_GUARD_NS = 0.05;   // either outcome while the reset takes hold this close to r2
+
+  // Read raised at r0, with core_rst_n low for low_cycles from fall_periods after r0. The core answers within
+  // four core cycles of r1, where the port takes the request, so the reg_clk side takes the acknowledge into
+  // its synchronizer at r2 unless the reset has taken hold by then, at the third core edge after its fall. A
+  // reset that takes hold after r2 leaves the access to complete with its word. One that takes hold before
+  // r2 finds no acknowledge crossing. The request is then still high after the reset and was raised long
+  // before its last low edge, so it is acknowledged with 0, and not before the core domain leaves reset at
+  // the fifth core edge after core_rst_n rises.
+  task automatic read_ahead_of_short_reset(input int access, input real fall_periods, input real low_cycles,
+                                           output byte outcome);
+    logic [15:0] address = access == ACCESS_ID_READ ? ADDR_ID : ADDR_STAGE + 16'd8;
+    logic [31:0] word = ID_VALUE;
+    logic [31:0] value;
+    real         r0_ns;
+    real         hold_ns;
+    real         out_ns;
+    real         hold_after_r2;
+
+    while ($realtime - core_rise_ns < 12.0 * reg_period_ns)
+      @(posedge reg_clk);
+    if (access == ACCESS_STAGE_READ) begin
+      word = 32'(random64(TEST_STREAM)) | 32'h1;
+      reg_write(address, word);
+    end
+    phase_label = $sformatf("%s, core_rst_n low %0.1f core cycles from %0.3f reg_clk periods after r0, reg_clk %0.2f ns",
+                            access_name(access, 0, 0), low_cycles, fall_periods, reg_period_ns);
+
+    side_access_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b0, address, 32'(random64(TEST_STREAM)), side_access_value);
+        side_access_done = 1'b1;
+      end
+    join_none
+    @(posedge reg_req);
+    request_ns = $realtime;
+    r0_ns = request_ns - DRIVE_HOLD_NS;
+    #(fall_periods * reg_period_ns - DRIVE_HOLD_NS);
+    clear_core_edge();
+    enter_core_reset();
+    hold_ns = core_edge_ns + 3.0 * period_ns;
+    #(low_cycles * period_ns);
+    clear_core_edge();
+    leave_core_reset_idle();
+    out_ns = core_edge_ns + 5.0 * period_ns;
+    wait (side_access_done);
+    value = side_access_value;
+    hold_after_r2 = hold_ns - (r0_ns + 2.0 * reg_period_ns);
+
+    if (hold_after_r2 > ACK_GUARD_NS) begin
+      if (value !== word)
+        fail($sformatf("returned %h, expected %h, because the reset took hold %0.3f ns after r2 with the acknowledge already crossing",
+                       value, word, hold_after_r2));
+      outcome = value === word ? "W" : "x";
+    end else if (hold_after_r2 < -ACK_GUARD_NS) begin
+      if (value !== 32'd0)
+        fail($sformatf("returned %h, expected 00000000, because the reset took hold %0.3f ns before r2 with no acknowledge crossing",
+                       value, -hold_after_r2));
+      if (ack_seen_ns <= out_ns)
+        fail($sformatf("reg_ack seen %0.3f ns before the core domain left reset, with no acknowledge crossing",
+                       out_ns - ack_seen_ns));
+      outcome = value === 32'd0 && ack_seen_ns > out_ns ? "0" : "x";
+    end else if (value === word) begin
+      outcome = "w";
+    end else if (value === 32'd0) begin
+      outcome = "z";
+    end else begin
+      fail($sformatf("returned %h, expected %h or 00000000", value, word));
+      outcome = "x";
+    end
+    core_cycles(10);
+  endtask
+
+  task automatic run_read_meets_short_reset();
+    int    accesses [2] = '{ACCESS_ID_READ, ACCESS_STAGE_READ};
+    string outcomes;
+    byte   outcome;
+
+    lanes_idle();
+    set_reg_period(4.83);
+    /*verilator unroll_disable*/
+    foreach (accesses[index]) begin
+      outcomes = "";
+      /*verilator unroll_disable*/
+      for (int point = 0; point < 64; point++) begin
+        read_ahead_of_short_reset(accesses[index], 1.0 + 2.0 * real'(point) / 63.0, 1.0 + 0.5 * real'(point % 5),
+                                  outcome);
+        outcomes = {outcomes, string'(outcome)};
+      end
+      phase_label = "";
+      $display("%s ahead of a core reset of 1 to 3 core cycles falling 1.000 to 3.000 periods after r0, reg_clk 4.83 ns: %s",
+               access_name(accesses[index], 0, 0), outcomes);
+      $display("  word with the acknowledge crossing at %0d, 0 with none crossing at %0d, either allowed within 50 ps of r2 at %0d (word %0d, 0 %0d), wrong at %0d",
+               symbol_count(outcomes, "W"), symbol_count(outcomes, "0"), symbol_count(outcomes, "w")
+               + symbol_count(outcomes, "z"), symbol_count(outcomes, "w"), symbol_count(outcomes, "z"),
+               symbol_count(outcomes, "x"));
+    end
+
+    // Lookups after the resets
+    set_reg_period(5.0);
+    core_cycles(20);
+    start_traffic(PROFILE_MIXED, 5);
+    traffic_after_reset(gen_evi_base[0], gen_esi_base[0]);
+  endtask
+
   // REGISTER RESET IN EACH HANDSHAKE PHASE
   task automatic run_reg_reset();
     string        phase_names [4] = '{"request up", "core performing", "acknowledge up", "request down"};
@@ -3609,8 +3722,154 @@ module dfe_tb;
     outcome = value === 32'd0 ? "0" : "x";
   endtask
 
+  // Write of COMMAND raised at r0, with a staged row unlike the target row. reg_rst_n falls reg_fall_ns after
+  // r0, and the master, reset with the port, lowers reg_req at the next reg_clk edge, so the write is never
+  // acknowledged. core_rst_n rises rise_ns after r0, after low_cycles, and clears the staging row. Every lane
+  // must then hold the old row, or the staged row if the write had its slot before the reset took hold, and
+  // the staged row if the slot's write edge came before core_rst_n fell.
+  task automatic command_cut_by_both_resets(input int code, input int point, input real reg_fall_ns,
+                                            input real rise_ns, input real low_cycles, output byte outcome);
+    int               row;
+    int               word;
+    int               attempts = 0;
+    logic [127:0]     old_row;
+    logic [127:0]     data;
+    logic [31:0]      command;
+    logic [31:0]      value;
+    logic [LANES-1:0] written_lanes = '0;
+    logic [LANES-1:0] kept_lanes = '0;
+    bit               broken = 1'b0;
+    bit               fallen = 1'b0;
+    real              fall_ns = rise_ns - low_cycles * period_ns;
+    real              fall_edge_ns = 0.0;
+    real              slot_ns = -1.0;
+    real              r0_ns;
+    real              ack_before;
+
+    // Target row and staged row
+    collect_sweep_rows(code);
+    if (sweep_rows.size() == 0) begin
+      fail($sformatf("%s table has no written row for a write cut by both resets", table_name(code)));
+      outcome = "x";
+      return;
+    end
+    row = sweep_rows[pick(sweep_rows.size())];
+    old_row = shadow_row(code, row);
+    do begin
+      data = sweep_data(code) & width_mask(code);
+      attempts++;
+    end while (!row_distinct(code, data, old_row, '0) && attempts < 100);
+    command = command_word(1'b0, pick(LANES), pick(4), row, code);
+
+    phase_label = $sformatf("%s, reg_rst_n falling %0.2f ns after r0, core_rst_n low %0.1f core cycles up to %0.2f ns after r0, reg_clk %0.2f ns",
+                            access_name(ACCESS_TABLE_WRITE, code, row), reg_fall_ns, low_cycles, rise_ns,
+                            reg_period_ns);
+    write_stage(data, table_words(code));
+    pending_code = code;
+    pending_row = row;
+    pending_data = data;
+    open_window(WINDOW_CUT);
+
+    // Request, register reset, core reset and slot watch, all timed from the edge before r0
+    @(posedge reg_clk);
+    r0_ns = $realtime + reg_period_ns;
+    ack_before = ack_seen_ns;
+    fork
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_HOLD_NS);
+        reg_we = 1'b1;
+        reg_addr = ADDR_COMMAND;
+        reg_wdata = command;
+        reg_req = 1'b1;
+        repeat (reg_fall_ns < reg_period_ns ? 1 : 2) @(posedge reg_clk);
+        #(DRIVE_HOLD_NS);
+        reg_req = 1'b0;
+      end
+      begin
+        #(reg_period_ns + reg_fall_ns);
+        enter_reg_reset();
+        #(3.0 * reg_period_ns);
+        leave_reg_reset();
+      end
+      begin
+        #(reg_period_ns + fall_ns);
+        clear_core_edge();
+        enter_core_reset();
+        fall_edge_ns = core_edge_ns;
+        fallen = 1'b1;
+        #(low_cycles * period_ns);
+        clear_core_edge();
+        leave_core_reset_idle();
+      end
+      begin
+        // desc_ready low on every lane marks the slot. The third core edge after the fall is watched too,
+        // though the reset may already hold desc_ready low there, because a slot at that edge can still
+        // write the row.
+        @(posedge reg_clk);
+        do begin
+          @(posedge core_clk);
+          if (desc_ready == '0 && slot_ns < 0.0 && !(fallen && $realtime > fall_edge_ns + 3.5 * period_ns))
+            slot_ns = $realtime;
+        end while (!fallen || $realtime < fall_edge_ns + 3.5 * period_ns);
+      end
+    join
+
+    // The core may still act on the request after its reset, so the row is read well after both resets
+    repeat (8) @(posedge reg_clk);
+    close_window();
+    if (ack_seen_ns != ack_before)
+      fail($sformatf("reg_ack seen %0.3f ns after r0 for a write that the register reset cut", ack_seen_ns - r0_ns));
+    configure_and_enable(gen_evi_base[0], gen_esi_base[0]);
+
+    // Row in every lane
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < LANES; lane++) begin
+      word = (lane + point) % table_words(code);
+      issue_read(code, row, word, lane);
+      wait_read(value, READ_POLLS, phase_label);
+      if (value === row_word(code, data, word)) begin
+        written_lanes[lane] = 1'b1;
+      end else if (value === row_word(code, old_row, word)) begin
+        kept_lanes[lane] = 1'b1;
+      end else begin
+        fail($sformatf("lane %0d word %0d reads %h, neither the old %h nor the staged %h", lane, word, value,
+                       row_word(code, old_row, word), row_word(code, data, word)));
+        broken = 1'b1;
+      end
+    end
+
+    if (written_lanes != '0 && kept_lanes != '0) begin
+      fail($sformatf("staged row in lanes %b and old row in lanes %b", written_lanes, kept_lanes));
+      broken = 1'b1;
+    end
+    if (written_lanes != '0 && slot_ns < 0.0) begin
+      fail("staged row written, with no slot up to the third core edge after core_rst_n fell");
+      broken = 1'b1;
+    end
+    if (kept_lanes != '0 && slot_ns >= 0.0 && fall_edge_ns - slot_ns > (real'(write_edge(code)) - 0.5) * period_ns) begin
+      fail($sformatf("old row kept, though the slot came %0d core edges before core_rst_n fell",
+                     $rtoi((fall_edge_ns - slot_ns) / period_ns + 0.5)));
+      broken = 1'b1;
+    end
+
+    // Shadow follows the lanes, and a broken row is written back
+    if (broken) begin
+      outcome = "x";
+      table_write(code, row, old_row);
+    end else if (written_lanes != '0) begin
+      outcome = "P";
+      shadow_store(code, row, data);
+    end else begin
+      outcome = "n";
+    end
+    phase_label = "";
+  endtask
+
   task automatic run_reg_reset_meets_core_reset();
     int    accesses [2] = '{ACCESS_STAGE_WRITE, ACCESS_ID_READ};
+    int    tables [6] = '{TABLE_EVI, TABLE_ESI, TABLE_SEGMENT, TABLE_GROUP, TABLE_MAC, TABLE_ALIAS};
+    real   register_falls [8] = '{0.6, 6.2, 2.1, 8.8, 2.5, 4.1, 9.7, 1.4};   // ns after r0, clear of r1 and r2
     string outcomes;
     byte   outcome;
 
@@ -3645,6 +3904,24 @@ module dfe_tb;
       $display("%s at the first reg_clk edge after a three-period register reset, core_rst_n rising 1.200 to 1.800 periods after it, reg_clk 5.0 ns: %s: not performed at %0d, performed at %0d",
                access_name(accesses[index], 0, 0), outcomes, symbol_count(outcomes, "0"), symbol_count(outcomes, "x"));
     end
+
+    // Table write cut by a register reset, with a core reset around the cut
+    set_reg_period(5.42);
+    configure_and_enable(gen_evi_base[0], gen_esi_base[0]);
+    outcomes = "";
+    /*verilator unroll_disable*/
+    for (int point = 0; point < 48; point++) begin
+      command_cut_by_both_resets(tables[point % 6], point, register_falls[point % 8],
+                                 (0.5 + 2.5 * real'(point) / 47.0) * reg_period_ns, 1.0 + 0.5 * real'((point * 5) % 9),
+                                 outcome);
+      outcomes = {outcomes, string'(outcome)};
+    end
+    phase_label = "";
+    $display("table write raised at r0 and cut by a register reset 0.6 to 9.7 ns after r0, core_rst_n low 1 to 5 core cycles and rising 0.5 to 3.0 periods after r0, reg_clk 5.42 ns: %s",
+             outcomes);
+    $display("  not performed at %0d, performed with the staged row at %0d, cleared, mixed or against the slot at %0d",
+             symbol_count(outcomes, "n"), symbol_count(outcomes, "P"), symbol_count(outcomes, "x"));
+    set_reg_period(5.0);
 
     // Lookups after the resets
     core_cycles(20);

@@ -38,6 +38,7 @@ module credit_load_check (
     .held_index   (held_index),
     .held_wdata   (held_wdata),
     .ack          (),
+    .dropped      (),
     .rdata        (),
     .write_start  (),
     .write_config (),

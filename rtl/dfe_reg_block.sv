@@ -13,6 +13,7 @@ module dfe_reg_block #(
   input  logic [13:0]           held_index,
   input  logic [31:0]           held_wdata,
   output logic                  ack,
+  output logic                  dropped,         // acknowledge without access, read word 0
   output logic [31:0]           rdata,
 
   output logic                  write_start,
@@ -61,6 +62,7 @@ module dfe_reg_block #(
   logic             request_sync;
   logic             raised_sync;
   logic             stale;
+  logic             quiet;
   logic             request_fell;
   logic             start;
   logic             drop;
@@ -110,10 +112,11 @@ module dfe_reg_block #(
 
   // STALE REQUEST
   // The reg_req pin is synchronized beside core_rst_n, so the core domain
-  // sees whether a request had been raised at the last low sample of its
-  // reset. Such a request is acknowledged with a read word of 0 and not
-  // performed. The flag clears only when reg_req falls, which the master does
-  // after the acknowledge, so it never marks a later request.
+  // sees a request raised before the last low sample of its reset. The port's
+  // own request can outlast the pin, in a register reset or while an
+  // acknowledge is crossing, so either one high in reset sets the flag. It
+  // clears only after both have been seen low on two cycles in a row, because
+  // the pin can fall one synchronizer cycle before the port's request rises.
   dfe_sync u_raised_sync (
     .clk     (core_clk),
     .data_in (reg_req),
@@ -121,9 +124,10 @@ module dfe_reg_block #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (!sync_reset_n) begin
-      stale <= raised_sync;
-    end else if (!raised_sync) begin
+    quiet <= ~raised_sync & ~request_sync;
+    if (!sync_reset_n && (raised_sync || request_sync)) begin
+      stale <= 1'b1;
+    end else if (quiet && !raised_sync && !request_sync) begin
       stale <= 1'b0;
     end
   end
@@ -156,6 +160,7 @@ module dfe_reg_block #(
       state        <= IDLE;
       request_fell <= 1'b0;
       ack          <= 1'b0;
+      dropped      <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -163,8 +168,8 @@ module dfe_reg_block #(
             request_fell <= 1'b0;
             state        <= EXEC;
           end else if (drop) begin
-            ack   <= 1'b1;
-            state <= DONE;
+            dropped <= 1'b1;
+            state   <= DONE;
           end
         end
         EXEC: begin
@@ -192,8 +197,9 @@ module dfe_reg_block #(
         end
         DONE: begin
           if (!request_sync) begin
-            ack   <= 1'b0;
-            state <= IDLE;
+            ack     <= 1'b0;
+            dropped <= 1'b0;
+            state   <= IDLE;
           end
         end
       endcase
@@ -395,17 +401,17 @@ module dfe_reg_block #(
     endcase
   end
 
-  // rdata has no reset, so an acknowledge that is crossing when a core reset
-  // takes hold still carries its word.
+  // rdata has no reset and a drop leaves it alone, so an acknowledge that is
+  // crossing when a core reset takes hold still carries its word.
   dfe_clock_gate u_rdata_gate (
     .clk      (core_clk),
-    .enable   (read_access | drop),
+    .enable   (read_access),
     .scan_en  (scan_en),
     .gated_clk(rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    rdata <= drop ? '0 : read_value;
+    rdata <= read_value;
   end
 
 endmodule

@@ -34,6 +34,7 @@ module dfe_top #(
   logic [13:0]           held_index;
   logic [31:0]           held_wdata;
   logic                  core_ack;
+  logic                  core_dropped;
   logic [31:0]           core_rdata;
 
   // register block to command root
@@ -95,21 +96,22 @@ module dfe_top #(
 
   // REGISTER PORT
   dfe_reg_port u_reg_port (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .scan_en   (scan_en),
-    .reg_req   (reg_req),
-    .reg_we    (reg_we),
-    .reg_index (reg_addr[15:2]),
-    .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack),
-    .reg_rdata (reg_rdata),
-    .request   (request),
-    .held_write(held_write),
-    .held_index(held_index),
-    .held_wdata(held_wdata),
-    .core_ack  (core_ack),
-    .core_rdata(core_rdata)
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .scan_en     (scan_en),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_index   (reg_addr[15:2]),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .request     (request),
+    .held_write  (held_write),
+    .held_index  (held_index),
+    .held_wdata  (held_wdata),
+    .core_ack    (core_ack),
+    .core_dropped(core_dropped),
+    .core_rdata  (core_rdata)
   );
 
   dfe_reg_block #(
@@ -125,6 +127,7 @@ module dfe_top #(
     .held_index    (held_index),
     .held_wdata    (held_wdata),
     .ack           (core_ack),
+    .dropped       (core_dropped),
     .rdata         (core_rdata),
     .write_start   (write_start),
     .write_config  (write_config),

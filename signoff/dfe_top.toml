@@ -92,6 +92,12 @@ to = ["u_reg_port/u_ack_sync/stage1*"]
 reason = "four-phase acknowledge level from core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block/dropped*"]
+to = ["u_reg_port/u_dropped_sync/stage1*"]
+reason = "level from core_clk that completes a stale request without an access; it follows the request four-phase like the acknowledge"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port/held_write*", "u_reg_port/held_index*", "u_reg_port/held_wdata*"]
 to = ["u_reg_block/access_write*", "u_reg_block/access_index*", "u_reg_block/access_data*"]
@@ -101,13 +107,13 @@ reason = "held in reg_clk while the request is high and taken on the synchronize
 scheme = "qualified"
 from = ["u_reg_block/rdata*"]
 to = ["u_reg_port/reg_rdata*"]
-reason = "held in core_clk from before the acknowledge until the reg_clk side takes it on the acknowledge's synchronized rise; a core reset does not clear it"
+reason = "held in core_clk from before the acknowledge until the reg_clk side takes it on the acknowledge's synchronized rise; neither a core reset nor a drop changes it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
 to = ["u_reg_block/u_raised_sync/stage1*"]
-reason = "request pin sampled in core_clk beside core_rst_n, so that a request raised before a core reset ended is acknowledged without being performed"
+reason = "request pin sampled in core_clk beside core_rst_n, so that a request raised before a core reset ended is dropped without being performed"
 
 # The func SDC times only the hold of the chain inputs, so their paths into
 # the lanes count as crossings in that mode.

@@ -103,7 +103,7 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 
 # REGISTER PORT CROSSING
 set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D}]
-set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D}]
+set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/u_dropped_sync/stage1*/D u_reg_port/reg_rdata*/D}]
 
 # The request crosses to core_clk through a two-flop synchronizer, and the
 # held write, index and data are taken on its synchronized rise, at least two
@@ -122,9 +122,10 @@ set_max_delay 2889 -ignore_clock_latency -from [get_ports reg_req] -to $raised_s
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_ports reg_req] -to $raised_stage
 
-# The acknowledge returns the same way. The read data that it qualifies is
-# held from before the acknowledge until the reg_clk side has captured it on
-# the acknowledge's synchronized rise, since a core reset leaves it alone.
+# The acknowledge and the drop of a stale request return the same way. The
+# read data that the acknowledge qualifies is held from before it until the
+# reg_clk side has captured it on its synchronized rise, since neither a core
+# reset nor a drop changes it.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $to_register_port
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $to_register_port

@@ -80,7 +80,7 @@ set_false_path -hold -from $reset_ports -to $reset_stages
 # No chain crosses between the clocks, but the functional crossing paths
 # remain in the netlist. They keep the functional bound.
 set to_core [get_pins {u_reg_block/u_request_sync/stage1*/D u_reg_block/access_*/D}]
-set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/reg_rdata*/D}]
+set to_register_port [get_pins {u_reg_port/u_ack_sync/stage1*/D u_reg_port/u_dropped_sync/stage1*/D u_reg_port/reg_rdata*/D}]
 
 # The request and the held access cross to core_clk, bounded to one core period.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks reg_clk] -to $to_core
@@ -94,7 +94,8 @@ set_max_delay [expr {$tester + 889}] -ignore_clock_latency -from [get_ports reg_
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_ports reg_req] -to $raised_stage
 
-# The acknowledge and the read data cross back to reg_clk, bounded the same way.
+# The acknowledge, the drop and the read data cross back to reg_clk, bounded
+# the same way.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to $to_register_port
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $to_register_port

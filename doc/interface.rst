@@ -410,6 +410,10 @@ Core reset:
   after that edge is performed on the cleared registers. Within one
   ``core_clk`` cycle of that edge either outcome can occur. An access that
   was performed before the reset is not performed again.
+- A request that a register reset cuts counts as still high until the port
+  has left it, at the third rising edge of ``reg_clk`` after ``reg_rst_n``
+  falls. So it is not performed after a core reset that it was raised
+  before, even where ``reg_req`` fell before that core reset ended.
 - The core domain starts serving requests again at most 7 ``core_clk``
   cycles after ``core_rst_n`` rises, and a request that waited then takes its
   usual time.
@@ -427,7 +431,8 @@ Register reset:
   ``reg_rst_n`` falls, and the port ignores ``reg_req`` until the reset is
   released.
 - An access whose request the port had already passed to the core domain is
-  performed once. Its acknowledge is not given.
+  performed once, unless a core reset drops it under the rules above. Its
+  acknowledge is not given.
 - After the reset, the port waits for the core side to be idle before it
   takes the next request, so a stale acknowledge never completes a new
   access.

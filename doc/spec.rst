@@ -225,28 +225,35 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   reloads them, because the receiver may still hold every credit.
 - A register reset clears only the ``reg_clk`` side. ``reg_ack`` goes low at
   the third ``reg_clk`` edge. The ``reg_clk`` side raises its request to the
-  core only while the synchronized acknowledge is low, so a stale
-  acknowledge never completes a new access.
+  core only while the synchronized acknowledge and drop are both low, so a
+  stale acknowledge never completes a new access.
 - The core domain synchronizes the ``reg_req`` pin by two flops of its own,
-  beside ``core_rst_n``, and keeps a stale flag. While the synchronized reset
-  is low the flag takes the synchronized ``reg_req``, and afterwards it clears
-  when ``reg_req`` is seen low. A request that the core domain finds with the
-  flag set was raised before the last low sample of the reset, so the core
-  acknowledges it with a read word of 0 and performs nothing. The flag is
-  cleared before any later request reaches the core, because the master
-  keeps ``reg_req`` low for at least one ``reg_clk`` period between
-  accesses.
-- The decision is made only in the core domain, from the pin's level, so it
-  needs no count or handshake across the crossing and no state of the
-  register port. A register reset on either side of the core reset therefore
-  leaves it unchanged, and an acknowledge for a stale request is given only
-  while the core domain is out of reset.
+  beside ``core_rst_n``, and keeps a stale flag. The port's request can
+  outlast the pin: it stays high for two ``reg_clk`` edges after a master
+  that is reset with the port lowers ``reg_req``, and while an acknowledge
+  given before a core reset is still crossing. While the synchronized reset
+  is low, either one seen high sets the flag. The flag clears once both have
+  been seen low on two cycles in a row. One cycle is not enough, because the
+  pin can fall one synchronizer cycle before the port's request rises at the
+  same ``reg_clk`` edge.
+- A request that reaches the core with the flag set is dropped. It is not
+  performed, and the core answers it on a drop line of its own, which the
+  ``reg_clk`` side synchronizes like the acknowledge and which follows the
+  request four-phase. The ``reg_clk`` side completes the request on the drop
+  with a read word of 0. An acknowledge that is still crossing from before
+  the core reset wins over the drop, and completes its access with the
+  core's read word, which the drop leaves unchanged.
+- A register reset on either side of the core reset therefore leaves the
+  decision unchanged, a request cut by a register reset is never performed
+  after a core reset that it was raised before, and an acknowledge or drop
+  for a request is given only while the core domain is out of reset.
 - A core reset therefore returns the handshake to idle without a spurious
   access, even when it ends before a request raised ahead of it has crossed,
   and an access raised in the first cycle after it is served.
-- The core's read word has no reset. An acknowledge that is already crossing
-  when a core reset takes hold still carries its word, which stays stable
-  until the ``reg_clk`` side has captured it.
+- The core's read word has no reset, and only a read changes it. An
+  acknowledge that is already crossing when a core reset takes hold still
+  carries its word, which stays stable until the ``reg_clk`` side has
+  captured it.
 
 Port budgets
 ------------

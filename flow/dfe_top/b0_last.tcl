@@ -6,6 +6,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_delay.tcl
+source flow/dfe_top/hold_trim.tcl
 set build $::env(BUILD)
 open_design $build/b0_eco.odb
 source flow/dfe_top/cells.tcl
@@ -110,6 +111,25 @@ if {[sta::worst_slack -min] < 0} {
     read_extracted $build/b0_eco.spef
   }
 }
+
+# SETUP GUARD
+# As in the A0 hold stage, but B0 adds, sizes and moves cells only, so the
+# hold cells on paths within 5 ps of setup at the SS reference are swapped
+# and none is taken out
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == dfe_lane" *] -filter "lib_pin_name == core_clk"]
+set setup_view {
+  read_session_sdc $setup_sdc $build/b0_eco.spef
+  set_clock_uncertainty -setup 39 $lane_clock_pins
+}
+set hold_view {
+  read_session_sdc $hold_sdc $build/b0_eco.spef
+  set_clock_uncertainty -setup 39 $lane_clock_pins
+  puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
+}
+puts "hold cells changed for setup: [release_setup $setup_view $hold_view 5 1 0]"
+eval $setup_view
+puts [format "setup at the SS reference after the guard: %.1f ps, endpoints over %d" [sta::worst_slack -max] [sta::endpoint_violation_count max]]
+eval $hold_view
 puts [format "after: setup %.1f ps, hold %.1f ps, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count min]]
 

@@ -6,6 +6,7 @@ source flow/dfe_top/port_skew.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
+source flow/dfe_top/hold_trim.tcl
 set build $::env(BUILD)
 open_design $build/5_11_last_eco.odb
 source flow/dfe_top/cells.tcl
@@ -169,55 +170,6 @@ foreach corner $corners {
   }
 }
 
-# Earliest arrival at a pin or port at one corner, in ps
-proc earliest {pin corner} {
-  set time ""
-  foreach edge {rise fall} {
-    set paths [[lindex [$pin vertices] 0] path_iterator $edge min]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $corner} {
-        set arrival [expr {[$path arrival] * 1e12}]
-        if {$time eq "" || $arrival < $time} { set time $arrival }
-      }
-    }
-    $paths finish
-  }
-  return $time
-}
-
-# What taking a buffer out costs a path at one corner: the buffer and both
-# its wires, from the driver of its input to the last of its loads, since the
-# joined net is routed straight. Run 22's first trim charged the buffer alone
-# and its routed result missed hold by 5.3 ps at FF.
-proc removal_cost {cell corner} {
-  set input [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
-  set output [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == Y"]]
-  set pins [get_pins -quiet -of_objects $input -filter "direction == output"]
-  set ports [get_ports -quiet -of_objects $input -filter "direction == input"]
-  if {[llength $pins] + [llength $ports] != 1} { return "" }
-
-  # A port is timed at its pin in the top instance. Where that pin is not
-  # found, the cost starts at the buffer's input and leaves out the port's
-  # wire, which the 2 ps of margin covers.
-  if {[llength $ports]} {
-    set driver [sta::find_pin [get_full_name [lindex $ports 0]]]
-    if {$driver eq "" || $driver eq "NULL"} {
-      set driver [get_pins -of_objects $cell -filter "lib_pin_name == A"]
-    }
-  } else {
-    set driver [lindex $pins 0]
-  }
-  set start [earliest $driver $corner]
-  set cost ""
-  foreach load [get_pins -of_objects $output -filter "direction == input"] {
-    set time [earliest $load $corner]
-    if {$start eq "" || $time eq ""} { return "" }
-    if {$cost eq "" || $time - $start > $cost} { set cost [expr {$time - $start}] }
-  }
-  return $cost
-}
-
 # Half the perimeter of the joined net's pins, in um. A hold buffer often
 # drives the long wire to its register alone, and its driver, another delay
 # cell or a lane output, would then drive it: run 22's first trim left 99
@@ -313,35 +265,11 @@ foreach cell $hold_cells {
 }
 puts "hold buffers: [llength $hold_cells], trimmed [llength $trimmed], kept for their endpoints' budget $kept_for_budget, for fanout $kept_for_fanout, for the joined wire's length $kept_for_length"
 
-# Each trimmed buffer's loads go over to its input net, whose wires are taken
-# out for the route below
-set merged_nets {}
-foreach inst $trimmed {
-  set name [$inst getName]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {[llength [$output getBTerms]]} {
-    puts "hold buffer $name drives a port, kept"
-    continue
-  }
-  set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  dict set merged_nets [$input getName] $input
-}
+set merged_nets [take_out_buffers $trimmed]
 # A joined net keeps its extracted wires to the old load only, so the new
 # loads are timed without a wire until the route below. That reads hold
 # worse and setup better than the routed wires will, and the setup margin
 # below covers the latter.
-dict for {name net} $merged_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "nets joined across trimmed buffers: [dict size $merged_nets]"
 
 # The extracted wires name the nets and cells that the trim took out, which

@@ -5,6 +5,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_delay.tcl
+source flow/dfe_top/hold_trim.tcl
 set build $::env(BUILD)
 open_design $build/5_13_trim.odb
 source flow/dfe_top/cells.tcl
@@ -58,6 +59,23 @@ for {set round 0} {$round < 3 && [delay_hold_misses hold_delay_$round 4 17] > 0}
   estimate_parasitics -placement
   read_extracted $build/5_14_trim_wires.spef
 }
+
+# SETUP GUARD
+# Hold cells come out of paths that miss 10 ps of setup at the SS reference
+# where hold keeps 2 ps over the boundary uncertainties at both corners
+set setup_view {
+  read_session_sdc $setup_sdc $build/5_14_trim_wires.spef
+  set_clock_uncertainty -setup 39 $lane_clock_pins
+}
+set hold_view {
+  read_session_sdc $hold_sdc $build/5_14_trim_wires.spef
+  set_clock_uncertainty -setup 39 $lane_clock_pins
+  puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
+}
+puts "hold cells changed for setup: [release_setup $setup_view $hold_view 10 2]"
+eval $setup_view
+puts [format "setup at the SS reference after the guard: %.1f ps, endpoints over %d" [sta::worst_slack -max] [sta::endpoint_violation_count max]]
+eval $hold_view
 puts [format "after: setup %.1f ps, setup endpoints over %d, hold %.1f ps, hold endpoints over %d" \
   [sta::worst_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]

@@ -3,6 +3,7 @@ source flow/dfe_lane/report.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/wire_split.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl

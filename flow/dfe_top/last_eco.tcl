@@ -2,6 +2,7 @@ source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_9_hold.odb

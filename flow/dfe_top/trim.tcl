@@ -4,6 +4,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/clock.tcl
 source flow/dfe_top/port_skew.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_trim.tcl

@@ -2,6 +2,7 @@ source flow/dfe_top/open_corners.tcl
 source flow/dfe_lane/report.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
+source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_delay.tcl

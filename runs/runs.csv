@@ -161,3 +161,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 25i,dfe_top,trim_hold,-50.6,-1451.2,4.3,,0,4218.9,,5_15 with 120 ps a cell (3be4146): 55 delay cells; routed clean; final view func wns SS -50.6 ps hold FF 4.3 ps
 25j,dfe_top,signoff,-41.1,-1020,-0.4,,,,,slack clocks and electrical alone: setup -41.1 ps SS on 42 endpoints (desc_data[20] through three RVT hold cells); hold -0.42 ps FF on 2; clocks pass (port skew 42.3 ps); electrical pass
 25k,dfe_top,targets,,,,,,,,A0 part of scripts/targets.py by hand: top hold buffers 7.67% (3171 cells); lane clock pins worst -18.9 ps SS and +17.3 ps FF; SLVT engine 18.1%; IR not measured (solver not rerun)
+26a,dfe_top,synth,,,,,,,8575,register port change (5027bcd): stale flag set by the pin or the port's request and cleared after two quiet cycles; drop on its own synchronized line; 8575 top cells of its own counted in the synthesized netlist
+26b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,lane stages skipped on their content; whole runs on the bench with the two new sweeps (ca8629e): SIGNOFF PASS 28; B0 SIGNOFF PASS 29; mutants 30 of 30 and 19 of 20
+26c,dfe_top,cts,11.8,0.0,2.2,,,3568.1,,rebuilt from synthesis; 1724 hold buffers (4.93%)
+26d,dfe_top,grt,9.1,0.0,0.8,0,,3742.1,,1769 hold buffers (4.82%); run 25: 1861
+26e,dfe_top,route,,,,,0,,,detailed route clean in 21 minutes beside the lane's sign-off runs
+26f,dfe_top,hold,0.1,,-19.5,,0,,,5_9 stopped twice at GRT-0116 in its incremental global route (204 nets); with -allow_congestion on both ends (ec375ed and its follow-up) the detailed route went from 285 to 0 violations
+26g,dfe_top,trim,12.3,,-29.6,,,,,5_13: port skew worst +27.1 ps FF (run 25: +46.1 ps SS); 998 of 4213 hold buffers trimmed; hold -29.6 ps on 126 endpoints at the FF reference left to 5_15

@@ -15,25 +15,30 @@ top (`dfe_top`).
 *The routed engine top, 347 x 544 um, with its eight lanes (run 25).*
 
 The design is **not signed off**. The lane passes its whole sign-off runs
-in both revisions. The top, laid out from the current RTL in run 25, keeps
-its hold buffers to 7.67% of its cell area at A0 and its lane clock pins
-within 19 ps of its registers, and passes sign-off's clocks and electrical
-checks. It misses setup by 41.1 ps at SS on 42 port paths into the west
-strip, through slow RVT hold cells, and hold by 0.4 ps at FF on two. Its
-whole sign-off run, its B0 revision, flat timing and the hand-off views
-have not been run on this layout. What is open is listed below and in
+in both revisions on the current bench (run 26). The top's last layout
+that sign-off measured is run 25's, built from the RTL before the latest
+register port change (commit 5027bcd). It keeps its hold buffers to 7.67%
+of its cell area at A0 and its lane clock pins within 19 ps of its
+registers, and passes sign-off's clocks and electrical checks. It misses
+setup by 41.1 ps at SS on 42 port paths into the west strip, through slow
+RVT hold cells, and hold by 0.4 ps at FF on two. The top is being laid
+out again from the current RTL, with a setup guard after its last hold
+repair (run 26). That layout had passed its hold stage with a clean route
+when this was written, and its sign-off, its B0 revision, flat timing and
+the hand-off views have not been run. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
-Run 25 is the current layout of the top, built from synthesis on the current
-RTL. The lane's layout figures are those of run 06, which runs 19 to 21
+Run 25 is the top's last measured layout, built from synthesis on the RTL
+before commit 5027bcd, whose register port change reaches only the top's
+register block and port. The lane's layout figures are those of run 06, which runs 19 to 21
 rebuilt from empty build folders with the same figures; run 25 skipped the
 lane's stages on their content.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; B0 SIGNOFF PASS, 29 checks | 25, b691080 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; B0 SIGNOFF PASS, 29 checks | 26, ca8629e |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
@@ -51,14 +56,14 @@ lane's stages on their content.
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 25 |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 25 |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,556 synthesized | 25, d89d704 |
+| Top cells of its own | about 14,000 (estimate) | 8,575 synthesized | 26, 5027bcd |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 25 |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.5% and 98.1% | 25 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 26 |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.5% and 98.1% | 26 |
 
 ## Open items
 
@@ -66,16 +71,20 @@ Each stands with its figure in `signoff/pending`.
 
 - The top's setup: sign-off's slack check on run 25 reads -41.1 ps at SS
   on 42 descriptor inputs into the west strip. The worst runs through three
-  `HB4xp67_ASAP7_75t_R` hold cells of 113 to 119 ps each at SS, where the
-  flow's stages charged far less. The flow's own final view reads -50.6 ps.
-  The next layout keeps hold repair from spending that setup.
+  `HB4xp67_ASAP7_75t_R` hold cells of 112 ps each at SS and 40 ps at FF,
+  with over 50 ps of hold in hand at FF. The last hold stages of both
+  revisions now end with a setup guard that swaps such cells to the SLVT
+  HB4 or takes them out where hold allows (`flow/dfe_top/hold_trim.tcl`).
+  On run 25's final database it read setup at the SS reference from -39.8
+  to +11.7 ps with 51 swaps, and left hold as it was. Run 26 is the first
+  layout built with it.
 - The top's hold at FF: -0.4 ps on two descriptor inputs of lane 0.
-- The top's whole sign-off run, its record (`runs/signoff.csv` holds run
-  20's figures) and its IR check were not run on run 25. IR stays open on
-  its `tool:` row: the check draws each lane's power at one node on its
-  stripes, and on run 22 read VDD 4.40% and VSS 2.77%, all at those nodes,
-  while the project's solver (`scripts/lane_feed_ir.py`) read the top at
-  0.88% and 1.51%.
+- The top's whole sign-off run and its record (`runs/signoff.csv` holds
+  run 20's figures) were not run on run 25 or run 26. IR stays open on its
+  `tool:` row: the check draws each lane's power at one node on its
+  stripes, and read VDD 4.40% and VSS 2.76%, all at those nodes, when it
+  was tried again on run 25's top in run 26. On run 22 the project's
+  solver (`scripts/lane_feed_ir.py`) read the top at 0.88% and 1.51%.
 - The top's B0 revision, flat timing across both levels, the rest of `make
   targets` and `make handoff` wait for a top that passes setup. On run 22's
   layout the B0 whole run passed setup and hold and stayed open on one
@@ -98,6 +107,16 @@ macro, so they are estimates.
   when a read starts, which waits until the previous read's word is back at
   the root. A scratch proof outside the repository held both facts. It is
   not one of the project's checks.
+- The sweep of a read acknowledged just before a short core reset takes
+  the reset as holding at the third core edge after `core_rst_n` falls. A
+  design whose reset held at the second edge would fail some of its points
+  while being right. Its ID reads cannot tell a crossing acknowledge from a
+  read done again after the reset, and its STAGE_2 reads cannot tell a
+  drop from a read of the cleared register, so each covers the other.
+- The sweep of a table write cut by both resets reads one word of the row
+  in each lane, so a word is read in two lanes only. It accepts the old row
+  wherever the write's slot came no earlier than the reset, so it does not
+  hold an access that the port had passed on to being performed once.
 - The bench's sweep of a read over two core resets cannot tell an
   acknowledge that was in the reg_clk synchronizer when the second reset
   took hold from a late one, so it fails only where the acknowledge rises
@@ -144,8 +163,8 @@ global placement with its floorplan check (and that check failing, as it
 must, on a copy with a turned macro), the four-state reset check in Icarus
 (and its planted fault), the credit load proof behind the top's multicycle
 path (`make formal`, and the proof failing on a broken RTL copy), and
-`signoff run --early` on both levels. On a clean checkout at commit b691080,
-with 3 threads and an empty HOME, it took 20 minutes on a machine busy with
+`signoff run --early` on both levels. On a clean checkout at commit fc631c3,
+with 3 threads and an empty HOME, it took 25 minutes on a machine busy with
 a top build.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the

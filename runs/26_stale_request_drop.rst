@@ -143,6 +143,7 @@ sign-off runs and CI for part of the time::
     5_13:   port skew worst +27.1 ps at FF (lane 1's west strip)    run 25: +46.1 ps at SS
             hold buffers 4,213, trimmed 998
             after: setup 12.3 ps, hold -29.6 ps on 126 endpoints (FF reference)
+            route: 0 violations
 
 The hold stage (5_9) stopped at GRT-0116 after rerouting 204 nets, first
 as the flow stood and then with ``-allow_congestion`` on the start of the

@@ -144,6 +144,11 @@ sign-off runs and CI for part of the time::
             hold buffers 4,213, trimmed 998
             after: setup 12.3 ps, hold -29.6 ps on 126 endpoints (FF reference)
             route: 0 violations
+    5_15:   setup at the SS reference -47.5 ps before, 11.3 ps after setup sizing
+            hold delay cells: 7 ahead of D pins; 135 endpoints left short of 4 ps
+            setup guard: no endpoint within 10 ps, nothing changed
+            after: setup 11.3 ps, hold -12.1 ps on 93 endpoints (FF reference,
+            boundary uncertainties); route 0 violations
 
 The hold stage (5_9) stopped at GRT-0116 after rerouting 204 nets, first
 as the flow stood and then with ``-allow_congestion`` on the start of the
@@ -156,9 +161,11 @@ stage 5_5, against 2,234 in run 25. The trim took out 998 of them.
 Not run
 -------
 
-The last A0 hold stage (5_15) with the setup guard was still to run when
-this record was written, and so were the final database, the GDS and
-every check on this layout: sign-off's whole run, the B0 ECO and its
+The last A0 hold stage (5_15) ended with its setup met in its own view
+and hold short on 93 endpoints, because the setup sizing had already
+spent the room that delay cells need. Its guard found no path to change.
+The final database and the GDS were still being written when this record
+was, and every check on this layout was not run: sign-off's whole run, the B0 ECO and its
 sign-off, flat timing, ``make targets``, the scan shift simulation and
 ``make handoff``. Sign-off's IR check was tried again on run 25's final
 top and gave the same figures as before (VDD 4.3973%, VSS 2.7631%, at the

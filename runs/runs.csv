@@ -168,3 +168,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 26e,dfe_top,route,,,,,0,,,detailed route clean in 21 minutes beside the lane's sign-off runs
 26f,dfe_top,hold,0.1,,-19.5,,0,,,5_9 stopped twice at GRT-0116 in its incremental global route (204 nets); with -allow_congestion on both ends (ec375ed and its follow-up) the detailed route went from 285 to 0 violations
 26g,dfe_top,trim,12.3,,-29.6,,,,,5_13: port skew worst +27.1 ps FF (run 25: +46.1 ps SS); 998 of 4213 hold buffers trimmed; hold -29.6 ps on 126 endpoints at the FF reference left to 5_15
+26h,dfe_top,trim_hold,11.3,,-12.1,,0,,,5_15 with the setup guard (fc631c3): setup sizing from -47.5 to 11.3 ps at the SS reference; guard changed nothing; hold -12.1 ps on 93 endpoints with 135 left short for setup; routed clean

@@ -23,9 +23,10 @@ registers, and passes sign-off's clocks and electrical checks. It misses
 setup by 41.1 ps at SS on 42 port paths into the west strip, through slow
 RVT hold cells, and hold by 0.4 ps at FF on two. The top is being laid
 out again from the current RTL, with a setup guard after its last hold
-repair (run 26). That layout had passed its hold stage with a clean route
-when this was written, and its sign-off, its B0 revision, flat timing and
-the hand-off views have not been run. What is open is listed below and in
+repair (run 26). Its last hold stage routed clean and read setup met at
+the SS reference but hold 12.1 ps short on 93 endpoints in its own view.
+Its sign-off, its B0 revision, flat timing and the hand-off views have not
+been run. What is open is listed below and in
 `signoff/pending`.
 
 ## Targets and results

@@ -62,7 +62,8 @@ module dfe_reg_block #(
   logic             request_sync;
   logic             raised_sync;
   logic             stale;
-  logic             quiet;
+  logic             pin_low;
+  logic             pin_quiet;
   logic             request_fell;
   logic             start;
   logic             drop;
@@ -114,9 +115,13 @@ module dfe_reg_block #(
   // The reg_req pin is synchronized beside core_rst_n, so the core domain
   // sees a request raised before the last low sample of its reset. The port's
   // own request can outlast the pin, in a register reset or while an
-  // acknowledge is crossing, so either one high in reset sets the flag. It
-  // clears only after both have been seen low on two cycles in a row, because
-  // the pin can fall one synchronizer cycle before the port's request rises.
+  // acknowledge is crossing, so either one high in reset sets the flag.
+  // The flag clears when the port's request is seen low, but only once the
+  // pin has been seen low on two cycles in a row since it was last high in
+  // reset. A new request can then follow at once on the pin without keeping
+  // the flag, while a request held high through the reset is still dropped.
+  // Two cycles are needed because the pin can fall up to two synchronizer
+  // cycles before the port's request for it is seen to rise.
   dfe_sync u_raised_sync (
     .clk     (core_clk),
     .data_in (reg_req),
@@ -124,10 +129,18 @@ module dfe_reg_block #(
   );
 
   always_ff @(posedge core_clk) begin
-    quiet <= ~raised_sync & ~request_sync;
+    pin_low <= ~raised_sync;
+    if (!sync_reset_n && raised_sync) begin
+      pin_quiet <= 1'b0;
+    end else if (pin_low && !raised_sync) begin
+      pin_quiet <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (!sync_reset_n && (raised_sync || request_sync)) begin
       stale <= 1'b1;
-    end else if (quiet && !raised_sync && !request_sync) begin
+    end else if (pin_quiet && !request_sync) begin
       stale <= 1'b0;
     end
   end

@@ -232,10 +232,17 @@ like the broadcast. Datapath registers behind a valid bit have no reset.
   outlast the pin: it stays high for two ``reg_clk`` edges after a master
   that is reset with the port lowers ``reg_req``, and while an acknowledge
   given before a core reset is still crossing. While the synchronized reset
-  is low, either one seen high sets the flag. The flag clears once both have
-  been seen low on two cycles in a row. One cycle is not enough, because the
-  pin can fall one synchronizer cycle before the port's request rises at the
-  same ``reg_clk`` edge.
+  is low, either one seen high sets the flag, and the pin seen high also
+  clears a second flag that records whether the pin has since been seen low
+  on two cycles in a row. The stale flag clears when the port's request is
+  seen low after that second flag is set. A new request can therefore follow
+  on the pin at the edge where the port leaves a cut request, and it is not
+  taken for the stale one, while a request held high through the reset keeps
+  the flag and is dropped. One cycle of low pin is not enough. The port's
+  request can reach its synchronizer up to one core period after the pin's
+  fall reaches the other, and the two can resolve a cycle apart, so the pin
+  can be seen low up to two cycles before the port's request for it is seen
+  high.
 - A request that reaches the core with the flag set is dropped. It is not
   performed, and the core answers it on a drop line of its own, which the
   ``reg_clk`` side synchronizes like the acknowledge and which follows the

@@ -3866,10 +3866,139 @@ module dfe_tb;
     phase_label = "";
   endtask
 
+  // Request raised at r0 and taken at r1, then cut by a register reset that falls 0.61 periods after r1 and
+  // holds over r2 and r3 only. The master lowers reg_req as reg_rst_n falls. core_rst_n is low for pulse core
+  // cycles and rises while the port still holds the cut request, rise_fraction of the way from five core
+  // cycles before r2 to two core cycles before r4. The port leaves the cut request at r4, and the master
+  // raises a new access of the same kind delay_ns after r4. That request comes long after the last low core
+  // edge, so it is performed: a read of ID returns its value, and STAGE_1 reads back the new marker.
+  localparam real CUT_FALL_PERIODS = 0.61;   // reg_rst_n falls this far into the period after r1
+  localparam real CUT_RISE_NS      = 0.91;   // reg_rst_n rises this long after r3
+
+  task automatic access_after_cut_request(input int access, input real rise_fraction, input int pulse,
+                                          input real delay_ns, output byte outcome);
+    logic [31:0] cut_data = 32'(random64(TEST_STREAM)) | 32'h1;
+    logic [31:0] marker;
+    logic [31:0] value;
+    bit          write;
+    logic [15:0] address;
+    bit          acknowledged;
+    bit          broken = 1'b0;
+    int          waited;
+    real         r0_ns;
+    real         r4_ns;
+    real         rise_ns;
+    real         ack_before;
+
+    write = access != ACCESS_ID_READ;
+    address = write ? ADDR_STAGE + 16'd4 : ADDR_ID;
+    do
+      marker = 32'(random64(TEST_STREAM)) | 32'h1;
+    while (marker == cut_data);
+    rise_ns = 2.0 * reg_period_ns - 5.0 * period_ns + rise_fraction * (2.0 * reg_period_ns + 3.0 * period_ns);
+    phase_label = $sformatf("%s raised %0.3f ns after r4, the first reg_clk edge after a register reset over r2 and r3 that cut the request taken at r1, core_rst_n low %s up to %0.2f ns after r0, reg_clk %0.2f ns",
+                            access_name(access, 0, 0), delay_ns, cycle_count(pulse), rise_ns, reg_period_ns);
+
+    // Cut request, register reset and core reset, all timed from the edge before r0
+    @(posedge reg_clk);
+    r0_ns = $realtime + reg_period_ns;
+    ack_before = ack_seen_ns;
+    fork
+      begin
+        @(posedge reg_clk);
+        #(DRIVE_HOLD_NS);
+        reg_we = write;
+        reg_addr = address;
+        reg_wdata = cut_data;
+        reg_req = 1'b1;
+        @(posedge reg_clk);
+        #(CUT_FALL_PERIODS * reg_period_ns);
+        enter_reg_reset();
+        reg_req = 1'b0;
+        repeat (2) @(posedge reg_clk);
+        #(CUT_RISE_NS);
+        leave_reg_reset();
+      end
+      begin
+        #(reg_period_ns + rise_ns - pulse * period_ns);
+        clear_core_edge();
+        enter_core_reset();
+        #(pulse * period_ns);
+        clear_core_edge();
+        leave_core_reset_idle();
+      end
+    join
+
+    // Edge r4
+    @(posedge reg_clk);
+    r4_ns = $realtime;
+    if (r4_ns - r0_ns > 4.0 * reg_period_ns + 0.01 || r4_ns - r0_ns < 4.0 * reg_period_ns - 0.01) begin
+      fail($sformatf("new request at %0.3f ns after r0, expected at r4", r4_ns - r0_ns));
+      broken = 1'b1;
+    end
+    if (ack_seen_ns != ack_before) begin
+      fail($sformatf("reg_ack seen %0.3f ns after r0 for the request that the register reset cut",
+                     ack_seen_ns - r0_ns));
+      broken = 1'b1;
+    end
+
+    // New access
+    // The handshake is driven here rather than by the register master, which raises reg_req only
+    // DRIVE_HOLD_NS after an edge.
+    #(delay_ns);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = marker;
+    reg_req = 1'b1;
+    request_ns = $realtime;
+    if (last_low_edge_ns < core_fall_ns || request_ns - last_low_edge_ns < period_ns + 0.1) begin
+      fail($sformatf("reg_req raised %0.3f ns after the last low core_clk edge", request_ns - last_low_edge_ns));
+      broken = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < REG_TIMEOUT);
+    acknowledged = reg_ack;
+    value = reg_rdata;
+    #(DRIVE_HOLD_NS);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < REG_TIMEOUT);
+    if (reg_ack) begin
+      fail("reg_ack stays high after the request fell");
+      broken = 1'b1;
+    end
+
+    // Performed
+    if (!acknowledged) begin
+      fail($sformatf("no reg_ack within %0d reg_clk cycles", REG_TIMEOUT));
+      outcome = "x";
+    end else if (!write) begin
+      if (value !== ID_VALUE)
+        fail($sformatf("returned %h, expected %h", value, ID_VALUE));
+      outcome = value === ID_VALUE ? "P" : value === 32'd0 ? "0" : "x";
+    end else begin
+      reg_read(ADDR_STAGE + 16'd4, value);
+      sw_stage[1] = value;
+      if (value !== marker)
+        fail($sformatf("STAGE_1 reads %h, expected %h", value, marker));
+      outcome = value === marker ? "P" : value === 32'd0 ? "0" : "x";
+    end
+    if (broken)
+      outcome = "x";
+    phase_label = "";
+  endtask
+
   task automatic run_reg_reset_meets_core_reset();
     int    accesses [2] = '{ACCESS_STAGE_WRITE, ACCESS_ID_READ};
     int    tables [6] = '{TABLE_EVI, TABLE_ESI, TABLE_SEGMENT, TABLE_GROUP, TABLE_MAC, TABLE_ALIAS};
     real   register_falls [8] = '{0.6, 6.2, 2.1, 8.8, 2.5, 4.1, 9.7, 1.4};   // ns after r0, clear of r1 and r2
+    real   request_delays [8] = '{0.1, 0.35, 0.6, 0.85, 1.1, 1.35, 1.6, 1.75};   // ns after r4
     string outcomes;
     byte   outcome;
 
@@ -3921,6 +4050,23 @@ module dfe_tb;
              outcomes);
     $display("  not performed at %0d, performed with the staged row at %0d, cleared, mixed or against the slot at %0d",
              symbol_count(outcomes, "n"), symbol_count(outcomes, "P"), symbol_count(outcomes, "x"));
+    set_reg_period(5.0);
+
+    // Access in the first cycle after a register reset that cut a request
+    /*verilator unroll_disable*/
+    foreach (accesses[index]) begin
+      outcomes = "";
+      /*verilator unroll_disable*/
+      for (int point = 0; point < 32; point++) begin
+        set_reg_period(4.5 + 1.5 * real'((point * 13) % 32) / 31.0);
+        access_after_cut_request(accesses[index], real'(point) / 31.0, 1 + point % 3,
+                                 point % 4 == 3 ? request_delays[point / 4] : 0.001, outcome);
+        outcomes = {outcomes, string'(outcome)};
+      end
+      $display("%s raised 1 ps to 1.75 ns after the first reg_clk edge after a two-edge register reset that cut a request, core_rst_n low 1 to 3 core cycles while the port held it, reg_clk 4.5 to 6.0 ns: %s: performed at %0d, acknowledged without being performed at %0d, lost or wrong at %0d",
+               access_name(accesses[index], 0, 0), outcomes, symbol_count(outcomes, "P"), symbol_count(outcomes, "0"),
+               symbol_count(outcomes, "x"));
+    end
     set_reg_period(5.0);
 
     // Lookups after the resets

@@ -22,15 +22,17 @@ $(TOP_B0_START)/%: dfe_top-final
 # A first pass on A0's extracted wires, then a last one on its own, since
 # its repair estimates the wires that it changes
 dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lane-b0-views
-	@$(STAGE) b0_start_reference_FF --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
-	    $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
-	  --outputs $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl \
-	  --env $(TOP_B0_ENV) REVISION=b0 MODE=func CORNER=FF TIMING_CORNERS=FF TOP_BUILD=$(TOP_B0_BUILD) \
-	    DATABASE=$(TOP_B0_START)/6_final.odb SPEF=$(TOP_B0_START)/6_final.spef OUTPUT=$(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl \
-	  -- $(OPENROAD) scripts/port_reference.tcl
+	@for corner in SS FF; do \
+	  $(STAGE) b0_start_reference_$$corner --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
+	    --inputs scripts/port_reference.tcl flow/dfe_top/net_names.tcl flow/common/open_corners.tcl $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) \
+	      $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
+	    --outputs $(TOP_B0_BUILD)/reports/b0_start_reference_$$corner.tcl \
+	    --env $(TOP_B0_ENV) REVISION=b0 MODE=func CORNER=$$corner TIMING_CORNERS=$$corner TOP_BUILD=$(TOP_B0_BUILD) \
+	      DATABASE=$(TOP_B0_START)/6_final.odb SPEF=$(TOP_B0_START)/6_final.spef OUTPUT=$(TOP_B0_BUILD)/reports/b0_start_reference_$$corner.tcl \
+	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
+	done
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_SS.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
 	  --outputs $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --env $(TOP_B0_ENV) START=$(TOP_B0_START) \

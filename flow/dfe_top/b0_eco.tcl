@@ -19,7 +19,9 @@ set block [ord::get_db_block]
 # that a session of FF alone picks, since this pass repairs hold
 # (reference.tcl).
 set ::clock_tree_built 1
-read_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_start_reference_FF.tcl $build/reports/b0_eco_hold.sdc]
+set hold_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_start_reference_FF.tcl $build/reports/b0_eco_hold.sdc]
+set setup_sdc [referred_sdc flow/dfe_top/dfe_top_b0_func.sdc $build/reports/b0_start_reference_SS.tcl $build/reports/b0_eco_setup.sdc]
+read_sdc $hold_sdc
 set_propagated_clock [all_clocks]
 # The lane clock pins carry the A0 trim's 12 ps of extra setup uncertainty,
 # for the early derate on the lane's own clock tree that its views lack, so
@@ -96,6 +98,8 @@ if {[dict size $leftover] > 0} {
 # route moves, with the HB delay cells freed as in the flow. At the input
 # ports and lane outputs the uncertainty is 3 ps larger, and at the lane clock
 # pins 8 ps larger, for the lane tree's missing derate.
+# Port setup is read as the SS session reads it.
+set hold_sdc [matched_hold_sdc $setup_sdc $hold_sdc $start/6_final.spef $build/reports/b0_eco_hold_matched.sdc]
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3 -setup_margin 5

@@ -96,18 +96,18 @@ puts [format "setup at the SS reference: %.1f ps" [sta::worst_slack -max]]
 if {[sta::worst_slack -max] < 5} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
-read_session_sdc $hold_sdc $build/b0_eco.spef
+set hold_sdc [matched_hold_sdc $setup_sdc $hold_sdc $build/b0_eco.spef $build/reports/b0_last_hold_matched.sdc]
 
 # HOLD
 # Only where the routed wires left an endpoint short of the 10 ps
 # uncertainty, or of 13 ps at the input ports and lane outputs and 18 ps at the
-# lane clock pins
+# lane clock pins. Port setup is read as the SS session reads it.
 puts "clock pins held to 13 and 18 ps of hold uncertainty: [boundary_hold_uncertainty 13 18]"
 if {[sta::worst_slack -min] < 0} {
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 2 -setup_margin 12
+  repair_timing -hold -hold_margin 2 -setup_margin 5
   set_dont_use $delay_cells
-  for {set round 0} {$round < 3 && [delay_hold_misses b0_last_hold_delay_$round 2 12] > 0} {incr round} {
+  for {set round 0} {$round < 3 && [delay_hold_misses b0_last_hold_delay_$round 2 5] > 0} {incr round} {
     estimate_parasitics -placement
     read_extracted $build/b0_eco.spef
   }

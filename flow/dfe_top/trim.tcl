@@ -350,15 +350,14 @@ if {[sta::worst_slack -max] < 10} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
 summary "setup at the SS reference"
-read_session_sdc $hold_sdc $build/5_12_eco_wires.spef
+set hold_sdc [matched_hold_sdc $setup_sdc $hold_sdc $build/5_12_eco_wires.spef $build/reports/5_13_hold_matched.sdc]
 
 # HOLD
-# The FF reference reads port setup at SS apart from sign-off's SS
-# reference (the helper's two-corner choice read run 22's worst port path
-# 6.8 ps better), so hold repair keeps 17 ps of setup.
+# Port setup is read here as the SS session reads it, so hold repair keeps
+# the setup sizing's margin
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 2 -setup_margin 17
+repair_timing -hold -hold_margin 2 -setup_margin 10
 set_dont_use $delay_cells
 summary after
 

@@ -47,16 +47,16 @@ if {[sta::worst_slack -max] < 10} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 }
 puts [format "after setup sizing: %.1f ps" [sta::worst_slack -max]]
-read_session_sdc $hold_sdc $build/5_14_trim_wires.spef
+set hold_sdc [matched_hold_sdc $setup_sdc $hold_sdc $build/5_14_trim_wires.spef $build/reports/5_15_hold_matched.sdc]
 
 # HOLD
-# 4 ps past the uncertainty covers the estimate of a new cell's wires, and
-# the setup margin covers the FF reference's reading of setup, as in the trim
+# 4 ps past the uncertainty covers the estimate of a new cell's wires. Port
+# setup is read as the SS session reads it, as in the trim.
 puts "clock pins held to 9 and 14 ps of hold uncertainty: [boundary_hold_uncertainty 9 14]"
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4 -setup_margin 17
+repair_timing -hold -hold_margin 4 -setup_margin 10
 set_dont_use $delay_cells
-for {set round 0} {$round < 3 && [delay_hold_misses hold_delay_$round 4 17] > 0} {incr round} {
+for {set round 0} {$round < 3 && [delay_hold_misses hold_delay_$round 4 10] > 0} {incr round} {
   estimate_parasitics -placement
   read_extracted $build/5_14_trim_wires.spef
 }

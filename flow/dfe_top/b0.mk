@@ -32,7 +32,7 @@ dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lan
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done
 	@$(STAGE) b0_eco --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_SS.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_eco.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_SS.tcl $(TOP_B0_BUILD)/reports/b0_start_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/clock.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	    $(TOP_SDC) $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef \
 	  --outputs $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --env $(TOP_B0_ENV) START=$(TOP_B0_START) \
@@ -48,7 +48,7 @@ dfe_top-b0-eco: $(TOP_B0_START)/6_final.odb $(TOP_B0_START)/6_final.spef dfe_lan
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done
 	@$(STAGE) b0_last --build $(TOP_B0_BUILD) $(STAGE_FAILS) \
-	  --inputs flow/dfe_top/b0_last.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_reference_SS.tcl $(TOP_B0_BUILD)/reports/b0_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
+	  --inputs flow/dfe_top/b0_last.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_B0_BUILD)/reports/b0_reference_SS.tcl $(TOP_B0_BUILD)/reports/b0_reference_FF.tcl flow/dfe_top/cells.tcl flow/dfe_top/wire_split.tcl flow/dfe_top/net_names.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl \
 	    $(TOP_B0_SDC) $(LANE_B0_VIEW_FILES) $(TOP_B0_BUILD)/b0_eco.odb $(TOP_B0_BUILD)/b0_eco.spef $(TOP_B0_BUILD)/reports/b0_touched.txt \
 	  --outputs $(TOP_B0_BUILD)/6_final.odb $(TOP_B0_BUILD)/6_final.def $(TOP_B0_BUILD)/6_final.v \
 	    $(TOP_B0_BUILD)/6_final.spef $(TOP_B0_BUILD)/reports/b0_disturbance.rpt \

@@ -6,6 +6,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/clock_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_delay.tcl
 set build $::env(BUILD)
@@ -130,6 +131,9 @@ if {$share > 4.0} {
 
 # INCREMENTAL ROUTE
 set violations [eco_reroute $touched $build/reports/b0_]
+if {$violations > 0} {
+  set violations [reroute_named_clocks $build/reports/b0_]
+}
 if {$violations > 0} {
   write_db $build/b0_failed.odb
   error "$violations routing violations left"

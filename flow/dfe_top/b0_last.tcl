@@ -5,6 +5,7 @@ source flow/dfe_top/eco.tcl
 source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/clock_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_delay.tcl
 source flow/dfe_top/hold_trim.tcl
@@ -161,6 +162,9 @@ if {$share > 4.0} {
 # ROUTE
 if {[llength $touched] > 0} {
   set violations [eco_reroute $touched $build/reports/b0_last_]
+  if {$violations > 0} {
+    set violations [reroute_named_clocks $build/reports/b0_last_]
+  }
 } else {
   eco_fill
   set violations 0

@@ -4,6 +4,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/clock_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_7_last_repair.odb
 source flow/dfe_top/cells.tcl
@@ -79,6 +80,9 @@ puts "cells added, resized or moved: [llength $touched]"
 # ROUTE
 if {[llength $touched] > 0} {
   set violations [eco_reroute $touched $build/reports/5_9_]
+  if {$violations > 0} {
+    set violations [reroute_named_clocks $build/reports/5_9_]
+  }
 } else {
   eco_fill
   set violations 0

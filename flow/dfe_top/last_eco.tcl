@@ -4,6 +4,7 @@ source flow/dfe_top/net_names.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/clock_reroute.tcl
 set build $::env(BUILD)
 open_design $build/5_9_hold.odb
 source flow/dfe_top/cells.tcl
@@ -93,6 +94,9 @@ puts "cells added, resized or moved: [llength $touched]"
 
 # ROUTE
 set violations [eco_reroute $touched $build/reports/5_11_]
+if {$violations > 0} {
+  set violations [reroute_named_clocks $build/reports/5_11_]
+}
 write_db $build/5_11_last_eco.odb
 if {$violations > 0} {
   error "$violations routing violations left"

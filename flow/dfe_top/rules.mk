@@ -189,7 +189,7 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_8_final_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_9_hold) \
-	  --inputs flow/dfe_top/hold_eco.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/hold_eco.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_7_last_repair.odb $(TOP_BUILD)/5_8_final_wires.spef \
 	  --outputs $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/reports/5_9_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/hold_eco.tcl
@@ -199,7 +199,7 @@ dfe_top-fix: dfe_top-route
 	  --outputs $(TOP_BUILD)/5_10_hold_wires.spef \
 	  -- $(OPENROAD) flow/dfe_top/extract.tcl
 	$(call top_stage,5_11_last_eco) \
-	  --inputs flow/dfe_top/last_eco.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/last_eco.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/cells.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_9_hold.odb $(TOP_BUILD)/5_10_hold_wires.spef \
 	  --outputs $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/reports/5_11_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/last_eco.tcl
@@ -216,7 +216,7 @@ dfe_top-fix: dfe_top-route
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done
 	$(call top_stage,5_13_trim) \
-	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_12_reference_SS.tcl $(TOP_BUILD)/reports/5_12_reference_FF.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/trim.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl $(TOP_BUILD)/reports/5_12_reference_SS.tcl $(TOP_BUILD)/reports/5_12_reference_FF.tcl flow/dfe_top/clock.tcl flow/dfe_top/port_skew.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_11_last_eco.odb $(TOP_BUILD)/5_12_eco_wires.spef \
 	  --outputs $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/reports/5_13_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim.tcl
@@ -233,7 +233,7 @@ dfe_top-fix: dfe_top-route
 	    -- $(OPENROAD) scripts/port_reference.tcl || exit 1; \
 	done
 	$(call top_stage,5_15_trim_hold) \
-	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_BUILD)/reports/5_14_reference_SS.tcl $(TOP_BUILD)/reports/5_14_reference_FF.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
+	  --inputs flow/dfe_top/trim_hold.tcl flow/dfe_top/clock_reroute.tcl flow/dfe_top/route_overflow.tcl flow/dfe_top/hold_trim.tcl flow/dfe_top/cells.tcl flow/dfe_top/reference.tcl flow/dfe_top/hold_delay.tcl $(TOP_BUILD)/reports/5_14_reference_SS.tcl $(TOP_BUILD)/reports/5_14_reference_FF.tcl flow/dfe_top/eco.tcl flow/dfe_top/eco_reroute.tcl flow/dfe_top/net_names.tcl \
 	    flow/dfe_lane/report.tcl flow/common/open_corners.tcl flow/dfe_top/open_corners.tcl $(TOP_SDC) $(LANE_VIEW_FILES) $(TOP_BUILD)/5_13_trim.odb $(TOP_BUILD)/5_14_trim_wires.spef \
 	  --outputs $(TOP_BUILD)/5_15_trim_hold.odb $(TOP_BUILD)/reports/5_15_before.rpt \
 	  -- $(OPENROAD) flow/dfe_top/trim_hold.tcl

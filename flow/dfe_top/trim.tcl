@@ -6,6 +6,7 @@ source flow/dfe_top/port_skew.tcl
 source flow/dfe_top/eco.tcl
 source flow/dfe_top/route_overflow.tcl
 source flow/dfe_top/eco_reroute.tcl
+source flow/dfe_top/clock_reroute.tcl
 source flow/dfe_top/reference.tcl
 source flow/dfe_top/hold_trim.tcl
 set build $::env(BUILD)
@@ -383,6 +384,9 @@ puts "cells added, resized or moved: [llength $touched], removed: [llength $trim
 
 # ROUTE
 set violations [eco_reroute $touched $build/reports/5_13_]
+if {$violations > 0} {
+  set violations [reroute_named_clocks $build/reports/5_13_]
+}
 write_db $build/5_13_trim.odb
 if {$violations > 0} {
   error "$violations routing violations left"

@@ -169,3 +169,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 26f,dfe_top,hold,0.1,,-19.5,,0,,,5_9 stopped twice at GRT-0116 in its incremental global route (204 nets); with -allow_congestion on both ends (ec375ed and its follow-up) the detailed route went from 285 to 0 violations
 26g,dfe_top,trim,12.3,,-29.6,,,,,5_13: port skew worst +27.1 ps FF (run 25: +46.1 ps SS); 998 of 4213 hold buffers trimmed; hold -29.6 ps on 126 endpoints at the FF reference left to 5_15
 26h,dfe_top,trim_hold,11.3,,-12.1,,0,,,5_15 with the setup guard (fc631c3): setup sizing from -47.5 to 11.3 ps at the SS reference; guard changed nothing; hold -12.1 ps on 93 endpoints with 135 left short for setup; routed clean
+27a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from empty build folders with run 06's figures; whole runs on the bench with the cut-request sweep (88ed2e6): SIGNOFF PASS 28; B0 SIGNOFF PASS 29 (hold +5.0 ps FF); mutants 30 of 30 and 19 of 20
+27b,dfe_top,synth,,,,,,,8590,stale flag cleared on the port's request falling once the pin was seen low on two cycles (8203df0); 8590 top cells of its own
+27c,dfe_top,cts,4.9,0.0,2.0,,,3579.7,,1699 hold buffers (4.84%)
+27d,dfe_top,grt,-11.9,-136.6,-18.1,0,,3755.8,,repair ended short on setup and hold; 2174 hold buffers (5.91%); 78 pins over 150 ps; run 26: +9.1 and +0.8 ps
+27e,dfe_top,route,,,,,0,,,detailed route clean in 27 minutes
+27f,dfe_top,last_repair,9.6,,,,0,,,5_4: 998 hold endpoints before; 5_5: setup -47.1 ps before; 5_7 after: setup 9.6 ps and 67 hold endpoints over; each routed clean
+27g,dfe_top,hold,0.4,,-13.3,,153,,,5_9: 153 spacing violations between clock wires and the rails on M1 and M2 left by both retries; stage stopped; rerun with the clock reroute (2be4ea0)

@@ -15,31 +15,32 @@ top (`dfe_top`).
 *The routed engine top, 347 x 544 um, with its eight lanes (run 25).*
 
 The design is **not signed off**. The lane passes its whole sign-off runs
-in both revisions on the current bench (run 26). The top's last layout
-that sign-off measured is run 25's, built from the RTL before the latest
-register port change (commit 5027bcd). It keeps its hold buffers to 7.67%
-of its cell area at A0 and its lane clock pins within 19 ps of its
-registers, and passes sign-off's clocks and electrical checks. It misses
-setup by 41.1 ps at SS on 42 port paths into the west strip, through slow
-RVT hold cells, and hold by 0.4 ps at FF on two. The top is being laid
-out again from the current RTL, with a setup guard after its last hold
-repair (run 26). Its last hold stage routed clean and read setup met at
-the SS reference but hold 12.1 ps short on 93 endpoints in its own view.
-Its sign-off, its B0 revision, flat timing and the hand-off views have not
-been run. What is open is listed below and in
-`signoff/pending`.
+in both revisions on the current bench, rebuilt from empty build folders
+(run 27). The top's last layout that sign-off measured is run 25's, built
+from the RTL before the last two register port changes (commits 5027bcd
+and 8203df0). It keeps its hold buffers to 7.67% of its cell area at A0
+and its lane clock pins within 19 ps of its registers, and passes
+sign-off's clocks and electrical checks. It misses setup by 41.1 ps at SS
+on 42 port paths into the west strip, through slow RVT hold cells, and
+hold by 0.4 ps at FF on two. The top was laid out again from the current
+RTL in run 27, with hold repair that reads port setup as sign-off's SS
+session does, and routed clean up to its fix stages (5_7: setup +9.6 ps).
+Its hold stage (5_9) left 153 spacing violations between clock wires and
+the rails, and was started again with a step that routes the named clock
+nets again, so that layout has no final database yet. Its sign-off, its
+B0 revision, flat timing and the hand-off views have not been run on it. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Run 25 is the top's last measured layout, built from synthesis on the RTL
-before commit 5027bcd, whose register port change reaches only the top's
-register block and port. The lane's layout figures are those of run 06, which runs 19 to 21
-rebuilt from empty build folders with the same figures; run 25 skipped the
-lane's stages on their content.
+before commits 5027bcd and 8203df0, whose register port changes reach only
+the top's register block and port. The lane's layout figures are those of
+run 06, which runs 19 to 21 and 27 rebuilt from empty build folders with
+the same figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; B0 SIGNOFF PASS, 29 checks | 26, ca8629e |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; B0 SIGNOFF PASS, 29 checks | 27, 88ed2e6 |
 | Core clock at SS, lane setup slack | 889 ps, >= 0 | +53.7 ps routed, SS | 06, 071c0e7 |
 | Lane hold slack | >= 0 with 5 ps uncertainty | +2.8 ps, FF | 06, 071c0e7 |
 | Lane SRAM clock lead | at least 45 ps at FF | 71.7 ps FF, 128.5 ps SS | 06, 071c0e7 |
@@ -57,14 +58,14 @@ lane's stages on their content.
 | Throughput | 8.99 lookups/ns at eight lanes | 8.9989 lookups/ns | bench workload, 25 |
 | Accept to result | 8 cycles fixed, 9 at most | 8, asserted on every result | every bench run, 25 |
 | Lane cells | about 20,000 (estimate) | 6,108 synthesized, 7,512 routed | 06 |
-| Top cells of its own | about 14,000 (estimate) | 8,575 synthesized | 26, 5027bcd |
+| Top cells of its own | about 14,000 (estimate) | 8,590 synthesized | 27, 8203df0 |
 | LANES | 6 to 8, nearest 174,000 cells | 8 | 00 |
 | Partition utilization | 52% | 53.5% routed | 06 |
 | Engine outline | near 1.6:1 | 347.2 x 543.8 um, 1.566 | 08, 54a80d9 |
 | Plain channels | at most 12 um | 11.99 and 11.89 um | 00 |
 | Lane static IR drop | 1.0% per rail | 0.70% VDD, 0.70% VSS | 06, 071c0e7 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 26 |
-| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.5% and 98.1% | 26 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | 27 |
+| Coverage | 90% lines and branches | lane 99.1% and 98.65%, top 98.5% and 98.1% | 27 |
 
 ## Open items
 
@@ -77,11 +78,19 @@ Each stands with its figure in `signoff/pending`.
   revisions now end with a setup guard that swaps such cells to the SLVT
   HB4 or takes them out where hold allows (`flow/dfe_top/hold_trim.tcl`).
   On run 25's final database it read setup at the SS reference from -39.8
-  to +11.7 ps with 51 swaps, and left hold as it was. Run 26 is the first
-  layout built with it.
+  to +11.7 ps with 51 swaps, and left hold as it was. Run 26's last hold
+  stage then read hold 12.1 ps short on 93 endpoints, because its hold
+  view read port setup 60 ps better than the SS session. The late hold
+  repairs now read port setup as the SS session does
+  (`matched_hold_sdc` in `flow/dfe_top/reference.tcl`). Run 27's layout
+  has not yet reached the stages that use it.
+- Run 27's global route ended at -11.9 ps of setup and -18.1 ps of hold
+  with 78 pins over 150 ps, where run 26's ended met, and its hold stage
+  left 153 spacing violations between clock wires and the rails, which a
+  new step now routes again (`flow/dfe_top/clock_reroute.tcl`).
 - The top's hold at FF: -0.4 ps on two descriptor inputs of lane 0.
 - The top's whole sign-off run and its record (`runs/signoff.csv` holds
-  run 20's figures) were not run on run 25 or run 26. IR stays open on its
+  run 20's figures) were not run on runs 25 to 27. IR stays open on its
   `tool:` row: the check draws each lane's power at one node on its
   stripes, and read VDD 4.40% and VSS 2.76%, all at those nodes, when it
   was tried again on run 25's top in run 26. On run 22 the project's
@@ -118,6 +127,13 @@ macro, so they are estimates.
   in each lane, so a word is read in two lanes only. It accepts the old row
   wherever the write's slot came no earlier than the reset, so it does not
   hold an access that the port had passed on to being performed once.
+- The sweep of an access at the first `reg_clk` edge after a register
+  reset that cut a request uses one seed, so one phase of `reg_clk`
+  against `core_clk`, and fixed points for the fall and rise of
+  `reg_rst_n`. Its points late after that edge pass on the RTL before the
+  mend too, the cut request is always of the new access's kind, and only
+  STAGE_1 is read back after a write. The bench has no lane count of its
+  own, so it was not run at six lanes.
 - The bench's sweep of a read over two core resets cannot tell an
   acknowledge that was in the reg_clk synchronizer when the second reset
   took hold from a late one, so it fails only where the acknowledge rises
@@ -164,9 +180,9 @@ global placement with its floorplan check (and that check failing, as it
 must, on a copy with a turned macro), the four-state reset check in Icarus
 (and its planted fault), the credit load proof behind the top's multicycle
 path (`make formal`, and the proof failing on a broken RTL copy), and
-`signoff run --early` on both levels. On a clean checkout at commit fc631c3,
-with 3 threads and an empty HOME, it took 25 minutes on a machine busy with
-a top build.
+`signoff run --early` on both levels. On a clean checkout at commit 88ed2e6,
+with 3 threads and an empty HOME, it took 29 minutes on a machine busy with
+a top build and the lane's B0 ECO.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,

@@ -133,8 +133,10 @@ had printed.
 Not run
 -------
 
-The rerun of 5_9 was in its first retry when this record was written, with
-its first detailed route at 153 violations again, as in the stopped run.
+The rerun of 5_9 ran the same repair as the stopped run (93 cells, 185
+nets). Its first detailed route ended at 153 violations again, and it was
+in its first retry, ahead of the new clock step, when this record was
+last written.
 Nothing after 5_9 has run on this layout: 5_11, the trim and the last hold
 stage that use the matched hold view, the final database, sign-off's whole
 run on the top, the B0 ECO of the top and its sign-off, flat timing,

@@ -17,10 +17,7 @@ top (`dfe_top`).
 The design is **not signed off**. The lane passes its whole sign-off runs
 in both revisions, rebuilt from empty build folders (run 28). The top was
 laid out again from the current RTL in run 28, to its final database and
-GDS with every route clean. Its ECO stages now take the tree builder's
-double spacing off the clock roots, so its hold stage (5_9), which stopped
-at 153 spacing violations in run 27, routed clean. Sign-off's whole run on
-it ends SIGNOFF OPEN: 27 checks pass, among them hold, clocks, electrical,
+GDS with every route clean. Sign-off's whole run on it ends SIGNOFF OPEN: 27 checks pass, among them hold, clocks, electrical,
 DRC and LVS, and three stay open. Setup misses by 33.4 ps at SS on 17
 descriptor paths into the west strip through slow RVT hold cells, IR drop
 stays on its `tool:` row, and the record still holds run 20's figures. Its
@@ -73,7 +70,7 @@ the same figures.
 Each stands with its figure in `signoff/pending`.
 
 - The top's setup: sign-off's slack check on run 28 reads -33.4 ps at SS
-  on 17 descriptor inputs into the west strip (run 25: -41.1 ps on 42).
+  on 17 descriptor inputs into the west strip.
   The worst, `desc_data[25]` into lane 0, runs through three
   `HB4xp67_ASAP7_75t_R` hold cells of 105 to 117 ps each at SS in the
   flow's final view. The last
@@ -86,11 +83,11 @@ Each stands with its figure in `signoff/pending`.
   two views refer the input delay to clock arrivals about 44 ps apart.
 - The lane clock pins at SS: `scripts/targets.py` reads lane 0's
   registers 66.8 ps ahead of the top's mean at SS, against 44.5 ps, and
-  37.0 ps at FF (run 25: 18.9 and 17.3 ps). Sign-off's port skew check on
+  37.0 ps at FF. Sign-off's port skew check on
   the top's own registers passes (39.3 ps at SS).
 - The top's global route ends at -11.9 ps of setup and -18.1 ps of hold
-  with 78 pins over 150 ps on new hold buffers (runs 27 and 28), where
-  run 26's ended met. The fix stages take setup back above zero.
+  with 78 pins over 150 ps on new hold buffers in run 28. The fix stages
+  take setup back above zero.
 - The top's record (`runs/signoff.csv` holds run 20's figures) waits for
   a whole run that passes slack. IR stays open on its `tool:` row: the
   check draws each lane's power at one node on its stripes, and reads VDD
@@ -199,10 +196,9 @@ a top build.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make scan-shift`,
 `make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with
-its failing case. It stops at the first level that fails. It last ran from
-an empty build folder in run 20. In run 27 the top's hold stage (5_9)
-ended its retries at 153 routing violations, which stop the stage and the
-target. Commit 918191b cleared them in run 28. On run 25 the top took about 4 hours 15 minutes from synthesis to
+its failing case. It stops at the first level that fails. On the current
+tree it ends with an error at `make flat-timing`, on the top's A0 setup
+miss (see Open items). On run 25 the top took about 4 hours 15 minutes from synthesis to
 GDS at 12 threads, including a second run of its last hold stage (27
 minutes), and sign-off's slack, clocks and electrical checks alone took 20
 minutes. The lane's two whole runs took 20 to 25 minutes each at 4 threads.

@@ -17,15 +17,16 @@ top (`dfe_top`).
 The design is **not signed off**. The lane passes its whole sign-off runs
 in both revisions, rebuilt from empty build folders (run 28). The top was
 laid out again from the current RTL in run 28, to its final database and
-GDS with every route clean. Sign-off's whole run on it ends SIGNOFF OPEN: 27 checks pass, among them hold, clocks, electrical,
-DRC and LVS, and three stay open. Setup misses by 33.4 ps at SS on 17
-descriptor paths into the west strip through slow RVT hold cells, IR drop
-stays on its `tool:` row, and the record still holds run 20's figures. Its
-B0 ECO changed 0.89% of its cells and routed clean, and sign-off's whole B0
-run ends SIGNOFF OPEN with 28 checks passed, setup (+6.2 ps) and hold
-(+3.0 ps at FF) among them, and open on two pins at 102 and 105 ps against
-100 ps, on IR and on its record. Flat timing across both levels reads the same A0 setup
-miss and meets the rest. The hand-off views have not been built on it.
+GDS with every route clean. Sign-off's whole run on it ends SIGNOFF OPEN:
+27 checks pass, among them hold, clocks, electrical, DRC and LVS, and
+three stay open. Setup misses by 33.4 ps at SS on 17 descriptor paths into
+the west strip through slow RVT hold cells, IR drop stays on its `tool:`
+row, and the record still holds run 20's figures. Its B0 ECO changed 0.89%
+of its cells and routed clean, and sign-off's whole B0 run ends SIGNOFF
+OPEN with 28 checks passed, setup (+6.2 ps) and hold (+3.0 ps at FF) among
+them, and open on two pins at 102 and 105 ps against 100 ps, on IR and on
+its record. Flat timing across both levels reads the same A0 setup miss
+and meets the rest. The hand-off views have not been built on it.
 What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -70,17 +71,17 @@ the same figures.
 Each stands with its figure in `signoff/pending`.
 
 - The top's setup: sign-off's slack check on run 28 reads -33.4 ps at SS
-  on 17 descriptor inputs into the west strip.
-  The worst, `desc_data[25]` into lane 0, runs through three
-  `HB4xp67_ASAP7_75t_R` hold cells of 105 to 117 ps each at SS in the
-  flow's final view. The last
-  hold stages end with a setup guard that swaps such cells to the SLVT HB4
-  or takes them out where hold allows (`flow/dfe_top/hold_trim.tcl`), and
-  repair hold in a view that reads port setup as the SS session does
-  (`matched_hold_sdc` in `flow/dfe_top/reference.tcl`). On run 28 the last
-  hold stage read that path at +6.9 ps in its view and found nothing to
-  swap, while the flow's final view reads -37.3 ps on the same wires. The
-  two views refer the input delay to clock arrivals about 44 ps apart.
+  on 17 descriptor inputs into the west strip. The worst,
+  `desc_data[25]` into lane 0, runs through three `HB4xp67_ASAP7_75t_R`
+  hold cells of 105 to 117 ps each at SS in the flow's final view. The
+  last hold stages end with a setup guard that swaps such cells to the
+  SLVT HB4 or takes them out where hold allows
+  (`flow/dfe_top/hold_trim.tcl`), and repair hold in a view that reads
+  port setup as the SS session does (`matched_hold_sdc` in
+  `flow/dfe_top/reference.tcl`). On run 28 the last hold stage read that
+  path at +6.9 ps in its view and found nothing to swap, while the
+  flow's final view reads -37.3 ps on the same wires. The two views
+  refer the input delay to clock arrivals about 44 ps apart.
 - The lane clock pins at SS: `scripts/targets.py` reads lane 0's
   registers 66.8 ps ahead of the top's mean at SS, against 44.5 ps, and
   37.0 ps at FF. Sign-off's port skew check on

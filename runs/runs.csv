@@ -31,10 +31,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 08d,dfe_top,grt,3.2,0.0,-0.7,0,,3610.8,,west strip 22 um (placed +24.3 ps; after the tree +0.6 ps and 1658 hold buffers); global route converged in 11 iterations; 1745 hold buffers (4.91%)
 08e,dfe_top,route,,,,0,0,,,detailed route clean after 87 min at 8 threads (iteration 0: 4215 violations)
 08f,dfe_top,final,-30.9,-234.1,-51.2,0,,3610.8,,extracted: clock trunks off balance; shift hold -62.9 ps; 9 pins over 150 ps; VDD IR 28.5%
-09a,dfe_lane-b0,eco,35.4,0.0,3.5,,0,,,first B0 ECO: 386 buffers and 16 resizes, 5.35% of the lane's cells without taps (over 4%)
-09b,dfe_lane-b0,eco,54.9,0.0,5.0,,0,990.7,7758,drivers upsized before buffering: 246 added and 40 resized, 3.80%; whole run fails only record
+09a,dfe_lane-b0,eco,35.4,0.0,3.5,,0,,,"first B0 ECO: 386 buffers and 16 resizes, 5.35% of the lane's cells without taps (over 4%)"
+09b,dfe_lane-b0,eco,54.9,0.0,5.0,,0,990.7,7758,"drivers upsized before buffering: 246 added and 40 resized, 3.80%; whole run fails only record"
 09c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,whole run with --record: SIGNOFF PASS (28 checks)
-08g,dfe_top,signoff,-30.9,-234.1,-67.3,,0,3610.8,,whole run: SIGNOFF FAIL on slack, transition, clocks, IR (VDD 28.5%, VSS 30.3%) and one crossing bound; DRC clean on 385 of 1925 windows
+08g,dfe_top,signoff,-30.9,-234.1,-67.3,,0,3610.8,,"whole run: SIGNOFF FAIL on slack, transition, clocks, IR (VDD 28.5%, VSS 30.3%) and one crossing bound; DRC clean on 385 of 1925 windows"
 10a,dfe_top,grt,-15.6,-34.4,-1.0,0,,3651.8,,M6 bars under lane rows' M8 straps and channel straps first (landings west strip 649/539); clock balanced again on global-route wires (35 delay buffers); 2080 hold buffers (5.77%)
 11a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder at four threads: same figures as 06; SIGNOFF PASS (28 checks)
 11b,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,rebuilt: same figures as 09 (3.80% of cells disturbed); SIGNOFF PASS (29 checks)
@@ -51,16 +51,16 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 12e,dfe_top,fix,,,,,0,,,one session on the renamed SPEF: 17 clock wires split; 53 delay buffers; repair on placement estimates (543 transition buffers; 713 hold buffers); 3010 nets rerouted clean; taps 559.2 to 597.6 and lane pins 383.2 to 414.8 ps at FF
 12f,dfe_top,final,-45.2,-653.0,-26.4,,0,3740.1,,func extracted (hold SS -1.9 ps); shift setup -25.1 ps SS and hold -34.0 ps FF; worst setup is the reset port under set_max_delay with a tree-referred input delay; 2634 hold buffers (6.97%); flat: func -45.2 ps SS and -39.2 ps FF
 12g,dfe_top-b0,eco-trial,,,-31.4,,,,,B0 ECO on 12f: 1020 pins over 100 ps and 198 hold endpoints; 612 transition and 241 hold buffers disturb 4.18% of the top's cells (at most 4%); stopped
-12h,dfe_top,signoff,-48.9,-657.1,-25.0,0,0,3740.1,,whole run on 12f: SIGNOFF FAIL; 24 passed incl. DRC and LVS; open slack (reset port first), clocks (port skew 78.3 ps on 3 registers), transition (1 pin 155.5 ps), IR 4.39% and 2.76% at the lanes' nodes; crossings failed on a stale pending row (removed)
+12h,dfe_top,signoff,-48.9,-657.1,-25.0,0,0,3740.1,,"whole run on 12f: SIGNOFF FAIL; 24 passed incl. DRC and LVS; open slack (reset port first), clocks (port skew 78.3 ps on 3 registers), transition (1 pin 155.5 ps), IR 4.39% and 2.76% at the lanes' nodes; crossings failed on a stale pending row (removed)"
 13a,dfe_top,cts,0.1,0.0,2.1,,,3482.7,,reset input delays on the ideal clocks; taps and lane pins evened at SS and FF together (44 and 20 delay buffers); lead 241.5 to 267.5 ps SS and 160.5 to 162.9 FF; 1835 hold buffers (5.37%)
 13b,dfe_top,grt,3.7,0.0,-6.5,0,,3643.3,,balance at both corners on global-route wires (34 delay buffers); 2374 hold buffers (6.57%)
 13c,dfe_top,route,,,,0,0,,,clean after 76 min at 8 threads
 13d,dfe_top,extracted,-2.0,-2.0,-35.3,,0,3643.3,,clean route extracted (func; hold SS -10.0 ps; 703 hold endpoints); taps 756.5 to 875.2 SS and 483.4 to 590.2 FF
 13e,dfe_top,fix,-27.0,-132.6,-25.1,,0,3775.5,,17 clock wires split; 45 delay buffers added and 1 taken out; 3428 nets rerouted clean; figures on the fixed route's own SPEF (hold SS +5.7; 155 hold endpoints at FF); 2915 hold buffers (7.53%)
 13f,dfe_top,repair-trial,,,,,,,,extracted repair on run 12's fixed route: 1337 transition and 260 hold buffers; detailed route stopped on DRT-1231 (scan flop SI pin without access point)
-13g,dfe_top,repair,,,,,0,,,extracted repair with one site of padding: 1184 nets over 90 ps (1283 buffers), 54 cells sized for setup, 366 hold buffers; 3823 nets rerouted; 2 M2 spacing violations from the sixth pass, clean at the end (88 min)
+13g,dfe_top,repair,,,,,0,,,"extracted repair with one site of padding: 1184 nets over 90 ps (1283 buffers), 54 cells sized for setup, 366 hold buffers; 3823 nets rerouted; 2 M2 spacing violations from the sixth pass, clean at the end (88 min)"
 13h,dfe_top,final,-28.4,-48.5,-0.1,,0,3909.8,,func extracted (hold SS +18.8 ps); shift setup +687.1 ps SS and hold -7.2 ps FF; 44 pins over 150 ps (worst 218.6 ps at wire4874/A) on nets that the repair stage buffered without wire; 3231 hold buffers (8.06%)
-13i,dfe_top,signoff,-28.4,-48.5,-0.15,0,0,3909.8,,whole run on 13h: SIGNOFF OPEN with 25 passed incl. DRC and LVS; open slack (hold -0.15 ps FF in both modes), clocks (port skew 46.8 ps on 2 registers), electrical (44 pins over 150 ps at SS), IR (tool row) and record
+13i,dfe_top,signoff,-28.4,-48.5,-0.15,0,0,3909.8,,"whole run on 13h: SIGNOFF OPEN with 25 passed incl. DRC and LVS; open slack (hold -0.15 ps FF in both modes), clocks (port skew 46.8 ps on 2 registers), electrical (44 pins over 150 ps at SS), IR (tool row) and record"
 14a,dfe_top,repair,5.7,,,,0,,,last repair on run 13's repaired route with its own extracted wires and estimates for changed nets: 307 nets over 100 ps (390 buffers); 23 resized for setup; 9 hold buffers; 927 nets rerouted clean in 77 min; stage's own figures; machine replaced before the final stage
 15a,dfe_lane,final,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder on a new machine at four threads: same figures as 06
 15b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole run on the rebuilt lane: SIGNOFF PASS (28 checks)
@@ -72,7 +72,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 15h,dfe_top,repair-trial,-28.4,,,,,,,last repair with a port skew step: flow's view found 1745 core_clk port registers and lane 1's at +54.6 ps at SS; one size up on two leaf buffers gave +46.0 ps; transition repair then stopped on EST-0104
 15i,dfe_top,repair,4.4,,,,0,,,last repair with one step of leaf driver upsizing (2 drivers; port skew +54.6 to +46.0 ps on the stage's view); 307 nets over 100 ps repaired; 933 nets rerouted clean; stage's own figures
 15j,dfe_top,final,-7.6,-12.7,4.3,,0,3955.2,,func extracted (hold SS +18.9 ps); 3 setup endpoints from the register block to row 3's stage; no pin over 150 ps in the flow's report; shift hold -8.0 ps FF (flow's view); 3239 hold buffers (7.99%)
-15k,dfe_top,signoff,-7.6,-12.7,,0,0,3955.2,,whole run on 15j at 12 jobs (41 min): 25 passed incl. DRC, LVS, electrical and port skew; open slack (setup -7.6 ps SS on 3 endpoints; hold met), clocks (one clock pin at 60.011 ps TT against 60), IR (tool row) and record; electrical failed only on its stale pending row (removed)
+15k,dfe_top,signoff,-7.6,-12.7,,0,0,3955.2,,"whole run on 15j at 12 jobs (41 min): 25 passed incl. DRC, LVS, electrical and port skew; open slack (setup -7.6 ps SS on 3 endpoints; hold met), clocks (one clock pin at 60.011 ps TT against 60), IR (tool row) and record; electrical failed only on its stale pending row (removed)"
 16a,dfe_lane,final,53.7,0.0,2.8,0,0,964.7,7512,rebuilt from an empty build folder on a new machine: same figures as 06
 16b,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole run: SIGNOFF PASS (28 checks); repeated after the bench gained its write_reset run with the same result
 16c,dfe_lane-b0,signoff,54.9,0.0,5.0,,0,990.7,7758,B0 ECO on the rebuilt lane: SIGNOFF PASS (29 checks)
@@ -84,10 +84,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 16i,dfe_top,repair,,,,,0,,,same repair; every signal wire routed again from the global route (30587 nets) clean in 25 min
 16j,dfe_top,repair,3.7,,,,0,,,last repair: before -108.7 ps on the new wires; 3 leaf drivers upsized; 379 nets over 100 ps; 787 cells changed; 1227 nets rerouted clean
 16k,dfe_top,final,-49.4,-66.1,1.7,,0,4127.6,,func extracted: u_reg_block/credit_init to row 3's credit_init (launch leaf at 70.2 ps clock-pin slew SS); hold SS +17.0; shift setup +722.0 and hold FF +1.7; 3573 hold buffers (8.47%) in the flow's count
-16l,dfe_top,signoff,-49.4,-97.5,1.7,0,0,4127.6,,whole run at 12 jobs (43 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (9 endpoints), clocks (12 clock pins over 60 ps at TT, worst 81.8 ps), IR (tool row), record
-16m,dfe_top,targets,,,,,,,,make targets: hold buffers 10.33% of top cell area by holdN names (4347 cells) over 10%; IR sum 1.58% and 2.20%; utilization, outline, channels, M7 tracks, SLVT and clock figures pass; flat timing func setup -49.4 ps SS and hold -6.6 ps FF
+16l,dfe_top,signoff,-49.4,-97.5,1.7,0,0,4127.6,,"whole run at 12 jobs (43 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (9 endpoints), clocks (12 clock pins over 60 ps at TT, worst 81.8 ps), IR (tool row), record"
+16m,dfe_top,targets,,,,,,,,"make targets: hold buffers 10.33% of top cell area by holdN names (4347 cells) over 10%; IR sum 1.58% and 2.20%; utilization, outline, channels, M7 tracks, SLVT and clock figures pass; flat timing func setup -49.4 ps SS and hold -6.6 ps FF"
 16n,dfe_top,repair-trial,-43.2,-70.1,0.2,,0,4130.2,,scratch trial on 16k (not part of the flow): the far sinks of 3 leaf clock nets with pins over 62 ps at SS moved to a copy of the leaf driver; setup and hold repair; 56 nets rerouted clean; setup still -43.2 ps on credit_init; clock-pin slew at TT not judged (the scratch TT report did not list the gated pins that sign-off reported)
-16o,dfe_top-b0,signoff,-49.6,-96.2,3.0,,0,4133.8,,B0 ECO on 16k: 62 of 29520 cells (0.21%); 110 nets rerouted clean; whole run SIGNOFF FAIL with 26 passed: hold met; open slack (A0's), clocks (A0's), electrical (10 pins over 100 ps at SS, worst 127.9 ps), ir (tool row), record
+16o,dfe_top-b0,signoff,-49.6,-96.2,3.0,,0,4133.8,,"B0 ECO on 16k: 62 of 29520 cells (0.21%); 110 nets rerouted clean; whole run SIGNOFF FAIL with 26 passed: hold met; open slack (A0's), clocks (A0's), electrical (10 pins over 100 ps at SS, worst 127.9 ps), ir (tool row), record"
 17a,dfe_top,grt,2.4,0.0,0.3,0,,3722.9,,credit counts a two-cycle multicycle path with a formal proof; rerun from the placement repair; 2150 hold buffers (5.83%)
 17b,dfe_top,route,,,,0,0,,,detailed route clean
 17c,dfe_top,fix,28.8,0.0,-47.5,,0,,,before figures on the extracted route; 19 clock wires and 4 clock leaves split; 66 delay buffers; lead 284.4 ps SS and 171.3 ps FF (insertion 255.0 and 167.6); 1576 cells; every signal wire rerouted (28337 nets) clean
@@ -95,12 +95,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 17e,dfe_top,repair-trial,6.0,,,,0,,,first last repair: 383 slow nets split with a lane's pins taken at the lane's middle; whole run stopped after timing: setup -2.3 ps and hold -1.5 ps on one endpoint each; electrical 20 pins over 150 ps (worst 393 ps); 2 clock pins over 60 ps at TT
 17f,dfe_top,repair,6.0,,,,0,,,last repair with pins at their shapes: before -44.1 ps; 4 leaf drivers upsized for port skew; 383 slow nets split; 618 nets over 100 ps; 803 cells; 1290 nets rerouted clean
 17g,dfe_top,final,1.6,0.0,1.7,,0,4075.6,28948,func extracted; shift hold FF -0.5 ps (flow's view); flat timing func setup -9.8 ps SS and hold -2.6 ps FF; scan shift passes
-17h,dfe_top,signoff,-0.1,-0.1,3.4,0,0,4075.6,28948,whole run at 8 jobs (55 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (1 endpoint at -0.108 ps), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row), record
+17h,dfe_top,signoff,-0.1,-0.1,3.4,0,0,4075.6,28948,"whole run at 8 jobs (55 min): SIGNOFF OPEN with 26 passed incl. DRC, LVS, electrical and port skew; open slack (1 endpoint at -0.108 ps), clocks (2 pins over 60 ps at TT, worst 60.405 ps), IR (tool row), record"
 17i,dfe_top,targets,,,,,,,,make targets: every target passes; top hold buffers 8.92% (3722 holdN cells); IR sum 1.58% and 2.15%; SLVT top 21.0%
 17j,dfe_top,grt-trial,10.2,0.0,1.5,0,,3706.1,,scratch trial (not in the flow): repeater side chosen without scan inputs; 2365 hold buffers; fix stage before +59.6 ps (17c: +28.8); stopped after the fix stage
 17k,dfe_top-b0,eco,0.7,0.0,0.7,,0,4091.7,29086,B0 ECO on 17g: 54 pins over 100 ps; 46 slow nets split; 148 cells (0.51%); 268 nets rerouted clean; hold buffers 9.07% of top cell area by the targets script
-17l,dfe_top-b0,signoff,-0.1,-0.1,,,0,4091.7,29086,whole B0 run at 12 jobs: hold met with 10 ps; DRC, LVS, frozen pass; open electrical (4 pins over 100 ps at SS, worst 105.6 ps), slack (A0's -0.092 ps), clocks (60.402 ps at TT, A0 60.405); SIGNOFF FAIL with 26 passed: ir (tool, as A0), slack, clocks and record failed, having no B0 rows when it started; electrical open
-18a,dfe_lane,signoff,,,,,0,,,make -j3 signoff at 952d0c8: lane unchanged from run 16 (its synthesis stage rerun after a stopped start, same netlist); SIGNOFF PASS 28; B0 SIGNOFF PASS 29
+17l,dfe_top-b0,signoff,-0.1,-0.1,,,0,4091.7,29086,"whole B0 run at 12 jobs: hold met with 10 ps; DRC, LVS, frozen pass; open electrical (4 pins over 100 ps at SS, worst 105.6 ps), slack (A0's -0.092 ps), clocks (60.402 ps at TT, A0 60.405); SIGNOFF FAIL with 26 passed: ir (tool, as A0), slack, clocks and record failed, having no B0 rows when it started; electrical open"
+18a,dfe_lane,signoff,,,,,0,,,"make -j3 signoff at 952d0c8: lane unchanged from run 16 (its synthesis stage rerun after a stopped start, same netlist); SIGNOFF PASS 28; B0 SIGNOFF PASS 29"
 18b,dfe_top,grt,10.2,0.0,1.5,0,,3706.1,,repeater sides chosen without scan inputs; rerun from the placement repair; 2365 hold buffers (6.39%)
 18c,dfe_top,route,,,,0,0,,,detailed route clean
 18d,dfe_top,fix,59.6,0.0,-45.2,,0,,,before figures on the extracted route; 17 clock wires and 5 clock leaves split into 7 groups by 30 um reach; 27 delay buffers added and 1 taken out; lead 269.2 ps SS and 141.7 ps FF; 2014 cells; 28526 nets rerouted clean
@@ -127,7 +127,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 20b,dfe_top,grt,10.2,0.0,1.5,0,,3706.1,,rebuilt from synthesis: run 19's figures; 2365 hold buffers
 20c,dfe_top,hold,5.4,0.0,5.8,,0,,,hold stage with 9 ps at 81 boundary clock pins: before -2.2 ps FF on 1 endpoint; 11 cells; 21 nets rerouted clean; hold in the flow's view of 6_final at the clock's 5 ps
 20d,dfe_top,signoff,5.5,0.0,4.1,0,0,4073.2,28994,whole run in make -j3 signoff: SIGNOFF OPEN with 29 passed; open ir alone (tool row; VDD 4.3973% and VSS 2.763%); setup SS +5.451 ps; hold FF +4.068 ps
-20e,dfe_top,flat-timing,5.5,0.0,-0.9,,,,,make flat-timing with ports referred to the top's own register: setup met (func SS +5.5 ps; shift +722.8 ps); hold -0.9 ps FF on 1 endpoint (row 3 broadcast bit 87 into lane 6; the lane's view reads +7.8 ps); scan shift, xcheck and formal pass
+20e,dfe_top,flat-timing,5.5,0.0,-0.9,,,,,"make flat-timing with ports referred to the top's own register: setup met (func SS +5.5 ps; shift +722.8 ps); hold -0.9 ps FF on 1 endpoint (row 3 broadcast bit 87 into lane 6; the lane's view reads +7.8 ps); scan shift, xcheck and formal pass"
 20f,dfe_top,targets,,,,,,,,A0 part of make targets by hand: every target passes; top hold buffers 9.35% (3932 holdN cells); SLVT top 20.5% and engine 18.0%; IR sum 1.58% and 2.15%; the IR stand-in fails at 230 mW and the reserved-track fault fails as they must
 20g,dfe_top-b0,eco,,,,,1,,28994,first pass with 13 ps at 143 boundary clock pins: 58 pins over 100 ps; 47 slow nets split; 103 cells (0.36%); 188 nets rerouted; 1 short on M6 between u_table_command/net5951 and lane 0's edge stopped the stage
 20h,dfe_top-b0,eco,,,,,3,,28994,first pass again with the router's retry of named nets: the short on u_table_command/net5951 at lane 0's west edge came back twice (2 then 3 shorts on M6); stage stopped after 65 min; B0 last pass and whole run not run
@@ -139,7 +139,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 21f,dfe_top,flat-timing,-10.9,-34.3,1.0,,,,,A0 sessions by hand: func setup -10.9 ps SS on 5 endpoints (row 3 broadcast into lane 7; the view lacks the early derate on the lane's clock tree); hold +17.1 ps SS and +1.0 ps FF; shift setup +664.2 ps
 21g,dfe_top,signoff,-1.1,-1.1,1.0,0,0,4247.8,,whole run (restarted with the reset crossing listed for shift): SIGNOFF FAIL with 26 passed; slack -1.1 ps SS on desc_data[130] (flow read +4.3 ps); port skew 48.8 ps against 44.45 ps; record (changed design); ir open (tool row)
 21h,dfe_top-b0,eco,-32.8,-68.5,-3.8,,0,4282.9,,first pass 13 and 18 ps at 497 boundary clock pins; 53 slow nets split; 207 cells; last pass 129 more (336 in all; 1.10%); both routed clean; setup lost on row 0 broadcast into lane 1 behind two hold buffers on the shared trunk
-21i,dfe_top-b0,signoff,-32.8,,-4.7,0,0,,,whole B0 run SIGNOFF FAIL on clocks with slack, electrical, ir and record open: setup -32.8 ps SS on 6 endpoints; hold -4.7 ps FF on 2; 4 pins over 100 ps (worst a clock leaf input 117.5 ps); port skew 47.9 ps; DRC; LVS; frozen and equiv pass
+21i,dfe_top-b0,signoff,-32.8,,-4.7,0,0,,,"whole B0 run SIGNOFF FAIL on clocks with slack, electrical, ir and record open: setup -32.8 ps SS on 6 endpoints; hold -4.7 ps FF on 2; 4 pins over 100 ps (worst a clock leaf input 117.5 ps); port skew 47.9 ps; DRC; LVS; frozen and equiv pass"
 21j,dfe_top,flat-timing,-61.0,-208.9,-4.7,,,,,B0 sessions by hand: func setup -61.0 ps SS (row 0 broadcast into lane 1); hold -4.7 ps FF func and shift; hold +11.0 ps SS; shift setup met
 22a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,whole runs again on the bench with the read-back tests (c0f61c6 and b19a552): SIGNOFF PASS 28; B0 SIGNOFF PASS 29; mutants 30 of 30 and 19 of 20
 22b,dfe_top,trim,11.6,0.0,-7.7,,0,4129.3,,first trim on run 21's routed top: 1650 hold buffers out charged at their own delay; routed: hold -7.7 ps FF and 205 pins over 150 ps behind delay cells and lane outputs; not kept
@@ -184,6 +184,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
 28f,dfe_top,last_eco,12.2,,-14.0,,0,,,5_11: 7 cells changed; routed clean
 28g,dfe_top,trim,-7.3,,-22.2,,0,,,5_13: 555 of 3421 hold buffers trimmed; port skew +46.4 ps at SS on 1 of 1745 registers after two rounds; 252 cells changed and 459 nets routed clean
 28h,dfe_top,final,-37.3,-279.6,4.2,,0,4222.8,,5_15 routed clean with setup 6.9 ps and hold 3.7 ps in its own view; the final view reads desc_data[25] into lane 0's west strip through three RVT hold cells at -37.3 ps; 2580 hold buffers (6.24%)
-28i,dfe_top,signoff,-33.4,-203.7,3.8,0,0,4222.8,30636,whole run SIGNOFF OPEN: 27 passed; open: slack (17 of 8433 endpoints at SS; desc_data[25] into lane 0's west strip), ir (tool row; VDD 4.3974% and VSS 2.7633% at the lanes' nodes), record (run 20's figures); hold +3.8 ps FF; port skew 39.3 ps SS
+28i,dfe_top,signoff,-33.4,-203.7,3.8,0,0,4222.8,30636,"whole run SIGNOFF OPEN: 27 passed; open: slack (17 of 8433 endpoints at SS; desc_data[25] into lane 0's west strip), ir (tool row; VDD 4.3974% and VSS 2.7633% at the lanes' nodes), record (run 20's figures); hold +3.8 ps FF; port skew 39.3 ps SS"
 28j,dfe_top,targets,,,,,,,,A0 part of scripts/targets.py by hand: lane clock pins at SS miss (lane 0 at -66.8 ps against 44.5 ps); hold buffers 7.42%; SLVT engine 18.3%; IR lane plus top VDD 1.58% and VSS 2.12%; make scan-shift passes on both levels
-28k,dfe_top-b0,signoff,6.2,,3.0,0,0,4247.4,,B0 ECO 274 of 30636 cells (0.89%) routed clean; whole B0 run SIGNOFF OPEN with 28 passed, slack passed, open on 2 pins over 100 ps at SS (105.2 and 102.1 ps), ir (tool row) and record; flat timing: A0 setup -33.4 ps, B0 setup +6.2 ps, hold met in both
+28k,dfe_top-b0,signoff,6.2,,3.0,0,0,4247.4,,"B0 ECO 274 of 30636 cells (0.89%) routed clean; whole B0 run SIGNOFF OPEN with 28 passed, slack passed, open on 2 pins over 100 ps at SS (105.2 and 102.1 ps), ir (tool row) and record; flat timing: A0 setup -33.4 ps, B0 setup +6.2 ps, hold met in both"
+29a,dfe_lane,signoff,53.7,0.0,2.8,0,0,964.7,7512,make -j2 signoff at d9f6dca on run 28's build folders: lane stages skipped with inputs unchanged; SIGNOFF PASS 28; B0 SIGNOFF PASS 29
+29b,dfe_top,final,-37.3,-279.6,4.2,,0,4222.8,,5_9 5_11 5_13 5_15 ran again on a changed comment in clock_reroute.tcl and wrote run 28's databases; 5_9 clean in 913 s; 6_final skipped
+29c,dfe_top,signoff,-33.4,-203.7,3.8,0,0,4222.8,30636,"whole run SIGNOFF OPEN as run 28: 27 passed; open: slack (17 of 8433 endpoints at SS), ir (tool row; VDD 4.3974% and VSS 2.7633%), record; 53 min beside the B0 ECO"
+29d,dfe_top-b0,signoff,6.2,,3.0,0,0,4247.4,,"B0 ECO 274 of 30636 cells (0.89%) routed clean; whole B0 run SIGNOFF OPEN as run 28: open on 2 pins over 100 ps (105.2 and 102.1 ps), ir (VDD 4.4007% and VSS 2.7653%) and record"
+29e,dfe_top,targets,,,,,,,,own checks of make signoff: xcheck formal scan-shift pass; flat-timing fails on A0 setup -33.4 ps; targets fails on lane clock pins at SS (A0 -66.8 ps and B0 -65.9 ps against 44.5 ps); B0 top hold buffers 7.71%; make exits 2 after 194 min

@@ -26,16 +26,20 @@ of its cells and routed clean, and sign-off's whole B0 run ends SIGNOFF
 OPEN with 28 checks passed, setup (+6.2 ps) and hold (+3.0 ps at FF) among
 them, and open on two pins at 102 and 105 ps against 100 ps, on IR and on
 its record. Flat timing across both levels reads the same A0 setup miss
-and meets the rest. The hand-off views have not been built on it.
-What is open is listed below and in `signoff/pending`.
+and meets the rest. Run 29, `make -j2 signoff` on run 28's build folders,
+ran every level's sign-off again with the same results and ends with an
+error in the project's own checks. The hand-off views have not been built
+on this layout. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Run 28 is the top's last measured layout, built from synthesis on the
-current RTL. Rows that sign-off or the project's scripts have not measured
-on it keep run 25's or run 22's figures and say so. The lane's layout figures are those of
-run 06, which runs 19 to 21, 27 and 28 rebuilt from empty build folders with
-the same figures.
+Run 28 is the top's last layout, built from synthesis on the current RTL.
+Run 29 ran its top stages from 5_9 on again to the same databases, then
+sign-off and the project's checks, with the same figures, and measured the
+B0 targets on it. Rows that sign-off or the project's scripts have not
+measured on it keep an earlier run's figures and say so. The lane's layout
+figures are those of run 06, which runs 19 to 21, 27 and 28 rebuilt from
+empty build folders with the same figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,10 +50,10 @@ the same figures.
 | Top setup slack | >= 0 | -33.4 ps at SS in func on 17 of 8,433 endpoints, TNS -203.7 ps (`desc_data[25]` into lane 0's west strip); shift met (+595.1 ps) | 28, 72f46c8 |
 | Top hold slack | >= 0 with 5 ps uncertainty | +3.8 ps at FF in func and shift, +16.0 ps at SS | 28, 72f46c8 |
 | Top port skew | within 44.45 ps of the mean | 39.3 ps at SS, 16.1 ps at FF (sign-off's clocks check) | 28, 72f46c8 |
-| Lane clock pins ahead of top registers | lane registers within 44.5 ps of the top's mean | missed at SS: worst -66.8 ps at lane 0; -37.0 ps at FF (`scripts/targets.py`, A0 part) | 28, f509137 |
+| Lane clock pins ahead of top registers | lane registers within 44.5 ps of the top's mean | missed at SS: worst -66.8 ps at lane 0 (A0) and -65.9 ps (B0); -37.0 and -36.6 ps at FF (`scripts/targets.py`) | 29, d9f6dca |
 | Max data transition | 150 ps (A0) | lane and top electrical checks pass (top worst 138.2 ps at SS) | 28, 72f46c8 |
-| SLVT share | at most 32% of cells | lane 16.8%, top 21.3%, engine 18.3% | 28, f509137 |
-| Hold buffers | at most 10% of cell area after B0 | A0: lane 1.68%, top 7.42% (3,072 cells, 313.5 um2, `scripts/targets.py`); B0 top 6.46% in the flow's final report (2,690 cells, 274.5 um2), not yet measured by `scripts/targets.py` | 28, f509137 |
+| SLVT share | at most 32% of cells | lane 16.8%, top 21.3%, engine 18.3%; B0 engine 18.1% | 29, d9f6dca |
+| Hold buffers | at most 10% of cell area after B0 | after B0: lane 4.09%, top 7.71% (3,207 cells, 327.3 um2); A0: lane 1.68%, top 7.42% (`scripts/targets.py`) | 29, d9f6dca |
 | Top static IR drop | 2.0% per rail | the project's solver: VDD 0.88%, VSS 1.41% (lane plus top 1.58% and 2.12%); sign-off's check VDD 4.40% and VSS 2.76% at the lanes' single nodes (a `tool:` row) | 28, f509137 |
 | Top routing | no overflow, no violations | global route without overflow, every detailed route 0 violations | 28, 918191b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, open: slack, ir, record; B0 SIGNOFF OPEN, 28 passed, open: electrical, ir, record | 28, 01c7a8e |
@@ -82,10 +86,10 @@ Each stands with its figure in `signoff/pending`.
   path at +6.9 ps in its view and found nothing to swap, while the
   flow's final view reads -37.3 ps on the same wires. The two views
   refer the input delay to clock arrivals about 44 ps apart.
-- The lane clock pins at SS: `scripts/targets.py` reads lane 0's
-  registers 66.8 ps ahead of the top's mean at SS, against 44.5 ps, and
-  37.0 ps at FF. Sign-off's port skew check on
-  the top's own registers passes (39.3 ps at SS).
+- The lane clock pins at SS: `scripts/targets.py` reads lane 0's registers
+  66.8 ps ahead of the top's mean at SS in A0 and 65.9 ps in B0, against
+  44.5 ps, and 37.0 and 36.6 ps at FF. Sign-off's port skew check on the
+  top's own registers passes (39.3 ps at SS).
 - The top's global route ends at -11.9 ps of setup and -18.1 ps of hold
   with 78 pins over 150 ps on new hold buffers in run 28. The fix stages
   take setup back above zero.
@@ -101,9 +105,9 @@ Each stands with its figure in `signoff/pending`.
   VDD 4.40% and VSS 2.77%) and on its record. Flat
   timing across both levels reads A0 setup -33.4 ps at SS, the same miss
   as sign-off's, and meets B0 setup (+6.2 ps) and hold in both revisions.
-  The B0 part of `make targets` and `make handoff` were not run on it.
-  The A0 part of `make targets` was run by hand, and `make scan-shift`
-  passes on both levels.
+  Its stale lane case was not run, since the recipe exits on the A0 miss
+  before it. `make targets` measures the top's hold buffers at 7.71% of
+  cell area after B0. `make handoff` was not run on this layout.
 
 Figures for the SRAM paths and the SRAM power rest on the macros'
 typical-only views with a 10% derate and on the specification's power per
@@ -195,14 +199,19 @@ with 3 threads and an empty HOME, it took 29 minutes on a machine busy with
 a top build.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each, then the project's own checks (`make scan-shift`,
-`make flat-timing`, `make targets`, `make xcheck`, `make formal`), each with
-its failing case. It stops at the first level that fails. On the current
-tree it ends with an error at `make flat-timing`, on the top's A0 setup
-miss (see Open items). On run 25 the top took about 4 hours 15 minutes from synthesis to
-GDS at 12 threads, including a second run of its last hold stage (27
-minutes), and sign-off's slack, clocks and electrical checks alone took 20
-minutes. The lane's two whole runs took 20 to 25 minutes each at 4 threads.
+sign-off command on each, then the project's own checks (`make
+scan-shift`, `make flat-timing`, `make targets`, `make xcheck`, `make
+formal`), each with its failing case. It stops at the first level that
+fails. On the current tree it ends with an error at `make flat-timing`, on
+the top's A0 setup miss (see Open items). With `-j2` the own checks run
+two at a time, so `make targets` also runs to its end and fails on the
+lane clock pins at SS. Run 29, `make -j2 signoff` on run 28's build
+folders, where only the top's stages from 5_9 on and its B0 ECO ran again,
+took 194 minutes. On run 25 the top took about 4 hours 15 minutes from
+synthesis to GDS at 12 threads, including a second run of its last hold
+stage (27 minutes), and sign-off's slack, clocks and electrical checks
+alone took 20 minutes. The lane's two whole runs took 20 to 25 minutes
+each at 4 threads.
 
 `make handoff` builds every level in both revisions in the order of `make
 signoff` and collects under `build/handoff/` (`dfe_lane`, `dfe_lane-b0`,

@@ -187,16 +187,16 @@ kit's RVT library for its hold delay cells alone.
 
 ## Tests
 
-`make test` is the test command, and `.ci/run` calls it. It runs the model's
-self-test and the check of the generated cases, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the lane's flow through
-global placement with its floorplan check (and that check failing, as it
-must, on a copy with a turned macro), the four-state reset check in Icarus
-(and its planted fault), the credit load proof behind the top's multicycle
-path (`make formal`, and the proof failing on a broken RTL copy), and
-`signoff run --early` on both levels. On a clean checkout at commit 6bca943,
-with 3 threads and an empty HOME, it took 29 minutes on a machine busy with
-a top build.
+`make test` is the test command, and `.ci/run` calls it. It runs the
+model's self-test and the check of the generated cases, `signoff run
+--only lock,design,bench,mutants,coverage` on both levels, the lane's flow
+through global placement with its floorplan check (and that check failing,
+as it must, on a copy with a turned macro), the four-state reset check in
+Icarus (and its planted fault), the credit load proof behind the top's
+multicycle path (`make formal`, and the proof failing on a broken RTL
+copy), and `signoff run --early` on both levels. On a clean checkout at
+commit 2fa04ad, with 3 threads and an empty HOME, it took 26 minutes on an
+otherwise idle machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, then the project's own checks (`make
